@@ -45,8 +45,9 @@ foreach inst [$block getInsts] {
     incr rvt_count
   }
 
-  # Hold buffers are the resizer's, named hold<N>
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # Hold buffers are the resizer's, named hold<N>, inside a module too
+  # (module/hold<N> with a hierarchical netlist)
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

@@ -31,12 +31,32 @@ LVS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 LVS_STREAM_DB ?= $(CHECKS_STREAM_RESULTS)/6_final.odb
 LVS_DECK ?=
 
-.PHONY: own-checks scan-sim reset-sim flat-timing clock-report flat-lvs
-.PHONY: own-checks-selftest scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-report-selftest flat-lvs-selftest
+.PHONY: own-checks scan-sim reset-sim flat-timing clock-report flat-lvs cell-mix
+.PHONY: own-checks-selftest scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-report-selftest flat-lvs-selftest cell-mix-selftest
 
-own-checks: scan-sim reset-sim flat-timing clock-report flat-lvs
+own-checks: cell-mix scan-sim reset-sim flat-timing clock-report flat-lvs
 
-own-checks-selftest: scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-report-selftest flat-lvs-selftest
+own-checks-selftest: cell-mix-selftest scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-report-selftest flat-lvs-selftest
+
+# Hold-buffer area, SLVT share and utilization of each level's final database
+CELL_MIX_STREAM_DB ?= $(CHECKS_STREAM_RESULTS)/6_final.odb
+CELL_MIX_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+cell-mix:
+	@mkdir -p $(CHECKS_BUILD)/cell_mix
+	ODB=$(CELL_MIX_STREAM_DB) openroad -no_init -exit scripts/cell_mix.tcl | tee $(CHECKS_BUILD)/cell_mix/gso_stream.log
+	ODB=$(CELL_MIX_TOP_DB) openroad -no_init -exit scripts/cell_mix.tcl | tee $(CHECKS_BUILD)/cell_mix/gso_top.log
+	@grep -q "^cell_mix: PASS" $(CHECKS_BUILD)/cell_mix/gso_stream.log && grep -q "^cell_mix: PASS" $(CHECKS_BUILD)/cell_mix/gso_top.log
+
+# A database whose hold buffers lie inside modules must count them: with the
+# partition's buffers (all inside its modules) and a limit of 1% the check must fail
+cell-mix-selftest:
+	@mkdir -p $(CHECKS_BUILD)/cell_mix_selftest
+	@echo "Cell mix self-test: the partition's hold buffers against a 1% limit must fail"
+	@if ODB=$(CELL_MIX_STREAM_DB) HOLD_LIMIT_PCT=1 openroad -no_init -exit scripts/cell_mix.tcl \
+		> $(CHECKS_BUILD)/cell_mix_selftest/cell_mix.log 2>&1; then \
+		echo "Cell mix self-test: passed a 1% hold-buffer limit"; exit 1; fi
+	@grep "^cell_mix: FAIL hold buffers over the limit" $(CHECKS_BUILD)/cell_mix_selftest/cell_mix.log
+	@echo "Cell mix self-test: failed as expected"
 
 # Scan shift through every chain, the partition first
 scan-sim:

@@ -74,14 +74,22 @@ export FASTROUTE_TCL = $(FLOW_TOP_DIR)/fastroute.tcl
 export PRE_CTS_TCL = $(FLOW_TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold margin as in the partition: with each corner's parasitics read on their
+# own, the flow's final hold is within a few ps of sign-off's, and the last
+# misses are mended by ECO. At 10 ps the tree's repair took 12.0% of the
+# cell area in hold buffers (run record top_cts_4), over the 10% limit.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Partition flops' mean latency behind its clock pin at SS and FF, in ps, with the pin driven ideally,
-# from the partition's second pass. The views' max_clock_tree_path reads about 40 ps less and is not
+# measured on the four-column partition at global route (323.7 and 194.5 ps). The views' max_clock_tree_path reads about 40 ps less and is not
 # the flops' mean. Left empty, the flow takes the latency from the partition's slow and fast views.
-export PARTITION_CLOCK_LATENCY ?= 318
-export PARTITION_CLOCK_LATENCY_FAST ?= 191
+export PARTITION_CLOCK_LATENCY ?= 324
+export PARTITION_CLOCK_LATENCY_FAST ?= 195
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl
+
+# Global routing: repeaters on long wires first, at most TOP_MAX_WIRE_LENGTH um
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP_DIR)/pre_global_route.tcl
+export TOP_MAX_WIRE_LENGTH ?= 150

@@ -209,37 +209,86 @@ proc report_clock {stage} {
 }
 report_clock built
 
-# Bring early leaves of the top tree up to the top sinks' mean at the slow corner. The tree
-# builder leaves the broadcast copies in the margins and channels on short branches, about
-# 70 ps before the rest, which would use up most of the core domain's skew budget.
-lassign [arrival_figures $::top_sinks] top_mean
+# Level the top tree's leaves to its late end at the slow corner. The tree builder
+# branches from the die centre inside the column channel, so the leaves in the
+# east strip's far corners come about 85 ps after the median leaf (the output
+# stages' port registers among them), while the broadcast copies in the margins
+# come early. Held to the mean, such a spread leaves hold misses across the
+# output stages that repair cannot close, and port registers far from the mean
+# that the port budgets count from. Every leaf whose mean lies more than 8 ps
+# before the target gets a chain of delay buffers in front of its input. The
+# target is the latest leaf's mean less 10 ps, at most TOP_LEVEL_CAP ps, so
+# that the partitions' flops behind their pins stay inside the insertion limit.
+# The chains are inserted in two passes, each measured once, since one
+# estimate of the whole top per buffer would take most of an hour.
+set ::level_cap [expr {[info exists ::env(TOP_LEVEL_CAP)] ? $::env(TOP_LEVEL_CAP) : 540.0}]
 sta::worst_slack_cmd max
 foreach pin $::top_sinks {
   set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
   set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend leaf_sinks([[$iterm getInst] getName]) $pin
+      lappend ::leaf_sinks([[$iterm getInst] getName]) $pin
     }
   }
 }
-set raised 0
-foreach leaf [lsort [array names leaf_sinks]] {
-  set master [[[$block findInst $leaf] getMaster] getName]
-  lassign [arrival_figures $leaf_sinks($leaf)] leaf_mean
-  if {$leaf_mean > $top_mean - 20.0} {
-    continue
-  }
+proc leaf_input {leaf} {
+  set master [[[[ord::get_db_block] findInst $leaf] getMaster] getName]
   if {[string match BUF* $master]} {
-    delay_branch $leaf [expr {$top_mean - $leaf_mean - 5.0}]
+    return A
   } elseif {[string match ICG* $master]} {
-    delay_branch $leaf [expr {$top_mean - $leaf_mean - 5.0}] CLK GCLK
-  } else {
+    return CLK
+  }
+  return ""
+}
+proc leaf_means {} {
+  set means {}
+  foreach leaf [lsort [array names ::leaf_sinks]] {
+    lassign [arrival_figures $::leaf_sinks($leaf)] mean
+    dict set means $leaf $mean
+  }
+  return $means
+}
+proc chain_delay_buffers {leaf count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [leaf_input $leaf]
+  set location [lmap c [[$block findInst $leaf] getLocation] {expr {double($c) / $dbu}}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [get_full_name [get_nets -of_objects [get_pins $leaf/$input]]]
+    insert_buffer -net $net -load_pins [list $leaf/$input] -buffer_cell $::delay_buffer -location $location \
+      -buffer_name clk_delay -net_name clk_delay
+  }
+}
+set means [leaf_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set target [expr {min($latest - 10.0, $::level_cap)}]
+puts [format "post_cts: leaves' means %.1f to %.1f ps at SS, target %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] $latest $target]
+# A BUFx2 in front of a leaf adds about 23 ps at SS, each further one about 17.5
+set raised 0
+set added 0
+dict for {leaf mean} $means {
+  if {$mean > $target - 8.0 || [leaf_input $leaf] == ""} {
     continue
   }
+  set count [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
+  chain_delay_buffers $leaf $count
   incr raised
+  incr added $count
 }
-puts "post_cts: $raised early leaves raised towards the top sinks' mean of [format %.1f $top_mean] ps"
+estimate_parasitics -placement
+set means [leaf_means]
+set topped 0
+dict for {leaf mean} $means {
+  if {$mean < $target - 9.0 && [leaf_input $leaf] != ""} {
+    chain_delay_buffers $leaf [expr {max(1, int(round(($target - $mean) / 17.5)))}]
+    incr topped
+  }
+}
+estimate_parasitics -placement
+set means [leaf_means]
+puts [format "post_cts: %d leaves raised with %d delay buffers, %d topped up; leaves' means now %.1f to %.1f ps at SS" \
+  $raised $added $topped [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 report_clock leveled
 
 # Land the partition sinks' mean on the top sinks' mean. The partition's own

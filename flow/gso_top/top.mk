@@ -18,10 +18,10 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_VARIANT)
 TOP_IMAGE ?= $(TOP_WORK)/gso_top_place.png
 
-# Partition's fast view, and its copy with 40 ps of hold margin on the crossings until its views are final
+# Partition's fast view, and its copy with 20 ps of hold margin on the crossings: the routed latency may differ from the measured one by a few ps, and hold inside a block reads 4 to 6 ps worse in flat timing than alone
 TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
-TOP_CROSSING_HOLD_MARGIN ?= 40
+TOP_CROSSING_HOLD_MARGIN ?= 20
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-groute top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
