@@ -20,7 +20,7 @@ STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/base
 
 include flow/gso_top/top.mk
 
-.PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-clock stream-views \
+.PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-eco stream-clock stream-views \
 	stream-handoff stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
 
 # Run-time copies of kit views
@@ -50,6 +50,17 @@ stream-route: kit
 
 stream-final: kit
 	$(STREAM_FLOW) finish
+
+# ECO round on the routed partition (flow/gso_stream/eco.tcl): slew, setup and
+# hold repair with extracted parasitics, the changed nets and any nets named in
+# STREAM_ECO_NETS routed again, then the final report and the GDS once more.
+# Run record stream_route_1 routed again the four nets that sign-off found
+# without full parasitics; their cause was a port buffer's name, which scan.tcl
+# no longer gives, so a new build names none.
+STREAM_ECO_NETS ?=
+stream-eco: stream-final
+	$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)"
+	$(STREAM_FLOW) do-6_report do-gds
 
 # Clock latency from the clock port to the sinks, one session a corner, from
 # the routed and extracted partition. The port has no driving cell, as in the
@@ -86,7 +97,7 @@ stream-views:
 # Hand-off views of the routed partition: abstract, timing models, netlist,
 # parasitics, constraints and GDS
 HANDOFF = $(BUILD)/handoff
-stream-handoff: stream-final stream-clock
+stream-handoff: stream-eco stream-clock
 	$(MAKE) --no-print-directory stream-views STREAM_VIEW_STAGE=6_final STREAM_VIEW_PROPAGATED=1 \
 		STREAM_VIEW_SPEF=$(CURDIR)/$(STREAM_RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF)

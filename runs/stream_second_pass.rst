@@ -200,7 +200,7 @@ from the same netlist (8 threads), with every other setting as above:
    * - Hold WNS after repair at global route
      - +5.0 ps
      - +5.0 ps
-   * - Hold buffers (``scripts/cell_mix.tcl``)
+   * - Hold buffers (``scripts/cell_mix.tcl``; see the correction below)
      - 1.22%
      - 1.91%
    * - SLVT share
@@ -225,3 +225,12 @@ partition were not made. The partition views that the top's runs used were
 written from the clock-tree database of the three-high floorplan. The pins and
 band are the same in the new floorplan, and the views were written again from its
 clock-tree database after the top's last run (run record top_cts_3).
+
+Correction
+----------
+
+The hold-buffer figures above came from a version of ``scripts/cell_mix.tcl``
+that counted only buffers at the top of the hierarchy and missed those inside
+modules. Counted again with the corrected script, the four-column database at
+global route holds 3,360 hold buffers, 4.70% of the standard-cell area (run
+record top_cts_4). The three-high figure was not counted again.

@@ -67,3 +67,11 @@ Not run
 -------
 
 Global and detailed routing, the GDS and sign-off of this database.
+
+Correction
+----------
+
+The hold-buffer figure of this run came from a version of
+``scripts/cell_mix.tcl`` that missed hold buffers inside modules. Counted again,
+this database holds 8,497 hold buffers, 11.5% of the standard-cell area, over
+the limit (run record top_cts_4).

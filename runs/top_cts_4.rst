@@ -96,3 +96,22 @@ layer script set no clock layers, so clock nets could take M2 and M3, where the
 tree's repair had estimated them on M5. The run was stopped during hold repair;
 its successor routes clock nets on M4 to M7, as the platform's script does, and
 takes the partition's hold margin of 5 ps.
+
+Variant p8: the partition's hold margin, clocks on M4 and up
+------------------------------------------------------------
+
+The same placement was given the tree again with a hold margin of 5 ps (was
+10) and the clock layers set for global routing (variant p8):
+
+.. code-block:: text
+
+   post_cts: repaired slow top sinks  6730, mean  541.4 ps,  525.9 to  560.8 ps
+   post_cts: repaired slow port registers  1163,  -15.5 to  +14.6 ps about the mean
+   post_cts: repaired fast top sinks  6730, mean  346.3 ps,  306.3 to  375.8 ps
+   post_cts: repaired fast port registers  1163,   -9.9 to  +29.5 ps about the mean
+   worst slack max -50.0
+   worst slack min -8.0
+   cell_mix: hold buffers 7488, area 545.9 um2 (9.89% of standard-cell area, limit 10.0%)
+
+Its global route (run record top_route_2) shows that the tree's placement
+estimate does not hold once the clock nets are routed.

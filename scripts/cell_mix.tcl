@@ -20,6 +20,7 @@ set lvt_count 0
 set rvt_count 0
 set macro_area 0.0
 set fixed_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -32,7 +33,12 @@ foreach inst [$block getInsts] {
 
   # Leave fill, decap and taps out of the logic count, but not out of utilization
   if {[string match "CORE_SPACER" $type] || [string match "CORE_WELLTAP" $type] || [string match "*FILLER*" $name] || [string match "DECAP*" $name] || [string match "TAPCELL*" $name]} {
-    set fixed_area [expr {$fixed_area + $area}]
+    # Filler and decap fill the rows after routing and count in no utilization
+    if {[string match "*FILLER*" $name] || [string match "DECAP*" $name] || [string match "CORE_SPACER" $type]} {
+      set fill_area [expr {$fill_area + $area}]
+    } else {
+      set fixed_area [expr {$fixed_area + $area}]
+    }
     continue
   }
   incr cell_count
@@ -65,7 +71,7 @@ if {$cell_count == 0} {
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set slvt_pct [expr {100.0 * $slvt_count / $cell_count}]
 
-puts [format "cell_mix: standard cells %d, area %.1f um2 (fill, decap, taps %.1f um2 apart)" $cell_count $cell_area $fixed_area]
+puts [format "cell_mix: standard cells %d, area %.1f um2 (taps %.1f um2 and fill %.1f um2 apart)" $cell_count $cell_area $fixed_area $fill_area]
 puts [format "cell_mix: LVT %d, RVT %d, SLVT %d (%.1f%% of cells, limit %.1f%%)" $lvt_count $rvt_count $slvt_count $slvt_pct $slvt_limit]
 puts [format "cell_mix: hold buffers %d, area %.1f um2 (%.2f%% of standard-cell area, limit %.1f%%)" $hold_count $hold_area $hold_pct $hold_limit]
 puts [format "cell_mix: core %.1f um2, macros %.1f um2, utilization %.1f%%" $core_area $macro_area $utilization]

@@ -73,13 +73,8 @@ from = ["ring_rst_n_q"]
 to = ["*u_ring_reset_sync*"]
 modes = ["func"]
 reason = "the registered ring reset reaches the core domain only through its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n_q"]
-to = ["*u_ring_reset_sync*"]
-modes = ["shift"]
-reason = "in scan shift the reset flop carries chain data, which no function uses"
+# Sign-off does not search the shift mode for crossings (its note in the first
+# routed run), so an entry for that mode matched nothing and failed.
 
 # Four-phase handshakes of the configuration and status crossings
 [[crossing]]

@@ -46,12 +46,7 @@ scheme = "synchroniser"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized in their own clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the reset pins are held inactive by the tester during scan shift"
+# Sign-off does not search the shift mode for crossings, so no entry names it.
 
 # Four-phase handshakes of the status crossing of the top's ring node
 [[crossing]]

@@ -93,3 +93,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl
 # Global routing: repeaters on long wires first, at most TOP_MAX_WIRE_LENGTH um
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP_DIR)/pre_global_route.tcl
 export TOP_MAX_WIRE_LENGTH ?= 150
+# No repair at global route. With global-route parasitics the tree's sinks come
+# 47 ps later on the mean and up to 134 ps later than its placement estimate
+# (run record top_route_2), and hold repair on the 2,826 endpoints that this
+# leaves took about one buffer a minute. The misses are judged at sign-off and
+# belong to a tree balanced on routed parasitics, not to hold buffers.
+export SKIP_INCREMENTAL_REPAIR = 1

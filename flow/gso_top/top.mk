@@ -45,13 +45,20 @@ $(TOP_MARGIN_LIB): $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW_DIR)/hold_margin_view.py
 top-cts: top-place
 	$(TOP_ORFS) cts
 
-# Route globally with repair at both corners, then in detail, and fill the rows
+# Route globally, then in detail, and fill the rows; the detailed route runs
+# at TOP_ROUTE_THREADS, a fixed count, so that it repeats exactly
+TOP_ROUTE_THREADS ?= 12
 top-route: top-cts
-	$(TOP_ORFS) route
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final report and the GDS, merged with the partition's
+# Scan-out buffers without brackets in their names, final report, and the GDS
+# merged with the partition's
 top-final: top-route
-	$(TOP_ORFS) finish
+	RENAME_DB=$(TOP_RESULTS)/5_route.odb RENAME_OUT=$(TOP_RESULTS)/5_route.odb \
+		openroad -no_init -exit $(TOP_PROJECT)/flow/scripts/rename_drivers.tcl
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-finish
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-gds
 
 # Report timing, strip utilization, hold buffers and Vt mix of the placed and repaired top
 top-place-report: top-place

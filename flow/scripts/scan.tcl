@@ -127,7 +127,9 @@ proc scan_drive_port {port net near} {
   # Add a buffer where the port still comes from a tie cell
   if {$input eq ""} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set buffer [odb::dbInst_create $block $master ${port}_driver]
+    # No brackets in the name: scan_out[0]_driver came out escaped in the SPEF
+    # and matched no instance
+    set buffer [odb::dbInst_create $block $master [regsub -all {\[([0-9]+)\]} $port {_\1}]_driver]
     if {$driver ne ""} {
       $driver disconnect
     }

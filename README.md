@@ -9,20 +9,23 @@ files, merge the lanes in API order, expand strips into lists and pack the
 declared components into 128-bit beats. The target is ASAP7 at 943 ps
 (1.06 GHz at SS, 0.63 V, 100 C).
 
-<img src="doc/images/gso_stream_place.png" alt="Placed stream partition" width="220">
+<img src="doc/images/gso_stream_route.png" alt="Routed stream partition" width="220">
 
-The picture shows the placed partition: four columns of two register files in
-the south-west (MY, pins east), the lane pins on the west edge and the stream
-output on the east edge, both inside the band kept for the top along the north
-edge.
+The picture shows the routed partition (filled rows): four columns of two
+register files in the south-west (MY, pins east), the lane pins on the west
+edge and the stream output on the east edge, both inside the band kept for the
+top along the north edge.
 
-**Status: not signed off.** The RTL is frozen (see below). Both levels are
-placed at full size on the designed floorplan, with clock trees, and route
-globally without overflow. Neither level has a detailed route, a GDS or a full
-sign-off run yet. The partition's detailed route stalled beside register files
-that reached into the top's band, and its floorplan now keeps them below it (not
-yet routed in detail). The top's hold is not closed within its hold-buffer limit.
-`signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The RTL is frozen (see below). The partition is
+routed in detail without violations, streamed to GDS and given its hand-off
+views, and `signoff run` has run on it in full (SIGNOFF FAIL, run record
+stream_route_1): routing, DRC, LVS, parasitics, power and drop pass; slack,
+clocks, slew and the RTL comparison fail. The top is placed with its clock tree
+and routed globally without overflow; its detailed route was running when this
+was written, so the top has no GDS and no full sign-off run yet. The top's
+tree, levelled on placement estimates, comes up to 134 ps later once its
+clock nets are routed (run record top_route_2). `signoff/pending` lists every
+open item with its figure.
 
 ## Targets and results
 
