@@ -230,4 +230,5 @@ named by its plusargs, and a sign-off check by its group.
        rest crossing between the files and the band. The plan's drop text said
        four gaps where there are eight (corrected).
      - the floorplan check in CI (register files below the band), global route of
-       run record stream_second_pass; detailed routing not yet run
+       run record stream_second_pass, detailed route of run record
+       stream_route_1 (no violation left after eight iterations)

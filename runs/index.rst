@@ -180,3 +180,39 @@ the standard-cell area without macros.
      - not run
      - not run
      - 5,404
+   * - top_cts_4 (variant p7, leaves levelled to the late end)
+     - gso_top
+     - stock tree, partition trunk, levelling, repair (hold margin 10 ps)
+     - -47.3
+     - -6,044
+     - -10.8
+     - not run
+     - not run
+     - 5,653
+   * - top_cts_4 (variant p8, hold margin 5 ps)
+     - gso_top
+     - stock tree, partition trunk, levelling, repair
+     - -50.0
+     - -5,926
+     - -8.0
+     - 0 (top_route_2)
+     - not run
+     - 5,522
+   * - stream_route_1
+     - gso_stream
+     - detailed route, GDS, hand-off views, full sign-off run (SIGNOFF FAIL)
+     - -27.7 (sign-off, SS)
+     - -34
+     - -19.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,656
+   * - top_route_2
+     - gso_top
+     - global route with repair (stopped in hold repair), then without repair and detailed route
+     - -66.5 (global route, after setup repair)
+     - not measured
+     - -122.6 (global route, before hold repair)
+     - 0
+     - see the record
+     - not measured
