@@ -116,14 +116,17 @@ the placed top exist, and the measured values will replace them here.
      - clock pin to every sink, one value for all four, from the routed and
        extracted partition
      - 200 ps
-     - 318.4 ps mean at the flops at SS (299.5 to 344.5 ps) and 190.8 ps at
-       FF, with the pin driven ideally, on the globally routed database of run
-       record stream_second_pass; not yet routed
+     - routed and extracted, with the pin driven ideally (run record
+       stream_route_1): 343.2 ps mean at the flops at SS (298.1 to 474.2 ps)
+       and 212.0 ps at FF (181.1 to 334.0 ps); on the globally routed database
+       (run record stream_second_pass) it was 323.7 ps (299 to 349 ps) at SS
    * - top port to partition clock pin
      - equal within 15 ps at the four pins, within 595 ps minus the partition
        latency
      - 395 ps at most
-     - not yet measured
+     - 223.7 ps at SS, the four pins within 0.4 ps, after the tree with
+       placement estimates (run record top_cts_4); with the partition's routed
+       474.2 ps behind the pin that is 698 ps, over 595 ps
    * - top sink mean
      - within 20 ps of the partitions' sink mean
      -
@@ -132,7 +135,8 @@ the placed top exist, and the measured values will replace them here.
 The partition's timing views assume these budgets. If you re-route a partition,
 take its latency from the new routed and extracted views, and rebalance the top's
 branches to the partition clock pins before you time the top again. Until the
-final views exist, the crossings keep at least 40 ps of hold margin.
+final views exist, the crossings keep at least 20 ps of hold margin (40 ps
+before run record top_cts_4).
 
 Clock and reset pins
 --------------------

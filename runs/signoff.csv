@@ -9,6 +9,7 @@ gso_stream,exceptions,8
 gso_stream,hold_slack_ns,-0.019064
 gso_stream,max_delays_ns,0.943
 gso_stream,period_ns,0.943
+gso_stream,power_mw,40.3662
 gso_stream,setup_slack_ns,-0.027712
 gso_stream,synth_cells,33479
 gso_stream,timed_endpoints,31964

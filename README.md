@@ -37,34 +37,43 @@ so it is an estimate.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained workload | at least 4000 beats per kcycle | 4000 | CI sign-off run, `--only lock,design,bench,mutants,coverage` | `8898f4a` |
-| One-beat vertex latency | at most 11 cycles | 10 | CI sign-off run | `8898f4a` |
-| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +25.5 ps after the tree and repair at global route | stream_second_pass (four columns of two) | `4e36608` |
-| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.0 ps after repair at global route | stream_second_pass | `4e36608` |
-| Top setup at SS | WNS at least 0 | -138.5 ps after repair at global route (a shift path to `u_stream1/scan_in[0]`) | top_route_1 | `4e36608` |
-| Top hold at FF | WNS at least 0 | about -130 ps on the order copies' shift hops at global route | top_route_1 | `4e36608` |
-| Clock insertion, port to any sink | at most 595 ps | top sinks 456 to 547 ps at SS; partition pins 144 ps plus its flops 299 to 349 ps behind the pin | top_cts_2, stream_second_pass | `4e36608` |
-| Clock skew across the core domain, flat | at most 100 ps | not measured flat; the top's own sinks spread 91 ps at SS and 106 ps at FF | top_cts_2 | `4e36608` |
-| Hold buffers | under 10% of standard-cell area | partition 1.9%; top 17.6% with chains by location, 9.8% with chains by clock net but hold repair stopped at -72.2 ps | stream_second_pass, top_cts_2, top_cts_3 | `4e36608` |
-| SLVT share | at most 35% of cells | partition 14.6%, top 9.8% | stream_second_pass, top_cts_3 | `4e36608` |
-| Partition utilization at the start | 52%, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 57.1% at global route | stream_second_pass | `4e36608` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.32% (VDD) and 0.40% (VSS), flow estimate at global route; top not analysed | stream_second_pass (four columns of two) | `4e36608` |
+| Sustained workload | at least 4000 beats per kcycle | 4000 | partition sign-off run (bench, through the top) | `cfa64ff` |
+| One-beat vertex latency | at most 11 cycles | 10 | partition sign-off run | `cfa64ff` |
+| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | -27.7 ps, 3 endpoints (routed, sign-off) | stream_route_1 | `cfa64ff` |
+| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | -19.1 ps, 264 endpoints; outputs -9.6 ps (routed, sign-off) | stream_route_1 | `cfa64ff` |
+| Top setup at SS | WNS at least 0 | -50.0 ps after the tree (placement parasitics); -66.5 ps at global route after setup repair | top_cts_4, top_route_2 | `bb42f73` |
+| Top hold at FF | WNS at least 0 | -8.0 ps after the tree (placement parasitics); -93.2 to -122.6 ps at global route | top_cts_4, top_route_2 | `bb42f73` |
+| Clock insertion, port to any sink | at most 595 ps | top sinks 526 to 561 ps at SS (placement parasitics), up to 678 ps at global route; partition pins 224 ps plus its flops 298 to 474 ps behind the pin (routed) | top_cts_4, top_route_2, stream_route_1 | `bb42f73`, `cfa64ff` |
+| Clock skew across the core domain, flat | at most 100 ps | not measured flat; the routed partition spreads 176 ps behind its pin, the top's own sinks 35 ps at SS on placement parasitics and 137 ps at global route | stream_route_1, top_cts_4, top_route_2 | `cfa64ff` |
+| Port registers about the mean | within 47 ps | top -15.5 to +14.6 ps at SS, -9.9 to +29.5 ps at FF (placement parasitics) | top_cts_4 | `bb42f73` |
+| Hold buffers | under 10% of standard-cell area | partition 4.70% (routed); top 9.89% after the tree | stream_route_1, top_cts_4 | `cfa64ff`, `bb42f73` |
+| SLVT share | at most 35% of cells | partition 14.6% (routed), top 9.3% | stream_route_1, top_cts_4 | `cfa64ff` |
+| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 57.1% routed without fill | stream_route_1 | `cfa64ff` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.62% (4.3 mV at 40.4 mW, routed, sign-off's ir over its M6 pins); top not analysed | stream_route_1 | `cfa64ff` |
 | Cells | ceilings 46,000 and 24,000 (estimates 23,000 and 12,000) | partition 33,479, top 22,358 at synthesis | stream_first_pass, top_place_2 | `2117b5d` |
 | Top die | from the partition's 52% start | 267.678 x 326.160 um (87,306 um2) | top_place_4 | `4e36608` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
 | Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `8898f4a` |
 
-RTL freeze: the RTL is frozen as of commit `59f7ce0`, its last change. The runs since then called
-for no RTL change, and a later change needs a reason from a report, a review or
-a failing test. CI judges coverage from the freeze on.
+RTL freeze: the RTL is frozen as of commit `59f7ce0`, its last change. No run
+since then has called for an RTL change; sign-off's comparison of the routed
+partition with the RTL fails on 1,634 of 7,397 registers (27 with a
+counterexample, the rest unmatched), which is not yet diagnosed (`signoff/pending`). A later change needs a reason from a
+report, a review or a failing test. CI judges coverage from the freeze on.
 
-Open: detailed routing of the partition on its new floorplan, then its GDS,
-hand-off views and full sign-off run. The top's chains stitched by clock net halve its
-hold buffers to 9.8%, but its hold repair stopped at -72.2 ps and some port
-registers lie 84 ps after the mean (run record top_cts_3); it has not been routed
-in detail. Flat timing, the flat clock report and flat LVS have not run
-on final data (flat LVS has no ASAP7 deck to run with). `signoff/pending` lists
-each item.
+Open, each in `signoff/pending` with its figure:
+
+- Partition: slack, clock slew at sinks and pin slew after routing, all from
+  lane 0's slot trees and the register files' clock gates, whose routed wires
+  between the register files run long. The ECO round `make stream-eco`
+  repairs them with extracted parasitics; its detailed route stopped on
+  DRT-1231 (a pin without an access point) and is not finished.
+- Top: its tree, levelled on placement estimates, is unbalanced once routed
+  (up to 134 ps later at global route); it has to be levelled again on routed
+  clock parasitics before hold repair. Its detailed route, GDS and full
+  sign-off run are not finished.
+- Flat timing and the flat clock report need the top's final netlist and SPEF;
+  flat LVS has no ASAP7 deck to run with.
 
 ## Using the repository
 
@@ -80,7 +89,9 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make stream-ir` | the flow's static drop estimate of a partition stage |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs (with `--record`) and the project's own checks; it takes hours and runs outside CI |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
-| `make own-checks` | scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
+| `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database, and its hand-off views |
+| `make top-route`, `make top-final` | the top's global and detailed route, then its final report and the GDS merged with the partition's |
+| `make own-checks` | hold-buffer, SLVT and utilization figures, scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
 
 Build products go to `build/`, which is not part of the repository.
 
