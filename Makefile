@@ -81,7 +81,7 @@ stream-ir:
 	grep -A9 "IR report" $(BUILD)/ir/gso_stream_$(STREAM_IR_STAGE).log
 
 # Partition views for the top: the abstract, then one timing model a session
-# for each corner, from the stage in STREAM_VIEW_STAGE
+# for each corner (slow, fast and typical, which sign-off reads at the top), from the stage in STREAM_VIEW_STAGE
 VIEWS = $(BUILD)/views
 STREAM_VIEW_STAGE ?= 3_place
 STREAM_VIEW_SPEF ?=
@@ -93,6 +93,7 @@ stream-views:
 	$(STREAM_VIEW) VIEW=lef RUN_LOG_NAME_STEM=views_lef
 	$(STREAM_VIEW) VIEW=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(STREAM_VIEW) VIEW=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(STREAM_VIEW) VIEW=typical CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 
 # Hand-off views of the routed partition: abstract, timing models, netlist,
 # parasitics, constraints and GDS
@@ -101,7 +102,7 @@ stream-handoff: stream-eco stream-clock
 	$(MAKE) --no-print-directory stream-views STREAM_VIEW_STAGE=6_final STREAM_VIEW_PROPAGATED=1 \
 		STREAM_VIEW_SPEF=$(CURDIR)/$(STREAM_RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF)
-	cp $(VIEWS)/gso_stream.lef $(VIEWS)/gso_stream_slow.lib $(VIEWS)/gso_stream_fast.lib $(HANDOFF)/
+	cp $(VIEWS)/gso_stream.lef $(VIEWS)/gso_stream_slow.lib $(VIEWS)/gso_stream_fast.lib $(VIEWS)/gso_stream_typical.lib $(HANDOFF)/
 	cp $(STREAM_RESULTS)/6_final.v $(HANDOFF)/gso_stream.v
 	cp $(STREAM_RESULTS)/6_final.spef $(HANDOFF)/gso_stream.spef
 	cp $(STREAM_RESULTS)/6_final.gds $(HANDOFF)/gso_stream.gds

@@ -49,3 +49,31 @@ Route without repair
 The run was repeated with ``SKIP_INCREMENTAL_REPAIR = 1`` (global route 19
 minutes, no overflow) and routed in detail at 12 threads, so that the first
 full sign-off run judges this tree as it is.
+
+Detailed route and GDS
+~~~~~~~~~~~~~~~~~~~~~~
+
+Violations after each iteration: 12,468, 1,491, 709, 13, 4, 4, 0, in 1 h 14 min
+at 12 threads (18.9 GB at its peak). The scan-out port buffers were renamed as
+in the partition (``rename_drivers.tcl``), then the final report ran and the
+GDS was merged with the partition's hand-off GDS (30 minutes in all).
+
+.. code-block:: text
+
+   cell_mix: standard cells 36952, area 5557.4 um2 (taps 223.4 um2 and fill 16685.7 um2 apart)
+   cell_mix: LVT 13817, RVT 19702, SLVT 3433 (9.3% of cells, limit 35.0%)
+   cell_mix: hold buffers 7488, area 545.9 um2 (9.82% of standard-cell area, limit 10.0%)
+   cell_mix: core 86027.8 um2, macros 59086.3 um2, utilization 75.4%
+
+The utilization counts the four partitions and the order register files as
+macros.
+
+The first sign-off run stopped at once: the top's hand-off lacked a typical
+timing view of the partition, which sign-off asks for (now written by
+``make stream-views``), and Yosys refused the final netlist, because
+``insert_buffer`` had given 2,678 delay buffers and nets the same names
+(``clk_delay<N>``), and the trunk's split buffer and its net one name. The
+nets were renamed in ``6_final.odb`` and ``6_1_fill.odb`` without a change of
+geometry (``rename_drivers.tcl``), and ``post_cts.tcl`` now names them apart. The
+flow's ``6_final.v`` and ``6_final.spef`` were not made again, so they keep the
+old net names; flat timing read them as a pair.

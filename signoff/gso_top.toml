@@ -32,7 +32,7 @@ lib = { slow = "build/flow/kit/fakeregfile_128x64.lib", typical = "build/flow/ki
 name = "gso_stream"
 lef = "build/flow/handoff/gso_stream.lef"
 gds = "build/flow/handoff/gso_stream.gds"
-lib = { slow = "build/flow/handoff/gso_stream_slow.lib", fast = "build/flow/handoff/gso_stream_fast.lib" }
+lib = { slow = "build/flow/handoff/gso_stream_slow.lib", typical = "build/flow/handoff/gso_stream_typical.lib", fast = "build/flow/handoff/gso_stream_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

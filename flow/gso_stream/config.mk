@@ -34,6 +34,8 @@ export ADDER_MAP_FILE :=
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical corner, for the typical timing view that sign-off reads at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl

@@ -99,7 +99,7 @@ proc delay_branch {driver delay {input A} {output Y}} {
   while {[dict get [corner_arrivals $pin] slow] - $start < $delay - 6.0 && $added < 24} {
     set net [get_full_name [get_nets -of_objects [get_pins $driver/$input]]]
     insert_buffer -net $net -load_pins [list $driver/$input] -buffer_cell $::delay_buffer -location $location \
-      -buffer_name clk_delay -net_name clk_delay
+      -buffer_name clk_delay -net_name clk_delay_net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     incr added
@@ -127,15 +127,15 @@ set column_x(1) [expr {$east_x + $partition_width / 2}]
 set split_x [expr {($column_x(0) + $column_x(1)) / 2}]
 trunk_buffer [$clock_net getName] $partition_pins [expr {$core_inset + 1.0}] $channel_middle clk_partition_root clk_partition_trunk
 trunk_buffer clk_partition_trunk $partition_pins [expr {$split_x / 2}] $channel_middle clk_partition_repeat clk_partition_repeated
-trunk_buffer clk_partition_repeated $partition_pins $split_x $channel_middle clk_partition_split clk_partition_split
+trunk_buffer clk_partition_repeated $partition_pins $split_x $channel_middle clk_partition_split clk_partition_split_net
 foreach column {0 1} {
-  trunk_buffer clk_partition_split $column_pins($column) $column_x($column) $channel_middle clk_tap_column$column clk_column$column
+  trunk_buffer clk_partition_split_net $column_pins($column) $column_x($column) $channel_middle clk_tap_column$column clk_column$column
 }
 
 # Route the partition trunk without the clock's non-default rule, which
 # insert_buffer copies from the pin's net. With double spacing the router finds
 # no access point on the partitions' 24 nm clock pins (DRT-0073).
-foreach name {clk_partition_trunk clk_partition_repeated clk_partition_split clk_column0 clk_column1} {
+foreach name {clk_partition_trunk clk_partition_repeated clk_partition_split_net clk_column0 clk_column1} {
   [$block findNet $name] setNonDefaultRule NULL
 }
 
@@ -257,7 +257,7 @@ proc chain_delay_buffers {leaf count} {
   for {set i 0} {$i < $count} {incr i} {
     set net [get_full_name [get_nets -of_objects [get_pins $leaf/$input]]]
     insert_buffer -net $net -load_pins [list $leaf/$input] -buffer_cell $::delay_buffer -location $location \
-      -buffer_name clk_delay -net_name clk_delay
+      -buffer_name clk_delay -net_name clk_delay_net
   }
 }
 set means [leaf_means]
