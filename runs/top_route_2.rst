@@ -77,3 +77,34 @@ nets were renamed in ``6_final.odb`` and ``6_1_fill.odb`` without a change of
 geometry (``rename_drivers.tcl``), and ``post_cts.tcl`` now names them apart. The
 flow's ``6_final.v`` and ``6_final.spef`` were not made again, so they keep the
 old net names; flat timing read them as a pair.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/gso_top.toml --record`` (8 cores) ran on the routed top
+with the partition's hand-off views. It was ended when this pass closed, before
+its DRC finished; the checks that had ended:
+
+.. code-block:: text
+
+   PASS  lock placement size design grid structure equiv parasitics corners rtl macros
+   PASS  bench gatesim coverage exceptions constrained sdc lvs mutants
+   FAIL  electrical  slew/func/SS: 1684 pins over; worst u_out3/g_entry[4].stored[31]$_DFF_P_/D 1.259 ns (at most 0.32)
+                     capacitance/func/SS: 50 pins over; worst u_broadcast.in_data[1518]$_DFF_P_/QN 66.72 fF (at most 46.08)
+   OPEN  slack       setup/func/SS: -0.4612 ns, scan_in[0] to u_out1/g_entry[3].stored[129]$_DFF_P_/SI; 546 of 16532 endpoints miss
+                     output_setup/func/SS: -0.12791 ns, u_stream2/scan_out[0] to scan_out[6]
+                     hold/func/FF: -0.24739 ns, u_lane3.beat_data[81]$_DFF_P_/QN to u_broadcast.in_data[1489]$_DFF_P_/D; 1588 of 16527 endpoints miss
+   OPEN  clocks      port_skew/func/SS/core_clk: 0.10303 ns (at most 0.04715), u_lane0.reservations[0]$_SDFF_PP0_/CLK at 0.6746, mean 0.5716; 420 of 1165 port registers over
+   FAIL  crossings   unlisted/func: u_reset.u_ring_sync.q (ring_clk) to u_ring_node.u_ring_reset_sync.meta (core_clk)
+   ERROR power       power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+   FAIL  routing     fail pending/*: nothing fails under the pending row gso_top:routing: remove the row
+
+Mended in the configuration after the run: the crossing has an entry (the
+ring-domain reset enters the core domain through the ring node's reset
+synchronizer), the power setting gives each partition its own sign-off power
+(40.4 mW) in place of its register files, and the routing row is gone from the
+pending list. The slack, clock and electrical misses stand: the tree is
+unbalanced once routed (see above), and without repair after global route
+the long nets keep their slews. The flow's own drop estimate in its final
+report, with the platform's default bump pattern rather than the declared
+bumps, reads 4.89% on VDD and 5.95% on VSS at SS.

@@ -48,6 +48,15 @@ modes = ["func"]
 reason = "asynchronous reset pins, synchronized in their own clock domain"
 # Sign-off does not search the shift mode for crossings, so no entry names it.
 
+# The ring reset, synchronized in the ring domain, reaches the top's ring node's
+# core side through a second two-flop synchronizer (found unlisted by the first
+# full sign-off run of the top, run record top_route_2)
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_ring_sync.q"]
+modes = ["func"]
+reason = "the ring-domain reset enters the core domain only through the ring node's reset synchronizer"
+
 # Four-phase handshakes of the status crossing of the top's ring node
 [[crossing]]
 scheme = "synchroniser"
@@ -162,4 +171,8 @@ sources.VSS = [
   ["M9", 240.680, 268.080],
 ]
 macro_mw.fakeregfile_64x64 = 1.2
-macro_mw.fakeregfile_128x64 = 2.5
+# Each partition at the power of its own sign-off run on the routed partition
+# (40.4 mW with its eight register files, run record stream_route_1). The
+# partition's register files are no macros of the top's layout, so they take
+# no entry here (the first top run stopped on one).
+macro_mw.gso_stream = 40.4

@@ -16,16 +16,24 @@ register files in the south-west (MY, pins east), the lane pins on the west
 edge and the stream output on the east edge, both inside the band kept for the
 top along the north edge.
 
-**Status: not signed off.** The RTL is frozen (see below). The partition is
-routed in detail without violations, streamed to GDS and given its hand-off
-views, and `signoff run` has run on it in full (SIGNOFF FAIL, run record
-stream_route_1): routing, DRC, LVS, parasitics, power and drop pass; slack,
-clocks, slew and the RTL comparison fail. The top is placed with its clock tree
-and routed globally without overflow; its detailed route was running when this
-was written, so the top has no GDS and no full sign-off run yet. The top's
-tree, levelled on placement estimates, comes up to 134 ps later once its
-clock nets are routed (run record top_route_2). `signoff/pending` lists every
-open item with its figure.
+**Status: not signed off.** The RTL is frozen (see below). Both levels are
+routed in detail without violations and streamed to GDS, the top's merged with
+the partition's, and `signoff run` has run on both. The partition's full run
+(SIGNOFF FAIL, run record stream_route_1) passes routing, DRC, LVS, parasitics,
+power, drop and gate-level simulation, and fails slack, clocks, slew and the RTL
+comparison. The top's first run (run record top_route_2) passes routing, LVS,
+equivalence, the RTL comparison and gate-level simulation, and fails slack
+(hold -247 ps), clocks, slew and capacitance; its drop analysis stopped on a
+power setting, since mended, and the run was ended before its DRC when this
+pass closed. The top's tree, levelled on placement estimates, is unbalanced
+once routed (up to 134 ps later at global route), and no repair ran after its
+global route. `signoff/pending` lists every open item with its figure.
+
+<img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
+
+The routed top: four partitions (abstracts, R0 in the north row, MX in the
+south row), the order register files in the west strip's corners, the lanes'
+logic in the west strip and the output stages in the east strip.
 
 ## Targets and results
 
@@ -41,15 +49,15 @@ so it is an estimate.
 | One-beat vertex latency | at most 11 cycles | 10 | partition sign-off run | `cfa64ff` |
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | -27.7 ps, 3 endpoints (routed, sign-off) | stream_route_1 | `cfa64ff` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | -19.1 ps, 264 endpoints; outputs -9.6 ps (routed, sign-off) | stream_route_1 | `cfa64ff` |
-| Top setup at SS | WNS at least 0 | -50.0 ps after the tree (placement parasitics); -66.5 ps at global route after setup repair | top_cts_4, top_route_2 | `bb42f73` |
-| Top hold at FF | WNS at least 0 | -8.0 ps after the tree (placement parasitics); -93.2 to -122.6 ps at global route | top_cts_4, top_route_2 | `bb42f73` |
+| Top setup at SS | WNS at least 0 | -461.2 ps routed (sign-off, 546 endpoints, worst a scan input's path in the functional mode); -50.0 ps after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
+| Top hold at FF | WNS at least 0 | -247.4 ps routed (sign-off, 1,588 endpoints); -8.0 ps after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
 | Clock insertion, port to any sink | at most 595 ps | top sinks 526 to 561 ps at SS (placement parasitics), up to 678 ps at global route; partition pins 224 ps plus its flops 298 to 474 ps behind the pin (routed) | top_cts_4, top_route_2, stream_route_1 | `bb42f73`, `cfa64ff` |
 | Clock skew across the core domain, flat | at most 100 ps | not measured flat; the routed partition spreads 176 ps behind its pin, the top's own sinks 35 ps at SS on placement parasitics and 137 ps at global route | stream_route_1, top_cts_4, top_route_2 | `cfa64ff` |
-| Port registers about the mean | within 47 ps | top -15.5 to +14.6 ps at SS, -9.9 to +29.5 ps at FF (placement parasitics) | top_cts_4 | `bb42f73` |
-| Hold buffers | under 10% of standard-cell area | partition 4.70% (routed); top 9.89% after the tree | stream_route_1, top_cts_4 | `cfa64ff`, `bb42f73` |
+| Port registers about the mean | within 47 ps | top up to 103.0 ps routed (sign-off, 420 of 1,165 over); -15.5 to +14.6 ps at SS after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
+| Hold buffers | under 10% of standard-cell area | partition 4.70% (routed); top 9.82% routed, with its hold misses not repaired | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
 | SLVT share | at most 35% of cells | partition 14.6% (routed), top 9.3% | stream_route_1, top_cts_4 | `cfa64ff` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 57.1% routed without fill | stream_route_1 | `cfa64ff` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.62% (4.3 mV at 40.4 mW, routed, sign-off's ir over its M6 pins); top not analysed | stream_route_1 | `cfa64ff` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.62% (4.3 mV at 40.4 mW, routed, sign-off's ir over its M6 pins); top not analysed by sign-off, the flow's estimate with its default bumps 4.89% and 5.95% | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
 | Cells | ceilings 46,000 and 24,000 (estimates 23,000 and 12,000) | partition 33,479, top 22,358 at synthesis | stream_first_pass, top_place_2 | `2117b5d` |
 | Top die | from the partition's 52% start | 267.678 x 326.160 um (87,306 um2) | top_place_4 | `4e36608` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
@@ -67,13 +75,14 @@ Open, each in `signoff/pending` with its figure:
   lane 0's slot trees and the register files' clock gates, whose routed wires
   between the register files run long. The ECO round `make stream-eco`
   repairs them with extracted parasitics; its detailed route stopped on
-  DRT-1231 (a pin without an access point) and is not finished.
-- Top: its tree, levelled on placement estimates, is unbalanced once routed
-  (up to 134 ps later at global route); it has to be levelled again on routed
-  clock parasitics before hold repair. Its detailed route, GDS and full
-  sign-off run are not finished.
-- Flat timing and the flat clock report need the top's final netlist and SPEF;
-  flat LVS has no ASAP7 deck to run with.
+  DRT-1231 (a pin without an access point) and is not finished. The RTL
+  comparison is not diagnosed.
+- Top: its tree has to be levelled again on routed clock parasitics, then
+  repaired for hold, slew and capacitance after global route; its drop analysis
+  and DRC have not run in sign-off.
+- Flat timing, the flat clock report and the scan simulation of the top ran on
+  the final data (see `signoff/pending` for their figures); flat LVS has no
+  ASAP7 deck to run with.
 
 ## Using the repository
 
