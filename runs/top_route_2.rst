@@ -108,3 +108,25 @@ unbalanced once routed (see above), and without repair after global route
 the long nets keep their slews. The flow's own drop estimate in its final
 report, with the platform's default bump pattern rather than the declared
 bumps, reads 4.89% on VDD and 5.95% on VSS at SS.
+
+Flat timing
+~~~~~~~~~~~
+
+``make -f scripts/checks.mk flat-timing`` on both levels' final netlists and
+SPEF (each partition's SPEF joined by path), 5% OCV, both modes, SS and FF. It
+first stopped on its own coverage check, because the top's SPEF node names
+``clk_delay<N>:<k>`` read as pins of the like-named delay buffers; after the
+rename and a new final report it ran:
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS  crossing  hold WNS   hold TNS  crossing
+   func   slow       -509.0    -37570.2    -509.0    -237.5   -40653.6      16.6
+   func   fast       -238.1      -238.1      76.5    -247.4   -88873.1     -69.4
+   shift  slow        740.1         0.0    5623.4    -237.5   -37949.8      16.6
+   shift  fast        831.1         0.0    5743.3    -247.4   -75551.4     -69.4
+   Flat func slow: worst setup path u_broadcast.in_valid[5]$_SDFF_PP0_/QN to u_stream1/u_queue[1]/in_valid_q$_DFF_P_/D
+   Flat func slow: worst hold path u_broadcast.in_data[1985]$_DFF_P_/QN to u_broadcast.in_data[1997]$_DFF_P_/SI
+
+The flat clock report and the top's scan shift simulation were still running
+when this pass closed.
