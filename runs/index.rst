@@ -209,10 +209,10 @@ the standard-cell area without macros.
      - 5,656
    * - top_route_2
      - gso_top
-     - global route with repair (stopped in hold repair), then without repair and detailed route
-     - -66.5 (global route, after setup repair)
-     - not measured
-     - -122.6 (global route, before hold repair)
+     - global route without repair, detailed route, GDS, first full sign-off run (ended before its DRC)
+     - -461.2 (sign-off, SS)
+     - not read
+     - -247.4 (sign-off, FF)
      - 0
-     - see the record
-     - not measured
+     - 0 (router); sign-off drc not finished
+     - 5,557

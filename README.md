@@ -80,8 +80,11 @@ Open, each in `signoff/pending` with its figure:
 - Top: its tree has to be levelled again on routed clock parasitics, then
   repaired for hold, slew and capacitance after global route; its drop analysis
   and DRC have not run in sign-off.
-- Flat timing, the flat clock report and the scan simulation of the top ran on
-  the final data (see `signoff/pending` for their figures); flat LVS has no
+- Flat timing ran on both levels' final data and fails (func setup -509 ps,
+  hold -247 ps, run record top_route_2); the flat clock report and the top's
+  scan shift simulation were still running when this pass closed. The
+  partition's scan shift simulation passes on its routed database (2 chains,
+  7,557 flops) and the four-state reset simulation passes. Flat LVS has no
   ASAP7 deck to run with.
 
 ## Using the repository
