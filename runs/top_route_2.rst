@@ -128,5 +128,8 @@ rename and a new final report it ran:
    Flat func slow: worst setup path u_broadcast.in_valid[5]$_SDFF_PP0_/QN to u_stream1/u_queue[1]/in_valid_q$_DFF_P_/D
    Flat func slow: worst hold path u_broadcast.in_data[1985]$_DFF_P_/QN to u_broadcast.in_data[1997]$_DFF_P_/SI
 
-The flat clock report and the top's scan shift simulation were still running
-when this pass closed.
+The flat clock report (``make -f scripts/checks.mk clock-report``) on the same
+data fails: core_clk insertion at SS is 842.2 ps at the top's sinks, 719.5 ps
+at its register files and 727 to 731 ps at the partitions' flops, all over
+595 ps, with 308.6 ps of skew against 100 ps. The top's scan shift simulation
+was still running when this pass closed.

@@ -81,8 +81,9 @@ Open, each in `signoff/pending` with its figure:
   repaired for hold, slew and capacitance after global route; its drop analysis
   and DRC have not run in sign-off.
 - Flat timing ran on both levels' final data and fails (func setup -509 ps,
-  hold -247 ps, run record top_route_2); the flat clock report and the top's
-  scan shift simulation were still running when this pass closed. The
+  hold -247 ps, run record top_route_2), and so does the flat clock report
+  (insertion up to 842 ps against 595, skew 309 ps against 100); the top's
+  scan shift simulation was still running when this pass closed. The
   partition's scan shift simulation passes on its routed database (2 chains,
   7,557 flops) and the four-state reset simulation passes. Flat LVS has no
   ASAP7 deck to run with.
