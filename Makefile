@@ -21,7 +21,7 @@ STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/base
 include flow/gso_top/top.mk
 
 .PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-eco stream-clock stream-views \
-	stream-handoff stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
+	stream-eco-route stream-handoff stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
 
 # Run-time copies of kit views
 kit: $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
@@ -57,10 +57,23 @@ stream-final: kit
 # Run record stream_route_1 routed again the four nets that sign-off found
 # without full parasitics; their cause was a port buffer's name, which scan.tcl
 # no longer gives, so a new build names none.
+# The detailed route runs in eco_route.tcl. When it stops on a pin without an
+# access point (DRT-1231), the cell's nets are routed again, up to three times.
 STREAM_ECO_NETS ?=
 stream-eco: stream-final
 	$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)"
+	$(MAKE) --no-print-directory stream-eco-route
 	$(STREAM_FLOW) do-6_report do-gds
+
+stream-eco-route:
+	@pins=""; for attempt in 1 2 3 4; do \
+		if $(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
+			ECO_REROUTE_PINS="$$pins"; then exit 0; fi; \
+		found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(STREAM_LOGS)/6_eco_route_$$attempt.log); \
+		if [ -z "$$found" ]; then echo "stream-eco-route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
+		echo "stream-eco-route: attempt $$attempt found no access point on $$found"; \
+		pins="$$pins $$found"; \
+	done; exit 1
 
 # Clock latency from the clock port to the sinks, one session a corner, from
 # the routed and extracted partition. The port has no driving cell, as in the

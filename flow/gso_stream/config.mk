@@ -58,7 +58,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # Clock tree
 # The tree is built without repair, and the hook reads the constraints again
 # before it repairs setup and hold at both corners.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# No BUFx4: routed, lane 0's slot trees between the register files took 40 to
+# 69 ps a leaf stage where the estimate gave 16 to 19 (run record
+# stream_route_1), and their flops broke the clock slew limit; stronger leaf
+# drivers leave the slew less to the routed wire. The register files' clock
+# gates are sized and placed by pre_cts.tcl before the tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 5

@@ -67,17 +67,44 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Route again every signal net on a new or resized cell
-set changed {}
+# Route again every signal net on a new or resized cell, and on each cell
+# that abuts one. In the first round (run record stream_route_1) the router
+# stopped on DRT-1231 at a pin of an untouched register beside new hold
+# buffers, whose access points the neighbours had taken.
+set reach [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set new_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend new_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+  }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set changed {}
+set neighbours 0
+proc add_nets {inst} {
+  upvar changed changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set changed [$net getName] $net
+    }
+  }
+}
+foreach box $new_boxes {
+  lassign $box x0 y0 x1 y1
+  foreach inst [dict get $rows $y0] {
+    set other [$inst getBBox]
+    if {[$other xMax] > $x0 && [$other xMin] < $x1} {
+      add_nets $inst
+      incr neighbours
     }
   }
 }
@@ -87,7 +114,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: wires of [dict size $changed] changed nets destroyed"
+puts "eco: wires of [dict size $changed] nets on [llength $new_boxes] new or resized cells and their neighbours destroyed"
 
 # Nets that the extraction found without full parasitics are routed again
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
@@ -110,15 +137,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 eco_report "after repair, global-route parasitics for the changed nets"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 31 "ECO: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-source flow/scripts/rename_drivers.tcl
-rename_port_drivers $block
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# Save the round before detailed routing, which eco_route.tcl runs
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
