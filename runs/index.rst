@@ -216,3 +216,12 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc not finished
      - 5,557
+   * - stream_third_pass
+     - gso_stream
+     - clock tree (run stopped at the start of global route)
+     - no violation (tree, placement estimate)
+     - 0
+     - +5.1 (after repair)
+     - not run
+     - not run
+     - not read
