@@ -25,6 +25,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+# Memories mapped per entry and encodings kept before synthesis (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_ARGS = -noabc
