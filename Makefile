@@ -77,12 +77,17 @@ stream-eco-route:
 
 # Clock latency from the clock port to the sinks, one session a corner, from
 # the routed and extracted partition. The port has no driving cell, as in the
-# timing views, because the top's tree drives the pin.
+# timing views, because the top's tree drives the pin. With
+# STREAM_CLOCK_STAGE=5_1_grt and STREAM_CLOCK_SPEF empty it reads the global
+# route's estimate, from which the top's tree takes the latency while the
+# partition routes.
+STREAM_CLOCK_STAGE ?= 6_final
+STREAM_CLOCK_SPEF ?= $(CURDIR)/$(STREAM_RESULTS)/6_final.spef
 stream-clock:
 	for corner in slow fast; do \
-		$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner CORNERS=$$corner \
-			CLOCK_DB=$(CURDIR)/$(STREAM_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(STREAM_RESULTS)/6_final.spef \
-			CLOCK_REPORT=$(CURDIR)/$(BUILD)/reports/gso_stream_clock_$$corner.txt TIMING_VIEW=1 || exit 1; \
+		$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STREAM_CLOCK_STAGE)_$$corner CORNERS=$$corner \
+			CLOCK_DB=$(CURDIR)/$(STREAM_RESULTS)/$(STREAM_CLOCK_STAGE).odb CLOCK_SPEF=$(STREAM_CLOCK_SPEF) \
+			CLOCK_REPORT=$(CURDIR)/$(BUILD)/reports/gso_stream_clock_$(STREAM_CLOCK_STAGE)_$$corner.txt TIMING_VIEW=1 || exit 1; \
 	done
 
 # Static drop estimate of a partition stage at TT, activity 0.2, register files at 2.5 mW
@@ -120,7 +125,7 @@ stream-handoff: stream-eco stream-clock
 	cp $(STREAM_RESULTS)/6_final.spef $(HANDOFF)/gso_stream.spef
 	cp $(STREAM_RESULTS)/6_final.gds $(HANDOFF)/gso_stream.gds
 	cp constraints/gso_stream/common.sdc constraints/gso_stream/func.sdc constraints/gso_stream/shift.sdc $(HANDOFF)/
-	cp $(BUILD)/reports/gso_stream_clock_slow.txt $(BUILD)/reports/gso_stream_clock_fast.txt $(HANDOFF)/
+	cp $(BUILD)/reports/gso_stream_clock_6_final_slow.txt $(BUILD)/reports/gso_stream_clock_6_final_fast.txt $(HANDOFF)/
 	@echo "Hand-off views in $(HANDOFF)"
 
 # Every level from a clean checkout to GDS, the sign-off runs and the project's

@@ -8,6 +8,8 @@ read_sdc $::env(STREAM_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -34,7 +36,7 @@ proc summary {label values} {
 }
 
 set out [open $::env(CLOCK_REPORT) w]
-puts $out "Clock latency from the clock port, corner $::env(CORNERS), [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne {} ? {extracted} : {placement estimate}}], [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW) ? {port without driving cell} : {port driven by the budget cell}}]"
+puts $out "Clock latency from the clock port, corner $::env(CORNERS), [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne {} ? {extracted} : [expr {[grt::have_routes] ? {global-route estimate} : {placement estimate}}]}], [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW) ? {port without driving cell} : {port driven by the budget cell}}]"
 foreach clock {core_clk ring_clk} {
   set flops {}
   set gates {}

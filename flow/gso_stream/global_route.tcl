@@ -8,3 +8,17 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M6 0.10
+
+# Clock nets without the tree's non-default rule. With it, the incremental
+# route after slew repair stopped on GRT-0183 (heap underflow during 3D maze
+# routing) on the slot clock root clknet_0_u_queue[3]/slot_clock[0] in the
+# partition's fourth pass; the rule is double spacing, which sign-off does not
+# judge, and the clock keeps its own layers (M4 to M6).
+set ndr_cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+  }
+}
+puts "global_route: non-default rule taken off $ndr_cleared clock nets"
