@@ -21,7 +21,7 @@ STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/base
 include flow/gso_top/top.mk
 
 .PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-eco stream-clock stream-views \
-	stream-eco-route stream-handoff stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
+	stream-eco-route stream-handoff stream-handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
 
 # Run-time copies of kit views
 kit: $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
@@ -116,7 +116,11 @@ stream-views:
 # Hand-off views of the routed partition: abstract, timing models, netlist,
 # parasitics, constraints and GDS
 HANDOFF = $(BUILD)/handoff
-stream-handoff: stream-eco stream-clock
+stream-handoff: stream-eco
+	$(MAKE) --no-print-directory stream-handoff-views
+
+# The hand-off from the routed partition as it stands, without a new ECO round
+stream-handoff-views: stream-clock
 	$(MAKE) --no-print-directory stream-views STREAM_VIEW_STAGE=6_final STREAM_VIEW_PROPAGATED=1 \
 		STREAM_VIEW_SPEF=$(CURDIR)/$(STREAM_RESULTS)/6_final.spef
 	mkdir -p $(HANDOFF)

@@ -85,6 +85,8 @@ read_sdc flow/gso_stream/flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

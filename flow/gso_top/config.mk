@@ -81,11 +81,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
-# Partition flops' mean latency behind its clock pin at SS and FF, in ps, with the pin driven ideally,
-# measured on the four-column partition at global route (323.7 and 194.5 ps). The views' max_clock_tree_path reads about 40 ps less and is not
-# the flops' mean. Left empty, the flow takes the latency from the partition's slow and fast views.
-export PARTITION_CLOCK_LATENCY ?= 324
-export PARTITION_CLOCK_LATENCY_FAST ?= 195
+# Partition flops' mean latency behind its clock pin at SS and FF, in ps, with
+# the pin driven ideally: the partition's global route with ICGx4 register-file
+# gates reads 288.6 and 180.6 ps (make stream-clock STREAM_CLOCK_STAGE=5_1_grt),
+# and routing added 19.5 and 17.5 ps in run record stream_route_1 (323.7 and
+# 194.5 ps at global route, 343.2 and 212.0 ps routed), so the top balances to
+# 308 and 198 ps. The views' max_clock_tree_path is not the flops' mean. Left
+# empty, the flow takes the latency from the partition's slow and fast views.
+# The timing views that the top's tree reads come from the partition's global
+# route (make stream-views STREAM_VIEW_STAGE=5_1_grt): from the placed
+# partition, the clock pin carries every flop's clock load (run record
+# top_route_3), and the trunk put the partition pins 1.6 ns late.
+export PARTITION_CLOCK_LATENCY ?= 308
+export PARTITION_CLOCK_LATENCY_FAST ?= 198
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl
@@ -93,9 +101,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl
 # Global routing: repeaters on long wires first, at most TOP_MAX_WIRE_LENGTH um
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP_DIR)/pre_global_route.tcl
 export TOP_MAX_WIRE_LENGTH ?= 150
-# No repair at global route. With global-route parasitics the tree's sinks come
-# 47 ps later on the mean and up to 134 ps later than its placement estimate
-# (run record top_route_2), and hold repair on the 2,826 endpoints that this
-# leaves took about one buffer a minute. The misses are judged at sign-off and
-# belong to a tree balanced on routed parasitics, not to hold buffers.
+# The flow's global route runs without repair. With global-route parasitics
+# the first routed top's sinks came 47 ps later on the mean and up to 134 ps
+# later than the tree's placement estimate (run record top_route_2), and hold
+# repair on the 2,826 endpoints that this left took about one buffer a minute.
+# grt_level.tcl (make top-grt-level) levels the tree again on the global route
+# and then repairs slew, setup and hold with its parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -23,7 +23,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-groute top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -47,9 +47,21 @@ top-cts: top-place
 
 # Route globally, then in detail, and fill the rows; the detailed route runs
 # at TOP_ROUTE_THREADS, a fixed count, so that it repeats exactly
+# The flow's global route is kept as 5_1_grt_tree.odb; grt_level.tcl levels
+# the tree again on its parasitics, repairs, and writes 5_1_grt.odb.
 TOP_ROUTE_THREADS ?= 12
-top-route: top-cts
+top-grt: top-cts
 	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_tree.odb
+
+top-grt-level:
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_level run
+
+top-route: top-grt
+	$(MAKE) --no-print-directory top-grt-level
+	$(MAKE) --no-print-directory top-droute
+
+top-droute:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Scan-out buffers without brackets in their names, final report, and the GDS

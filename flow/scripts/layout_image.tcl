@@ -11,7 +11,8 @@ proc save_layout_image {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1200}] $::env(IMAGE_PNG)
+  set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1200}]
+  save_image -resolution [expr {$height / $pixels}] $::env(IMAGE_PNG)
 }
 
 if {[info exists ::env(IMAGE_DB)]} {
