@@ -1,19 +1,19 @@
 name,figure,value
 gso_stream,bench_accepted_beats_per_kcycle,4000
 gso_stream,bench_vertex_latency_cycles,10
-gso_stream,cell_area_um2,5656.27
-gso_stream,core_area_um2,14014.1
-gso_stream,die_area_um2,14537.5
+gso_stream,cell_area_um2,5529.1
+gso_stream,core_area_um2,14021.7
+gso_stream,die_area_um2,14545.2
 gso_stream,excepted_endpoints,232
 gso_stream,exceptions,8
-gso_stream,hold_slack_ns,-0.019064
+gso_stream,hold_slack_ns,-0.001001
 gso_stream,max_delays_ns,0.943
 gso_stream,period_ns,0.943
-gso_stream,power_mw,40.3662
-gso_stream,setup_slack_ns,-0.027712
-gso_stream,synth_cells,33479
-gso_stream,timed_endpoints,31964
-gso_stream,wire_length_um,295778
+gso_stream,power_mw,39.6239
+gso_stream,setup_slack_ns,0.066634
+gso_stream,synth_cells,33423
+gso_stream,timed_endpoints,31960
+gso_stream,wire_length_um,287853
 gso_top,bench_accepted_beats_per_kcycle,4000
 gso_top,bench_vertex_latency_cycles,10
 gso_top,cell_area_um2,5557.39

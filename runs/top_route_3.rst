@@ -1,0 +1,107 @@
+Top route 3: views from the partition's global route, levelling again on global-route parasitics
+==================================================================================================
+
+The machine had been replaced, so the top was built again from the committed
+files. Threads: 6 up to the global route's levelling, 12 for the detailed route.
+
+Partition views for the top
+---------------------------
+
+The first tree step of this pass read timing views written from the placed
+partition (``make stream-views STREAM_VIEW_STAGE=3_place``). Their clock pin
+carries every flop's clock load, and the partition trunk put the four
+partition pins 1.6 ns late:
+
+.. code-block:: text
+
+   post_cts: built    slow partition pins 1602.2 1601.7 1610.7 1611.2 ps (...), +1487.0 ps against the top sinks
+
+It was stopped. Views from the partition's global route with an ideal clock
+then put the pins at 148 ps, but their arcs leave out the partition's own
+latency, so the tree's hold repair saw crossings into the output stages at
+-246 ps (4,852 endpoints) and stopped on its buffer limit (RSZ-0060). The views
+that the top read from then on come from the global route with the clock
+propagated, on global-route parasitics (``make stream-views
+STREAM_VIEW_STAGE=5_1_grt STREAM_VIEW_PROPAGATED=1``); ``flow/gso_stream/views.tcl``
+now reads the global route where there is one. Since the views changed, the
+flow ran the top again from synthesis.
+
+The partition trunk is balanced to 308 ps at SS and 198 ps at FF behind the
+partition pin: the partition's global route read 288.6 and 180.6 ps, and
+routing had added 19.5 and 17.5 ps in run record stream_route_1. The routed
+partition of this pass reads 293.8 and 184.5 ps (run record stream_route_2),
+so the partitions' flops come about 14 ps earlier than the top was balanced
+for.
+
+Placement and tree
+------------------
+
+Placement repair ended at -9.2 ps setup (``scan_out[0]``), hold +0.004 ps
+after 460 buffers. The tree step (9 min 42 s):
+
+.. code-block:: text
+
+   post_cts: built    slow top sinks  6730, mean  456.4 ps,  363.1 to  524.6 ps
+   post_cts: leaves' means 363.1 to 524.1 ps at SS, target 514.1 ps
+   post_cts: 568 leaves raised with 1850 delay buffers, 131 topped up; leaves' means now 505.1 to 664.2 ps at SS
+   post_cts: balanced slow partition pins 220.7 220.3 220.4 220.8 ps (...), sinks' mean 528.5 ps (...), +13.7 ps against the top sinks
+   [INFO RSZ-0046] Found 2566 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4748 hold buffers.
+   worst slack max -50.0
+   worst slack min 0.6
+
+The levelling made some leaves later than any leaf was before it (664 ps
+against a 514 ps target). The cause, read from the global-routed database: the
+tree step treats as a leaf every driver of a sink's clock net, and some of
+those drivers also drive further tree buffers. ``clkbuf_5_28__f_core_clk_regs``
+drives one flop and six leaf buffers; it got a chain of six delay buffers for
+its one flop, and the leaf buffers behind it got chains of their own, so the
+delays added up. The same holds behind ``wire14489``. The tree step's
+levelling has to skip such mixed drivers or put the chain in front of the
+flops alone; that change is not made in this pass.
+
+Global route and levelling on its parasitics
+--------------------------------------------
+
+The flow's global route (20 min 46 s, 15 extra iterations) ended without
+overflow (M2 30.9%, M3 34.5%, M4 23.1%, M5 27.4%, M6 14.8%, M7 9.8%). It is
+kept as ``5_1_grt_tree.odb``, and ``flow/gso_top/grt_level.tcl`` (``make
+top-grt-level``) then levelled the tree on the global route's parasitics,
+balanced the partition trunk and repaired. Its first run stopped in
+``insert_buffer`` with a division by zero in the detailed placer, whose grid
+is not set up in a fresh session; the script now runs ``detailed_placement``
+first. The second run took about 22 minutes:
+
+.. code-block:: text
+
+   post_cts: grt      slow top sinks  6730, mean  563.9 ps,  507.4 to  812.1 ps
+   post_cts: grt      slow port registers  1163,  -31.3 to +248.2 ps about the mean
+   worst slack max -272.5
+   worst slack min -160.5
+   grt_level: leaves' means 508.4 to 811.7 ps at SS, median 542.7 ps is the target
+   grt_level: 186 leaves raised with 190 delay buffers, 183 lowered by 428; leaves' means now 408.0 to 661.7 ps at SS
+   grt_level: 39 leaves topped up; leaves' means now 532.8 to 673.8 ps at SS
+   grt_level: top sinks against partition sinks +10.5 ps at SS, +22.4 ps at FF: 1 delay buffers before clk_partition_split
+   [INFO RSZ-0034] Found 819 slew violations.
+   [INFO RSZ-0038] Inserted 644 buffers in 548 nets.
+   grt_level: after setup repair
+   worst slack max -185.4
+   worst slack min -48.9
+   [INFO RSZ-0046] Found 1722 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1506 hold buffers.
+   grt_level: after hold repair
+   worst slack max -169.4
+   worst slack min -21.3
+   tns max -12667.4
+   post_cts: repaired slow top sinks  6730, mean  548.9 ps,  503.0 to  674.6 ps
+   post_cts: repaired slow port registers  1163,  -45.9 to +112.5 ps about the mean
+   post_cts: repaired slow partition pins 249.6 250.4 250.6 249.8 ps (...), sinks' mean 558.1 ps (...), +9.2 ps against the top sinks
+
+On the global route the latest leaves came 270 ps after the earliest; taking
+out the tree step's delay chains and adding new ones brought the spread to
+about 140 ps, and the remaining late leaves are those behind the mixed drivers
+above, whose chains feed whole subtrees. Hold repair ended at +5.0 ps in its
+own estimate and read -21.3 ps once its buffers were routed, and it cost setup:
+TNS went from -0.7 ns to -12.7 ns. The slew report after the stage
+(``grt_level_electrical.rpt``) still lists the order register files' clock
+gates (ICGx1, 390 to 395 ps at their GCLK) and long wires up to 510 ps.
