@@ -225,3 +225,12 @@ the standard-cell area without macros.
      - not run
      - not run
      - not read
+   * - stream_route_2
+     - gso_stream
+     - per-entry memories, route, one ECO round, GDS, hand-off views, full sign-off run (SIGNOFF OPEN: slack, clocks, electrical)
+     - +66.6 (sign-off, SS)
+     - 0
+     - -1.0 (sign-off, FF, 1 endpoint)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,529

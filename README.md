@@ -47,26 +47,29 @@ so it is an estimate.
 |---|---|---|---|---|
 | Sustained workload | at least 4000 beats per kcycle | 4000 | partition sign-off run (bench, through the top) | `cfa64ff` |
 | One-beat vertex latency | at most 11 cycles | 10 | partition sign-off run | `cfa64ff` |
-| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | -27.7 ps, 3 endpoints (routed, sign-off) | stream_route_1 | `cfa64ff` |
-| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | -19.1 ps, 264 endpoints; outputs -9.6 ps (routed, sign-off) | stream_route_1 | `cfa64ff` |
+| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +66.6 ps (routed after one ECO round, sign-off) | stream_route_2 | `5fccf23` |
+| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | -1.0 ps, 1 of 15,763 endpoints (scan_in[0] to a scan input; routed, sign-off) | stream_route_2 | `5fccf23` |
 | Top setup at SS | WNS at least 0 | -461.2 ps routed (sign-off, 546 endpoints, worst a scan input's path in the functional mode); -50.0 ps after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
 | Top hold at FF | WNS at least 0 | -247.4 ps routed (sign-off, 1,588 endpoints); -8.0 ps after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
 | Clock insertion, port to any sink | at most 595 ps | top sinks 526 to 561 ps at SS (placement parasitics), up to 678 ps at global route; partition pins 224 ps plus its flops 298 to 474 ps behind the pin (routed) | top_cts_4, top_route_2, stream_route_1 | `bb42f73`, `cfa64ff` |
 | Clock skew across the core domain, flat | at most 100 ps | not measured flat; the routed partition spreads 176 ps behind its pin, the top's own sinks 35 ps at SS on placement parasitics and 137 ps at global route | stream_route_1, top_cts_4, top_route_2 | `cfa64ff` |
 | Port registers about the mean | within 47 ps | top up to 103.0 ps routed (sign-off, 420 of 1,165 over); -15.5 to +14.6 ps at SS after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
-| Hold buffers | under 10% of standard-cell area | partition 4.70% (routed); top 9.82% routed, with its hold misses not repaired | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
-| SLVT share | at most 35% of cells | partition 14.6% (routed), top 9.3% | stream_route_1, top_cts_4 | `cfa64ff` |
-| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 57.1% routed without fill | stream_route_1 | `cfa64ff` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.62% (4.3 mV at 40.4 mW, routed, sign-off's ir over its M6 pins); top not analysed by sign-off, the flow's estimate with its default bumps 4.89% and 5.95% | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
-| Cells | ceilings 46,000 and 24,000 (estimates 23,000 and 12,000) | partition 33,479, top 22,358 at synthesis | stream_first_pass, top_place_2 | `2117b5d` |
+| Hold buffers | under 10% of standard-cell area | partition 2.76% (routed); top 9.82% routed, with its hold misses not repaired | stream_route_2, top_route_2 | `5fccf23`, `932cc90` |
+| SLVT share | at most 35% of cells | partition 14.4% (routed), top 9.3% | stream_route_2, top_cts_4 | `5fccf23`, `cfa64ff` |
+| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 56.1% routed without fill | stream_route_2 | `5fccf23` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.39% (2.72 mV at 39.6 mW, routed, sign-off's ir over its M6 pins); top not analysed by sign-off, the flow's estimate with its default bumps 4.89% and 5.95% | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
+| Cells | ceilings 46,000 and 24,000 (estimates 23,000 and 12,000) | partition 33,431 (33,423 by sign-off's count), top 22,358 at synthesis | stream_route_2, top_place_2 | `5fccf23`, `2117b5d` |
 | Top die | from the partition's 52% start | 267.678 x 326.160 um (87,306 um2) | top_place_4 | `4e36608` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
 | Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `8898f4a` |
 
 RTL freeze: the RTL is frozen as of commit `59f7ce0`, its last change. No run
-since then has called for an RTL change; sign-off's comparison of the routed
-partition with the RTL fails on 1,634 of 7,397 registers (27 with a
-counterexample, the rest unmatched), which is not yet diagnosed (`signoff/pending`). A later change needs a reason from a
+since then has called for an RTL change. Sign-off's comparison of the routed
+partition with the RTL failed on 1,634 of 7,397 registers in run record
+stream_route_1 because synthesis widened two memories and recoded one register
+one-hot under RTL names; with the memories mapped per entry before synthesis
+(`flow/gso_stream/synth_canonicalize.tcl`, not an RTL change) it proves all
+7,572 registers and 189 outputs (run record stream_route_2). A later change needs a reason from a
 report, a review or a failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
