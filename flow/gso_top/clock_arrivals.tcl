@@ -71,22 +71,42 @@ proc collect_top_sinks {} {
   set ::port_sinks [lsort -unique $::port_sinks]
 }
 
-# Leaves of the tree: the driver of each top sink's clock net, into ::leaf_sinks
+# Leaves of the tree: the driver of each top sink's clock net, into ::leaf_sinks.
+# A driver that also drives further tree buffers or clock gates is a mixed
+# driver (::mixed_leaves): a delay chain in front of it delays its whole
+# subtree, so leaf_input gives it no input to chain. In run record top_route_3
+# such a driver got six delay buffers for one flop, and the leaves behind it
+# came up to 150 ps after the target.
 proc collect_leaves {} {
   array unset ::leaf_sinks
+  array unset ::mixed_leaves
   sta::worst_slack_cmd max
   foreach pin $::top_sinks {
     set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
     set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend ::leaf_sinks([[$iterm getInst] getName]) $pin
+        set leaf [[$iterm getInst] getName]
+        lappend ::leaf_sinks($leaf) $pin
+        if {![info exists ::mixed_leaves($leaf)]} {
+          set ::mixed_leaves($leaf) 0
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [string match {BUF*} [[[$load getInst] getMaster] getName]] ||
+                [$load isInputSignal] && [string match {ICG*} [[[$load getInst] getMaster] getName]]} {
+              set ::mixed_leaves($leaf) 1
+              break
+            }
+          }
+        }
       }
     }
   }
 }
 
 proc leaf_input {leaf} {
+  if {[info exists ::mixed_leaves($leaf)] && $::mixed_leaves($leaf)} {
+    return ""
+  }
   set master [[[[ord::get_db_block] findInst $leaf] getMaster] getName]
   if {[string match BUF* $master]} {
     return A
