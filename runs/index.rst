@@ -234,3 +234,12 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,529
+   * - top_route_3
+     - gso_top
+     - views from the partition's global route, tree, global route, second levelling and repair on its parasitics; detailed route not finished in this pass
+     - -169.4 (global-route estimate, SS)
+     - -12,667
+     - -21.3 (global-route estimate, FF)
+     - 0
+     - not finished
+     - 5,680

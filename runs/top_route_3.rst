@@ -105,3 +105,25 @@ own estimate and read -21.3 ps once its buffers were routed, and it cost setup:
 TNS went from -0.7 ns to -12.7 ns. The slew report after the stage
 (``grt_level_electrical.rpt``) still lists the order register files' clock
 gates (ICGx1, 390 to 395 ps at their GCLK) and long wires up to 510 ps.
+
+.. code-block:: text
+
+   cell_mix: reading build/flow_top/results/asap7/gso_top/base/5_1_grt.odb
+   cell_mix: standard cells 36943, area 5679.6 um2 (taps 223.4 um2 and fill 0.0 um2 apart)
+   cell_mix: LVT 13263, RVT 20113, SLVT 3567 (9.7% of cells, limit 35.0%)
+   cell_mix: hold buffers 7540, area 593.6 um2 (10.45% of standard-cell area, limit 10.0%)
+   cell_mix: core 86062.8 um2, macros 59117.0 um2, utilization 75.5%
+   cell_mix: FAIL hold buffers over the limit
+
+The mixed drivers were counted on the global-routed database with the
+levelling's own procedures: 2 of 590 leaves (``clkbuf_5_28__f_core_clk_regs``
+and ``wire14489``). After this run, ``flow/gso_top/clock_arrivals.tcl`` gives
+such a driver no delay chain, in the tree step and in ``grt_level.tcl`` alike;
+no tree step has run with that change yet.
+
+Next, in this order: the tree step with the mixed drivers left alone, so that
+the levelling on the global route starts from a spread near the tree step's
+(the late leaves here cost the hold buffers that took setup to -12.7 ns of
+TNS); ICGx4 in front of the order register files' clock pins, as in the
+partition; then the detailed route, the final report and the first sign-off
+run of this top.

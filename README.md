@@ -16,22 +16,22 @@ register files in the south-west (MY, pins east), the lane pins on the west
 edge and the stream output on the east edge, both inside the band kept for the
 top along the north edge.
 
-**Status: not signed off.** The RTL is frozen (see below). Both levels are
-routed in detail without violations and streamed to GDS, the top's merged with
-the partition's, and `signoff run` has run on both. The partition's full run
-(SIGNOFF FAIL, run record stream_route_1) passes routing, DRC, LVS, parasitics,
-power, drop and gate-level simulation, and fails slack, clocks, slew and the RTL
-comparison. The top's first run (run record top_route_2) passes routing, LVS,
-equivalence, the RTL comparison and gate-level simulation, and fails slack
-(hold -247 ps), clocks, slew and capacitance; its drop analysis stopped on a
-power setting, since mended, and the run was ended before its DRC when this
-pass closed. The top's tree, levelled on placement estimates, is unbalanced
-once routed (up to 134 ps later at global route), and no repair ran after its
-global route. `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The RTL is frozen (see below). The partition is
+routed in detail without violations, repaired in one ECO round and streamed to
+GDS; its full sign-off run (SIGNOFF OPEN, run record stream_route_2) passes 24
+checks, the RTL comparison, DRC, LVS, drop and gate-level simulation among
+them, and leaves open slack (hold -1.0 ps on one scan input), clock slew at 54
+sinks of lane 0's slot trees and 15 pins of data slew. The top was built again
+on that partition (run record top_route_3): its tree is now levelled a second
+time on global-route parasitics and repaired there, but its detailed route had
+not finished when this pass closed, so the top's last sign-off figures are
+still those of its first routed build (run record top_route_2, hold -247 ps,
+setup -461 ps, ended before its DRC). `signoff/pending` lists every open item
+with its figure.
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top: four partitions (abstracts, R0 in the north row, MX in the
+The routed top of run record top_route_2: four partitions (abstracts, R0 in the north row, MX in the
 south row), the order register files in the west strip's corners, the lanes'
 logic in the west strip and the output stages in the east strip.
 
@@ -49,12 +49,12 @@ so it is an estimate.
 | One-beat vertex latency | at most 11 cycles | 10 | partition sign-off run | `cfa64ff` |
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +66.6 ps (routed after one ECO round, sign-off) | stream_route_2 | `5fccf23` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | -1.0 ps, 1 of 15,763 endpoints (scan_in[0] to a scan input; routed, sign-off) | stream_route_2 | `5fccf23` |
-| Top setup at SS | WNS at least 0 | -461.2 ps routed (sign-off, 546 endpoints, worst a scan input's path in the functional mode); -50.0 ps after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
-| Top hold at FF | WNS at least 0 | -247.4 ps routed (sign-off, 1,588 endpoints); -8.0 ps after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
-| Clock insertion, port to any sink | at most 595 ps | top sinks 526 to 561 ps at SS (placement parasitics), up to 678 ps at global route; partition pins 224 ps plus its flops 298 to 474 ps behind the pin (routed) | top_cts_4, top_route_2, stream_route_1 | `bb42f73`, `cfa64ff` |
-| Clock skew across the core domain, flat | at most 100 ps | not measured flat; the routed partition spreads 176 ps behind its pin, the top's own sinks 35 ps at SS on placement parasitics and 137 ps at global route | stream_route_1, top_cts_4, top_route_2 | `cfa64ff` |
-| Port registers about the mean | within 47 ps | top up to 103.0 ps routed (sign-off, 420 of 1,165 over); -15.5 to +14.6 ps at SS after the tree on placement parasitics | top_route_2, top_cts_4 | `932cc90` |
-| Hold buffers | under 10% of standard-cell area | partition 2.76% (routed); top 9.82% routed, with its hold misses not repaired | stream_route_2, top_route_2 | `5fccf23`, `932cc90` |
+| Top setup at SS | WNS at least 0 | -461.2 ps routed (sign-off, 546 endpoints, worst a scan input's path in the functional mode); rebuilt top: -169.4 ps (TNS -12.7 ns) after the second levelling and repair on global-route parasitics, not yet routed | top_route_2, top_route_3 | `932cc90`, `5fccf23` |
+| Top hold at FF | WNS at least 0 | -247.4 ps routed (sign-off, 1,588 endpoints); rebuilt top: -21.3 ps after the second levelling and repair on global-route parasitics, not yet routed | top_route_2, top_route_3 | `932cc90`, `5fccf23` |
+| Clock insertion, port to any sink | at most 595 ps | first routed top 842 ps flat (sign-off data, flat clock report); rebuilt top's sinks 503 to 675 ps at SS on its global route; partition pins 250 ps plus its flops 272 to 365 ps behind the pin (routed) | top_route_2, top_route_3, stream_route_2 | `932cc90`, `5fccf23` |
+| Clock skew across the core domain, flat | at most 100 ps | 308.6 ps flat on the first routed top; the routed partition of this pass spreads 93 ps behind its pin at SS, the rebuilt top's own sinks 172 ps at SS on its global route | top_route_2, stream_route_2, top_route_3 | `932cc90`, `5fccf23` |
+| Port registers about the mean | within 47 ps | top up to 103.0 ps routed (sign-off, 420 of 1,165 over); rebuilt top: -45.9 to +112.5 ps at SS on its global route | top_route_2, top_route_3 | `932cc90`, `5fccf23` |
+| Hold buffers | under 10% of standard-cell area | partition 2.76% (routed); top 9.82% routed with its hold misses not repaired, rebuilt top 10.45% at global route | stream_route_2, top_route_2, top_route_3 | `5fccf23`, `932cc90` |
 | SLVT share | at most 35% of cells | partition 14.4% (routed), top 9.3% | stream_route_2, top_cts_4 | `5fccf23`, `cfa64ff` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 56.1% routed without fill | stream_route_2 | `5fccf23` |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.39% (2.72 mV at 39.6 mW, routed, sign-off's ir over its M6 pins); top not analysed by sign-off, the flow's estimate with its default bumps 4.89% and 5.95% | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
@@ -74,22 +74,22 @@ report, a review or a failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
 
-- Partition: slack, clock slew at sinks and pin slew after routing, all from
-  lane 0's slot trees and the register files' clock gates, whose routed wires
-  between the register files run long. The ECO round `make stream-eco`
-  repairs them with extracted parasitics; its detailed route stopped on
-  DRT-1231 (a pin without an access point) and is not finished. The RTL
-  comparison is not diagnosed.
-- Top: its tree has to be levelled again on routed clock parasitics, then
-  repaired for hold, slew and capacitance after global route; its drop analysis
-  and DRC have not run in sign-off.
-- Flat timing ran on both levels' final data and fails (func setup -509 ps,
-  hold -247 ps, run record top_route_2), and so does the flat clock report
-  (insertion up to 842 ps against 595, skew 309 ps against 100); the top's
-  scan shift simulation was still running when this pass closed. The
-  partition's scan shift simulation passes on its routed database (2 chains,
-  7,557 flops) and the four-state reset simulation passes. Flat LVS has no
-  ASAP7 deck to run with.
+- Partition: hold -1.0 ps on one scan input, clock slew on lane 0's slot trees
+  in the channels between the register files (228 ps at TT against 60 ps), and
+  15 pins of data slew behind a buffer of the ECO round, whose repair read
+  wire-load estimates for the changed nets (run record stream_route_2).
+- Top: the detailed route, final report, GDS and sign-off run of the rebuilt
+  top (run record top_route_3). On its global route after the second
+  levelling the flow reads setup -169.4 ps and hold -21.3 ps, and 10.45% of
+  hold buffers; two tree drivers that also feed tree buffers got delay chains
+  in the tree step, which the levelling now avoids (not yet run). The top's
+  drop analysis and DRC have not run in sign-off.
+- Flat timing and the flat clock report last ran on the first routed top (run
+  record top_route_2) and failed (func setup -509 ps, hold -247 ps, insertion up
+  to 842 ps against 595, skew 309 ps against 100); they need the rebuilt top's
+  final data. The partition's scan shift simulation passes on its routed
+  database of this pass (2 chains, 7,556 flops) and the four-state reset
+  simulation passes. Flat LVS has no ASAP7 deck to run with.
 
 ## Using the repository
 
