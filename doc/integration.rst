@@ -117,16 +117,19 @@ the placed top exist, and the measured values will replace them here.
        extracted partition
      - 200 ps
      - routed and extracted, with the pin driven ideally (run record
-       stream_route_1): 343.2 ps mean at the flops at SS (298.1 to 474.2 ps)
-       and 212.0 ps at FF (181.1 to 334.0 ps); on the globally routed database
-       (run record stream_second_pass) it was 323.7 ps (299 to 349 ps) at SS
+       stream_route_2, ICGx4 register-file gates): 293.8 ps mean at the flops
+       at SS (272.0 to 365.3 ps) and 184.5 ps at FF (169.4 to 254.6 ps); 288.6
+       and 180.6 ps on its global route. The first routed partition (run
+       record stream_route_1) read 343.2 ps (298.1 to 474.2 ps) and 212.0 ps
    * - top port to partition clock pin
      - equal within 15 ps at the four pins, within 595 ps minus the partition
        latency
      - 395 ps at most
-     - 223.7 ps at SS, the four pins within 0.4 ps, after the tree with
-       placement estimates (run record top_cts_4); with the partition's routed
-       474.2 ps behind the pin that is 698 ps, over 595 ps
+     - 249.6 to 250.6 ps at SS on the rebuilt top's global route after its
+       second levelling (run record top_route_3); with the routed partition's
+       365.3 ps behind the pin that is 616 ps, over 595 ps. The first build
+       read 223.7 ps after its tree on placement estimates (run record
+       top_cts_4)
    * - top sink mean
      - within 20 ps of the partitions' sink mean
      -
