@@ -121,6 +121,14 @@ and ``wire14489``). After this run, ``flow/gso_top/clock_arrivals.tcl`` gives
 such a driver no delay chain, in the tree step and in ``grt_level.tcl`` alike;
 no tree step has run with that change yet.
 
+Detailed route
+--------------
+
+Violations after each iteration: 13,691, 1,759, 977, 31, 4, 4, 0, in
+1 h 19 min 31 s at 12 threads (19.2 GB at its peak), then fill. The final
+report and the GDS (``make top-finish``) started on the routed database when
+this pass was closing.
+
 Next, in this order: the tree step with the mixed drivers left alone, so that
 the levelling on the global route starts from a spread near the tree step's
 (the late leaves here cost the hold buffers that took setup to -12.7 ns of

@@ -23,7 +23,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -67,6 +67,9 @@ top-droute:
 # Scan-out buffers without brackets in their names, final report, and the GDS
 # merged with the partition's
 top-final: top-route
+	$(MAKE) --no-print-directory top-finish
+
+top-finish:
 	RENAME_DB=$(TOP_RESULTS)/5_route.odb RENAME_OUT=$(TOP_RESULTS)/5_route.odb \
 		openroad -no_init -exit $(TOP_PROJECT)/flow/scripts/rename_drivers.tcl
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-finish
