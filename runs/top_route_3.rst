@@ -126,12 +126,69 @@ Detailed route
 
 Violations after each iteration: 13,691, 1,759, 977, 31, 4, 4, 0, in
 1 h 19 min 31 s at 12 threads (19.2 GB at its peak), then fill. The final
-report and the GDS (``make top-finish``) started on the routed database when
-this pass was closing.
+report and the GDS merged with the partition's hand-off GDS (``make
+top-finish``) took 8 minutes.
+
+.. code-block:: text
+
+   cell_mix: standard cells 36943, area 5679.6 um2 (taps 223.4 um2 and fill 16566.8 um2 apart)
+   cell_mix: hold buffers 7540, area 593.6 um2 (10.45% of standard-cell area, limit 10.0%)
+   cell_mix: core 86062.8 um2, macros 59117.0 um2, utilization 75.5%
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/gso_top.toml --record -j 8`` on the routed top with the
+partition's hand-off views of run record stream_route_2:
+
+.. code-block:: text
+
+   PASS  lock placement size structure grid design equiv crossings parasitics corners macros rtl
+   PASS  exceptions constrained bench sdc coverage power routing gatesim
+   OPEN  electrical  slew/func/SS: 630 pins over; worst _10749_/Y 0.4694 ns (at most 0.32)
+   OPEN  slack       setup/func/SS: -0.19844 ns, scan_in[0] to u_out1/g_entry[1].stored[131]$_DFF_P_/SI; 229 of 16532 endpoints miss, by 16.34 ns in all
+                     hold/func/FF: -0.029347 ns, u_out1/stream_data[91]$_DFFE_PP_/QN to u_out1/stream_data[89]$_DFFE_PP_/SI; 384 of 16527 endpoints miss, by 2.66 ns in all
+   OPEN  clocks      port_skew/func/SS/core_clk: 0.11864 ns (at most 0.04715), u_out1/stream_data[9]$_DFFE_PP_/CLK at 0.6276, mean 0.5089; 115 of 1165 port registers over
+                     slew/func/TT: 197.83 ps (at most 60), u_out0/stream_data[17]$_DFFE_PP_/CLK; 1 of 6917 pins over
+   OPEN  ir          drop/VDD: 4.2376 % (at most 2), 29.7 mV at wire14471 (27.216, 56.97)
+                     drop/VSS: 3.0047 % (at most 2), 21 mV at _10371_ (27.675, 255.42)
+
+Against the first routed top (top_route_2): setup from -461.2 ps on 546
+endpoints to -198.4 ps on 229, hold from -247.4 ps on 1,588 endpoints to
+-29.5 ps on 384, port skew from 103.0 ps to 118.6 ps (420 registers over to
+115), slew from 1,684 pins to 630, capacitance from 50 pins to none. Power now
+passes with the partition's own sign-off power, and the drop is analysed by
+sign-off for the first time (4.24% and 3.00% against 2%).
+
+Flat timing and clock report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f scripts/checks.mk flat-timing`` and ``clock-report`` on both levels'
+final netlists and SPEF (each partition's SPEF joined by path; 185,915 cells):
+
+.. code-block:: text
+
+   mode   corner  setup WNS   setup TNS  crossing  hold WNS   hold TNS  crossing
+   func   slow       -172.1    -12166.3      -9.5     -29.5     -186.2      -1.2
+   func   fast        -61.4       -61.4     143.6     -48.8    -9899.3     -22.2
+   shift  slow        752.0         0.0    5657.7     -29.5     -179.9      -1.2
+   shift  fast        839.1         0.0    5764.1     -42.4    -5455.4      -1.0
+
+   group              clock      sinks      min     mean      max
+   top                core_clk    6722    491.5    547.9    672.8
+   top_sram           core_clk       8    552.6    569.7    592.7
+   u_stream0          core_clk    7340    502.5    521.7    594.8
+   u_stream1          core_clk    7340    499.9    519.1    592.2
+   FAIL flat func slow: top core_clk insertion 672.8 ps over 595 ps
+   FAIL flat func slow: core_clk skew 181.4 ps over 100 ps
+
+The partitions' flops now lie within the 595 ps insertion limit (594.8 ps at
+most); the top's own late leaves (up to 672.8 ps) are those behind the two
+mixed drivers.
 
 Next, in this order: the tree step with the mixed drivers left alone, so that
 the levelling on the global route starts from a spread near the tree step's
 (the late leaves here cost the hold buffers that took setup to -12.7 ns of
 TNS); ICGx4 in front of the order register files' clock pins, as in the
-partition; then the detailed route, the final report and the first sign-off
-run of this top.
+partition; then the detailed route, the final report and a sign-off run of this
+top again.

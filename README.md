@@ -22,16 +22,18 @@ GDS; its full sign-off run (SIGNOFF OPEN, run record stream_route_2) passes 24
 checks, the RTL comparison, DRC, LVS, drop and gate-level simulation among
 them, and leaves open slack (hold -1.0 ps on one scan input), clock slew at 54
 sinks of lane 0's slot trees and 15 pins of data slew. The top was built again
-on that partition (run record top_route_3): its tree is now levelled a second
-time on global-route parasitics and repaired there, but its detailed route had
-not finished when this pass closed, so the top's last sign-off figures are
-still those of its first routed build (run record top_route_2, hold -247 ps,
-setup -461 ps, ended before its DRC). `signoff/pending` lists every open item
-with its figure.
+on that partition (run record top_route_3): its tree is levelled a second
+time on global-route parasitics and repaired there, and it is routed in
+detail without violations. Its sign-off run passes routing, the RTL
+comparison, equivalence, power and gate-level simulation, and leaves open
+slack (setup -198 ps, hold -30 ps, against -461 and -247 ps in the first
+routed build), port skew, slew and drop (4.24% against 2%); its DRC had not
+finished when this pass closed. `signoff/pending` lists every open item with
+its figure.
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top of run record top_route_2: four partitions (abstracts, R0 in the north row, MX in the
+The routed top of run record top_route_3: four partitions (abstracts, R0 in the north row, MX in the
 south row), the order register files in the west strip's corners, the lanes'
 logic in the west strip and the output stages in the east strip.
 
@@ -49,15 +51,15 @@ so it is an estimate.
 | One-beat vertex latency | at most 11 cycles | 10 | partition sign-off run | `cfa64ff` |
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +66.6 ps (routed after one ECO round, sign-off) | stream_route_2 | `5fccf23` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | -1.0 ps, 1 of 15,763 endpoints (scan_in[0] to a scan input; routed, sign-off) | stream_route_2 | `5fccf23` |
-| Top setup at SS | WNS at least 0 | -461.2 ps routed (sign-off, 546 endpoints, worst a scan input's path in the functional mode); rebuilt top: -169.4 ps (TNS -12.7 ns) after the second levelling and repair on global-route parasitics, not yet routed | top_route_2, top_route_3 | `932cc90`, `5fccf23` |
-| Top hold at FF | WNS at least 0 | -247.4 ps routed (sign-off, 1,588 endpoints); rebuilt top: -21.3 ps after the second levelling and repair on global-route parasitics, not yet routed | top_route_2, top_route_3 | `932cc90`, `5fccf23` |
-| Clock insertion, port to any sink | at most 595 ps | first routed top 842 ps flat (sign-off data, flat clock report); rebuilt top's sinks 503 to 675 ps at SS on its global route; partition pins 250 ps plus its flops 272 to 365 ps behind the pin (routed) | top_route_2, top_route_3, stream_route_2 | `932cc90`, `5fccf23` |
-| Clock skew across the core domain, flat | at most 100 ps | 308.6 ps flat on the first routed top; the routed partition of this pass spreads 93 ps behind its pin at SS, the rebuilt top's own sinks 172 ps at SS on its global route | top_route_2, stream_route_2, top_route_3 | `932cc90`, `5fccf23` |
-| Port registers about the mean | within 47 ps | top up to 103.0 ps routed (sign-off, 420 of 1,165 over); rebuilt top: -45.9 to +112.5 ps at SS on its global route | top_route_2, top_route_3 | `932cc90`, `5fccf23` |
-| Hold buffers | under 10% of standard-cell area | partition 2.76% (routed); top 9.82% routed with its hold misses not repaired, rebuilt top 10.45% at global route | stream_route_2, top_route_2, top_route_3 | `5fccf23`, `932cc90` |
-| SLVT share | at most 35% of cells | partition 14.4% (routed), top 9.3% | stream_route_2, top_cts_4 | `5fccf23`, `cfa64ff` |
+| Top setup at SS | WNS at least 0 | -198.4 ps routed (sign-off, 229 endpoints, worst a scan input's path in the functional mode); first routed top -461.2 ps | top_route_3, top_route_2 | `5fccf23`, `932cc90` |
+| Top hold at FF | WNS at least 0 | -29.5 ps routed (sign-off, 384 endpoints at FF); first routed top -247.4 ps | top_route_3, top_route_2 | `5fccf23`, `932cc90` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data: top sinks up to 672.8 ps, its register files 592.7 ps, partitions' flops up to 594.8 ps (first routed top 842.2 ps) | top_route_3, top_route_2 | `5fccf23`, `932cc90` |
+| Clock skew across the core domain, flat | at most 100 ps | 181.4 ps flat on final data (first routed top 308.6 ps) | top_route_3, top_route_2 | `5fccf23`, `932cc90` |
+| Port registers about the mean | within 47 ps | top up to 118.6 ps routed (sign-off, 115 of 1,165 over); first routed top 103.0 ps with 420 over | top_route_3, top_route_2 | `5fccf23`, `932cc90` |
+| Hold buffers | under 10% of standard-cell area | partition 2.76% (routed); top 10.45% (routed), over | stream_route_2, top_route_3 | `5fccf23` |
+| SLVT share | at most 35% of cells | partition 14.4% (routed), top 9.7% (routed) | stream_route_2, top_route_3 | `5fccf23` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.0 x 140.1 um), 56.1% routed without fill | stream_route_2 | `5fccf23` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.39% (2.72 mV at 39.6 mW, routed, sign-off's ir over its M6 pins); top not analysed by sign-off, the flow's estimate with its default bumps 4.89% and 5.95% | stream_route_1, top_route_2 | `cfa64ff`, `932cc90` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.39% (2.72 mV at 39.6 mW, routed, sign-off's ir over its M6 pins); top 4.24% on VDD and 3.00% on VSS from the declared bumps (routed, sign-off) | stream_route_2, top_route_3 | `5fccf23` |
 | Cells | ceilings 46,000 and 24,000 (estimates 23,000 and 12,000) | partition 33,431 (33,423 by sign-off's count), top 22,358 at synthesis | stream_route_2, top_place_2 | `5fccf23`, `2117b5d` |
 | Top die | from the partition's 52% start | 267.678 x 326.160 um (87,306 um2) | top_place_4 | `4e36608` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
@@ -78,18 +80,20 @@ Open, each in `signoff/pending` with its figure:
   in the channels between the register files (228 ps at TT against 60 ps), and
   15 pins of data slew behind a buffer of the ECO round, whose repair read
   wire-load estimates for the changed nets (run record stream_route_2).
-- Top: the detailed route, final report, GDS and sign-off run of the rebuilt
-  top (run record top_route_3). On its global route after the second
-  levelling the flow reads setup -169.4 ps and hold -21.3 ps, and 10.45% of
-  hold buffers; two tree drivers that also feed tree buffers got delay chains
-  in the tree step, which the levelling now avoids (not yet run). The top's
-  drop analysis and DRC have not run in sign-off.
-- Flat timing and the flat clock report last ran on the first routed top (run
-  record top_route_2) and failed (func setup -509 ps, hold -247 ps, insertion up
-  to 842 ps against 595, skew 309 ps against 100); they need the rebuilt top's
-  final data. The partition's scan shift simulation passes on its routed
-  database of this pass (2 chains, 7,556 flops) and the four-state reset
-  simulation passes. Flat LVS has no ASAP7 deck to run with.
+- Top: setup -198.4 ps on 229 endpoints (worst a scan input's path timed at
+  the functional period) and hold -29.5 ps on 384, port registers up to
+  118.6 ps from the mean, 630 slew pins, drop 4.24% and 3.00%, 10.45% of hold
+  buffers (run record top_route_3). Two tree drivers that also feed tree
+  buffers got delay chains in the tree step and make the late leaves; the
+  levelling now avoids them (not yet run). The top's DRC did not finish in
+  this pass.
+- Flat timing on both levels' final data fails (func setup -172 ps, hold
+  -49 ps at FF), and so does the flat clock report (top sinks up to 673 ps
+  against 595, skew 181 ps against 100; the partitions' flops are within
+  595 ps), run record top_route_3. The partition's scan shift simulation passes
+  on its routed database of this pass (2 chains, 7,556 flops) and the
+  four-state reset simulation passes; the top's scan shift simulation did not
+  run in this pass. Flat LVS has no ASAP7 deck to run with.
 
 ## Using the repository
 
@@ -105,8 +109,8 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make stream-ir` | the flow's static drop estimate of a partition stage |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs (with `--record`) and the project's own checks; it takes hours and runs outside CI |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
-| `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database, and its hand-off views |
-| `make top-route`, `make top-final` | the top's global and detailed route, then its final report and the GDS merged with the partition's |
+| `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database, and its hand-off views (`make stream-handoff-views` without a new ECO round) |
+| `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
 | `make own-checks` | hold-buffer, SLVT and utilization figures, scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
 
 Build products go to `build/`, which is not part of the repository.
