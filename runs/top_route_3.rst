@@ -144,7 +144,7 @@ partition's hand-off views of run record stream_route_2:
 .. code-block:: text
 
    PASS  lock placement size structure grid design equiv crossings parasitics corners macros rtl
-   PASS  exceptions constrained bench sdc coverage power routing gatesim
+   PASS  exceptions constrained bench sdc coverage power routing gatesim lvs mutants
    OPEN  electrical  slew/func/SS: 630 pins over; worst _10749_/Y 0.4694 ns (at most 0.32)
    OPEN  slack       setup/func/SS: -0.19844 ns, scan_in[0] to u_out1/g_entry[1].stored[131]$_DFF_P_/SI; 229 of 16532 endpoints miss, by 16.34 ns in all
                      hold/func/FF: -0.029347 ns, u_out1/stream_data[91]$_DFFE_PP_/QN to u_out1/stream_data[89]$_DFFE_PP_/SI; 384 of 16527 endpoints miss, by 2.66 ns in all

@@ -24,7 +24,7 @@ them, and leaves open slack (hold -1.0 ps on one scan input), clock slew at 54
 sinks of lane 0's slot trees and 15 pins of data slew. The top was built again
 on that partition (run record top_route_3): its tree is levelled a second
 time on global-route parasitics and repaired there, and it is routed in
-detail without violations. Its sign-off run passes routing, the RTL
+detail without violations. Its sign-off run passes routing, LVS, the RTL
 comparison, equivalence, power and gate-level simulation, and leaves open
 slack (setup -198 ps, hold -30 ps, against -461 and -247 ps in the first
 routed build), port skew, slew and drop (4.24% against 2%); its DRC had not
