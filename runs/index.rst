@@ -236,10 +236,10 @@ the standard-cell area without macros.
      - 5,529
    * - top_route_3
      - gso_top
-     - views from the partition's global route, tree, global route, second levelling and repair on its parasitics, detailed route, GDS, sign-off run (ended before its DRC)
+     - views from the partition's global route, tree, global route, second levelling and repair on its parasitics, detailed route, GDS, full sign-off run (SIGNOFF OPEN: ir, slack, clocks, electrical, levels)
      - -198.4 (sign-off, SS)
      - -16,340
      - -29.5 (sign-off, FF)
      - 0
-     - 0 (router); sign-off drc not finished
+     - 0 (router); sign-off drc passes
      - 5,680

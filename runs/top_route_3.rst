@@ -144,7 +144,8 @@ partition's hand-off views of run record stream_route_2:
 .. code-block:: text
 
    PASS  lock placement size structure grid design equiv crossings parasitics corners macros rtl
-   PASS  exceptions constrained bench sdc coverage power routing gatesim lvs mutants
+   PASS  exceptions constrained bench sdc coverage power routing gatesim lvs mutants drc goals
+   OPEN  levels      gso_stream: build/signoff/gso_stream/report.json says OPEN
    OPEN  electrical  slew/func/SS: 630 pins over; worst _10749_/Y 0.4694 ns (at most 0.32)
    OPEN  slack       setup/func/SS: -0.19844 ns, scan_in[0] to u_out1/g_entry[1].stored[131]$_DFF_P_/SI; 229 of 16532 endpoints miss, by 16.34 ns in all
                      hold/func/FF: -0.029347 ns, u_out1/stream_data[91]$_DFFE_PP_/QN to u_out1/stream_data[89]$_DFFE_PP_/SI; 384 of 16527 endpoints miss, by 2.66 ns in all
@@ -152,6 +153,10 @@ partition's hand-off views of run record stream_route_2:
                      slew/func/TT: 197.83 ps (at most 60), u_out0/stream_data[17]$_DFFE_PP_/CLK; 1 of 6917 pins over
    OPEN  ir          drop/VDD: 4.2376 % (at most 2), 29.7 mV at wire14471 (27.216, 56.97)
                      drop/VSS: 3.0047 % (at most 2), 21 mV at _10371_ (27.675, 255.42)
+
+The run took 41 minutes (its DRC ended at 2,413 s) and ended SIGNOFF OPEN with 24
+checks passed (open: ir, slack, clocks, electrical, and levels, since the
+partition's own run is open).
 
 Against the first routed top (top_route_2): setup from -461.2 ps on 546
 endpoints to -198.4 ps on 229, hold from -247.4 ps on 1,588 endpoints to

@@ -27,8 +27,8 @@ time on global-route parasitics and repaired there, and it is routed in
 detail without violations. Its sign-off run passes routing, LVS, the RTL
 comparison, equivalence, power and gate-level simulation, and leaves open
 slack (setup -198 ps, hold -30 ps, against -461 and -247 ps in the first
-routed build), port skew, slew and drop (4.24% against 2%); its DRC had not
-finished when this pass closed. `signoff/pending` lists every open item with
+routed build), port skew, slew and drop (4.24% against 2%); its DRC passes
+(SIGNOFF OPEN, 24 checks passed). `signoff/pending` lists every open item with
 its figure.
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
@@ -85,8 +85,7 @@ Open, each in `signoff/pending` with its figure:
   118.6 ps from the mean, 630 slew pins, drop 4.24% and 3.00%, 10.45% of hold
   buffers (run record top_route_3). Two tree drivers that also feed tree
   buffers got delay chains in the tree step and make the late leaves; the
-  levelling now avoids them (not yet run). The top's DRC did not finish in
-  this pass.
+  levelling now avoids them (not yet run).
 - Flat timing on both levels' final data fails (func setup -172 ps, hold
   -49 ps at FF), and so does the flat clock report (top sinks up to 673 ps
   against 595, skew 181 ps against 100; the partitions' flops are within
