@@ -21,6 +21,14 @@ if {$taken != 4} {
 }
 puts "clock_trunk: 4 partition clock pins taken off [$clock_net getName]"
 
+# The order register files' read and write clock gates become ICGx4 beside
+# their clock pins, as in the partition; as ICGx1 they drove the files' clock
+# pins with about 390 ps of slew at SS (run record top_route_3)
+source $::env(FLOW_TOP_DIR)/../scripts/regfile_gates.tcl
+size_regfile_gates 8
+detailed_placement
+check_placement -verbose
+
 # Build the stock tree on the top's own flops, clock gates and the gated SRAM clocks,
 # with its wires estimated on M5, where the clock is routed
 set_wire_rc -clock -layer M5

@@ -82,18 +82,17 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Partition flops' mean latency behind its clock pin at SS and FF, in ps, with
-# the pin driven ideally: the partition's global route with ICGx4 register-file
-# gates reads 288.6 and 180.6 ps (make stream-clock STREAM_CLOCK_STAGE=5_1_grt),
-# and routing added 19.5 and 17.5 ps in run record stream_route_1 (323.7 and
-# 194.5 ps at global route, 343.2 and 212.0 ps routed), so the top balances to
-# 308 and 198 ps. The views' max_clock_tree_path is not the flops' mean. Left
-# empty, the flow takes the latency from the partition's slow and fast views.
-# The timing views that the top's tree reads come from the partition's global
-# route (make stream-views STREAM_VIEW_STAGE=5_1_grt): from the placed
+# the pin driven ideally, from the routed and extracted partition of run record
+# stream_route_2 (make stream-clock: 293.8 and 184.5 ps). The views'
+# max_clock_tree_path is not the flops' mean. Left empty, the flow takes the
+# latency from the partition's slow and fast views. The timing views that the
+# top reads come from the routed partition (make stream-handoff-views) or,
+# while it routes, from its global route (make stream-views
+# STREAM_VIEW_STAGE=5_1_grt STREAM_VIEW_PROPAGATED=1); from the placed
 # partition, the clock pin carries every flop's clock load (run record
 # top_route_3), and the trunk put the partition pins 1.6 ns late.
-export PARTITION_CLOCK_LATENCY ?= 308
-export PARTITION_CLOCK_LATENCY_FAST ?= 198
+export PARTITION_CLOCK_LATENCY ?= 294
+export PARTITION_CLOCK_LATENCY_FAST ?= 185
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl

@@ -45,9 +45,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Keep M7 sparse, since it carries the top's vertical signals over the partitions
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# Build the M8 and M9 mesh that the bumps feed
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# Build the M8 and M9 mesh that the bumps feed. M8 and M9 carry no signal, so
+# each rail takes a third of each layer: 2.0 um straps (M8's maximum width) at
+# a 6.0 um pitch, 1.0 um apart as the spacing table asks of wide parallel
+# straps. At 1.6 um every 10.8 um (15% a rail) the bump meshes spread the
+# current over about 2.7 ohm a square each (run record top_route_3 dropped 4.24%).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Space the cuts above M6, because the default via arrays break the deck's V6 to V8 spacing
 add_pdn_connect -grid top -layers {M1 M2}

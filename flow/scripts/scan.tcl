@@ -156,10 +156,11 @@ proc scan_drive_port {port net near} {
   }
 }
 
-# Stitch one chain for each clock, in a serpentine over bands of rows. With
+# Stitch one chain for each clock, from scan_in[N] to scan_out[N]. With
 # by_clock_net set, the flops of each clock net (a clock gate's output, or the
-# ungated root) stay together, and the groups follow the serpentine by their
-# centres.
+# ungated root) stay together, on an open path by placement from the chain's
+# scan_in pin to its scan_out pin (scan_group_by_clock_net); without it, the
+# flops follow a serpentine over bands of rows.
 proc scan_stitch {chains {band_rows 10} {by_clock_net 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -187,7 +188,8 @@ proc scan_stitch {chains {band_rows 10} {by_clock_net 0}} {
       error "Scan: no flop on $clock"
     }
     if {$by_clock_net} {
-      set ranked [scan_group_by_clock_net $ranked $band_height]
+      set ranked [scan_group_by_clock_net $ranked $band_height \
+        [scan_port_location "scan_in\[$index\]"] [scan_port_location "scan_out\[$index\]"]]
     } else {
       set ranked [lsort -command scan_compare $ranked]
     }
@@ -224,8 +226,109 @@ proc scan_stitch {chains {band_rows 10} {by_clock_net 0}} {
   }
 }
 
-# Serpentine order inside each clock net's group, groups by their centres
-proc scan_group_by_clock_net {ranked band_height} {
+# Centre of a port's pin, in database units
+proc scan_port_location {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "Scan: no port $port"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "Scan: port $port has no pin shape"
+}
+
+# Open path through the points {x y payload}, from the point start to the
+# point end, both {x y}: nearest neighbour from start, then 2-opt moves with
+# both ends fixed, on Manhattan length. Returns the payloads in path order.
+proc scan_path {points start end {max_passes 20}} {
+  set n [llength $points]
+  if {$n == 0} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+
+  # Nearest neighbour from start
+  set free [lrepeat $n 1]
+  set order {}
+  lassign $start cx cy
+  for {set k 0} {$k < $n} {incr k} {
+    set best -1
+    set best_d 0
+    for {set i 0} {$i < $n} {incr i} {
+      if {![lindex $free $i]} continue
+      set d [expr {abs([lindex $xs $i] - $cx) + abs([lindex $ys $i] - $cy)}]
+      if {$best < 0 || $d < $best_d} {
+        set best $i
+        set best_d $d
+      }
+    }
+    lset free $best 0
+    lappend order $best
+    set cx [lindex $xs $best]
+    set cy [lindex $ys $best]
+  }
+
+  # 2-opt on the sequence start, points..., end: reverse a run where that shortens the path
+  set px [concat [list [lindex $start 0]] [lmap i $order {lindex $xs $i}] [list [lindex $end 0]]]
+  set py [concat [list [lindex $start 1]] [lmap i $order {lindex $ys $i}] [list [lindex $end 1]]]
+  set seq [concat [list -1] $order [list -1]]
+  for {set pass 0} {$pass < $max_passes} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $n} {incr i} {
+      set ax [lindex $px [expr {$i - 1}]]
+      set ay [lindex $py [expr {$i - 1}]]
+      set bx [lindex $px $i]
+      set by [lindex $py $i]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      for {set j [expr {$i + 1}]} {$j <= $n} {incr j} {
+        set cx [lindex $px $j]
+        set cy [lindex $py $j]
+        set dx [lindex $px [expr {$j + 1}]]
+        set dy [lindex $py [expr {$j + 1}]]
+        set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy) - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+        if {$gain > 0} {
+          set px [lreplace $px $i $j {*}[lreverse [lrange $px $i $j]]]
+          set py [lreplace $py $i $j {*}[lreverse [lrange $py $i $j]]]
+          set seq [lreplace $seq $i $j {*}[lreverse [lrange $seq $i $j]]]
+          set bx [lindex $px $i]
+          set by [lindex $py $i]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return [lmap i [lrange $seq 1 end-1] {lindex $points $i 2}]
+}
+
+# Manhattan length of a chain of {x y} points
+proc scan_length {points} {
+  set length 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] ax ay
+    lassign [lindex $points $i] bx by
+    set length [expr {$length + abs($ax - $bx) + abs($ay - $by)}]
+  }
+  return $length
+}
+
+# Order inside each clock net's group, so that a shift hop joins two flops of
+# one gate's branch except where the chain passes from one group to the next.
+# The groups follow an open path of their centres from the scan_in pin to the
+# scan_out pin; inside a group the flops follow an open path from where the
+# chain enters to the next group's centre (or the scan_out pin), so every hop
+# joins neighbours. Groups of more than 1,500 flops take the serpentine order,
+# entered from its end nearer the chain.
+proc scan_group_by_clock_net {ranked band_height start end} {
   set groups {}
   foreach entry $ranked {
     dict lappend groups [[[lindex $entry 2] findITerm CLK] getNet] $entry
@@ -239,15 +342,46 @@ proc scan_group_by_clock_net {ranked band_height} {
       set x [expr {$x + $inst_x}]
       set y [expr {$y + $inst_y}]
     }
-    set x [expr {round($x / [llength $entries])}]
-    set y [expr {round($y / [llength $entries])}]
-    set band [expr {$y / $band_height}]
-    lappend centres [list $band [expr {$band % 2 ? -$x : $x}] $net]
+    lappend centres [list [expr {round($x / [llength $entries])}] [expr {round($y / [llength $entries])}] $net]
   }
+  set nets [scan_path $centres $start $end]
+  set centre_of {}
+  foreach centre $centres {
+    dict set centre_of [lindex $centre 2] [lrange $centre 0 1]
+  }
+
   set ordered {}
-  foreach centre [lsort -command scan_compare $centres] {
-    set ordered [concat $ordered [lsort -command scan_compare [dict get $groups [lindex $centre 2]]]]
+  set here $start
+  set trail [list $start]
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    set net [lindex $nets $k]
+    set next [expr {$k + 1 < [llength $nets] ? [dict get $centre_of [lindex $nets [expr {$k + 1}]]] : $end}]
+    set entries [dict get $groups $net]
+    if {[llength $entries] > 1500} {
+      set entries [lsort -command scan_compare $entries]
+      lassign [[lindex $entries 0 2] getLocation] fx fy
+      lassign [[lindex $entries end 2] getLocation] lx ly
+      lassign $here hx hy
+      if {abs($lx - $hx) + abs($ly - $hy) < abs($fx - $hx) + abs($fy - $hy)} {
+        set entries [lreverse $entries]
+      }
+    } else {
+      set points {}
+      foreach entry $entries {
+        lassign [[lindex $entry 2] getLocation] x y
+        lappend points [list $x $y $entry]
+      }
+      set entries [scan_path $points $here $next 8]
+    }
+    foreach entry $entries {
+      lappend trail [[lindex $entry 2] getLocation]
+    }
+    set ordered [concat $ordered $entries]
+    set here [[lindex $entries end 2] getLocation]
   }
+  lappend trail $end
+  puts [format "Scan: %d flops in %d clock-net groups, %.1f um from scan_in through the chain to scan_out" \
+    [llength $ordered] [llength $nets] [expr {double([scan_length $trail]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
   return $ordered
 }
 
