@@ -35,11 +35,14 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: M6 bands of [format %.3f [expr {double($band_height) / [$block getDbUnitsPerMicron]}]] um kept free of straps"
 
-# Build the cell rails and the strip and channel straps
+# Build the cell rails and the strip and channel straps. M5 stands every 2.7 um,
+# as in the partition: the rails reach M5 through single-cut V1 to V4 stacks,
+# and at 5.4 um the stacks beside the strips' clock buffers carried a third of
+# the top's worst drop (run record top_route_3).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Keep M7 sparse, since it carries the top's vertical signals over the partitions
