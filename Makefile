@@ -21,7 +21,7 @@ STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/base
 include flow/gso_top/top.mk
 
 .PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-eco stream-clock stream-views \
-	stream-eco-route stream-handoff stream-handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
+	stream-eco-route stream-eco-round stream-handoff stream-handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
 
 # Run-time copies of kit views
 kit: $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
@@ -59,9 +59,18 @@ stream-final: kit
 # no longer gives, so a new build names none.
 # The detailed route runs in eco_route.tcl. When it stops on a pin without an
 # access point (DRT-1231), the cell's nets are routed again, up to three times.
+# Clock nets with a sink slew over STREAM_ECO_CLOCK_SLEW ps at SS are split
+# into groups of sinks within STREAM_ECO_CLOCK_SPAN um, each behind a buffer.
 STREAM_ECO_NETS ?=
+STREAM_ECO_CLOCK_SLEW ?= 70
+STREAM_ECO_CLOCK_SPAN ?= 15
 stream-eco: stream-final
-	$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)"
+	$(MAKE) --no-print-directory stream-eco-round
+
+# The round alone, on the routed partition as it stands
+stream-eco-round:
+	$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)" \
+		ECO_CLOCK_SLEW=$(STREAM_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(STREAM_ECO_CLOCK_SPAN)
 	$(MAKE) --no-print-directory stream-eco-route
 	$(STREAM_FLOW) do-6_report do-gds
 

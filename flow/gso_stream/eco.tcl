@@ -31,90 +31,194 @@ proc eco_report {stage} {
 }
 eco_report before
 
-# Cells as they are before the edits, so that only new and resized cells move
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# Record the cells as they are before the edits, so that only new and resized cells move
+proc snapshot_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
+set masters [snapshot_masters]
 
 # The kit's delay cells for hold, as in the tree's repair
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 remove_fillers
 global_route -start_incremental
+
+# Split clock nets whose sinks spread far from their driver. Lane 0's slot
+# trees end in leaf nets of nine flops over 62 um of the pin channel between
+# two register files, 52 ps of wire and 175 to 231 ps of slew at SS (run
+# record stream_route_2). Each group of sinks within ECO_CLOCK_SPAN um gets a
+# clock buffer at its centre, except the group nearest the driver.
+set clock_span [expr {round($::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron])}]
+# The nets are chosen before any edit, since an edit leaves the timer on
+# wire-load models for the nets that it touches.
+set split_nets 0
+set clock_buffers 0
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew < $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  if {![dict exists $slow_nets [$net getName]] || [dict get $slow_nets [$net getName]] < $slew} {
+    dict set slow_nets [$net getName] $slew
+  }
+}
+dict for {net_name slew} $slow_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $y $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $clock_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set nearest -1
+  set nearest_distance 0
+  set index 0
+  foreach group $groups {
+    set y [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+    if {$nearest < 0 || abs($y - $driver_y) < $nearest_distance} {
+      set nearest $index
+      set nearest_distance [expr {abs($y - $driver_y)}]
+    }
+    incr index
+  }
+  set index 0
+  foreach group $groups {
+    if {$index != $nearest} {
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 0]}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -net [$net getName] -load_pins [lmap sink $group {lindex $sink 2}] -buffer_cell BUFx12_ASAP7_75t_L \
+        -location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]] \
+        -buffer_name eco_clkbuf -net_name eco_clknet
+      incr clock_buffers
+    }
+    incr index
+  }
+  puts [format "eco: clock net %s, %d sinks, slew %.1f ps, split into %d groups" [$net getName] [llength $sinks] $slew [llength $groups]]
+  incr split_nets
+}
+puts "eco: $split_nets clock nets split with $clock_buffers buffers"
+
 repair_design -verbose
 # No buffer removal and no pin swaps: their nets would keep old wires to pins
 # of unchanged cells, which the router would not see as changed
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Lock the cells that kept their place and master, legalize the rest
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  } elseif {![$inst isFixed]} {
-    incr moved
+# Mend what hold repair leaves (RSZ-0064) with a delay cell in front of each
+# missing endpoint, as the first round left scan_in[0] to a scan input at -0.9 ps
+for {set pass 0} {$pass < 3} {incr pass} {
+  set missing [sta::endpoint_violation_count min]
+  if {$missing == 0} {
+    break
   }
-}
-puts "eco: $moved new or resized cells to legalize"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED" && [dict exists $masters [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count $missing -slack_max 0.0] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [lmap c [[sta::sta_to_db_inst [[get_pins $pin] instance]] getLocation] {expr {double($c) / $dbu}}]
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell HB1xp67_ASAP7_75t_R -location $location \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr mended
   }
+  puts "eco: pass $pass, $mended hold endpoints given a delay cell"
 }
-check_placement -verbose
 
-# Route again every signal net on a new or resized cell, and on each cell
-# that abuts one. In the first round (run record stream_route_1) the router
-# stopped on DRT-1231 at a pin of an untouched register beside new hold
-# buffers, whose access points the neighbours had taken.
-set reach [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
-set new_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend new_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-  }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set changed {}
-set neighbours 0
-proc add_nets {inst} {
-  upvar changed changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+# Legalize the new and resized cells around the locked rest, and destroy the
+# wires of every signal net on a new or resized cell and on each cell that
+# abuts one. In the first round (run record stream_route_1) the router stopped
+# on DRT-1231 at a pin of an untouched register beside new hold buffers, whose
+# access points the neighbours had taken.
+proc legalize_and_release {masters} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    } elseif {![$inst isFixed]} {
+      incr moved
     }
   }
-}
-foreach box $new_boxes {
-  lassign $box x0 y0 x1 y1
-  foreach inst [dict get $rows $y0] {
-    set other [$inst getBBox]
-    if {[$other xMax] > $x0 && [$other xMin] < $x1} {
-      add_nets $inst
-      incr neighbours
+  puts "eco: $moved new or resized cells to legalize"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "LOCKED" && [dict exists $masters [$inst getName]]} {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  check_placement -verbose
+
+  set reach [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set new_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
+      set box [$inst getBBox]
+      lappend new_boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
   }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set changed [dict create]
+  foreach box $new_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach inst [dict get $rows $y0] {
+      set other [$inst getBBox]
+      if {[$other xMax] > $x0 && [$other xMin] < $x1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: wires of [dict size $changed] nets on [llength $new_boxes] new or resized cells and their neighbours destroyed"
 }
-puts "eco: wires of [dict size $changed] nets on [llength $new_boxes] new or resized cells and their neighbours destroyed"
+legalize_and_release $masters
 
 # Nets that the extraction found without full parasitics are routed again
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
@@ -134,8 +238,7 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
   }
 }
 global_route -end_incremental
-estimate_parasitics -global_routing
-eco_report "after repair, global-route parasitics for the changed nets"
+eco_report "after repair, extracted parasitics and wire-load models for the changed nets"
 
 # Save the round before detailed routing, which eco_route.tcl runs
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb

@@ -326,8 +326,9 @@ proc scan_length {points} {
 # The groups follow an open path of their centres from the scan_in pin to the
 # scan_out pin; inside a group the flops follow an open path from where the
 # chain enters to the next group's centre (or the scan_out pin), so every hop
-# joins neighbours. Groups of more than 1,500 flops take the serpentine order,
-# entered from its end nearer the chain.
+# joins neighbours. Groups of more than 3,000 flops take the serpentine order,
+# entered from its end nearer the chain; groups over 1,000 get four 2-opt
+# passes, which take about 20 s at 1,700 flops.
 proc scan_group_by_clock_net {ranked band_height start end} {
   set groups {}
   foreach entry $ranked {
@@ -357,7 +358,7 @@ proc scan_group_by_clock_net {ranked band_height start end} {
     set net [lindex $nets $k]
     set next [expr {$k + 1 < [llength $nets] ? [dict get $centre_of [lindex $nets [expr {$k + 1}]]] : $end}]
     set entries [dict get $groups $net]
-    if {[llength $entries] > 1500} {
+    if {[llength $entries] > 3000} {
       set entries [lsort -command scan_compare $entries]
       lassign [[lindex $entries 0 2] getLocation] fx fy
       lassign [[lindex $entries end 2] getLocation] lx ly
@@ -371,7 +372,7 @@ proc scan_group_by_clock_net {ranked band_height start end} {
         lassign [[lindex $entry 2] getLocation] x y
         lappend points [list $x $y $entry]
       }
-      set entries [scan_path $points $here $next 8]
+      set entries [scan_path $points $here $next [expr {[llength $entries] > 1000 ? 4 : 8}]]
     }
     foreach entry $entries {
       lappend trail [[lindex $entry 2] getLocation]
