@@ -50,8 +50,9 @@ global_route -start_incremental
 # Split clock nets whose sinks spread far from their driver. Lane 0's slot
 # trees end in leaf nets of nine flops over 62 um of the pin channel between
 # two register files, 52 ps of wire and 175 to 231 ps of slew at SS (run
-# record stream_route_2). Each group of sinks within ECO_CLOCK_SPAN um gets a
-# clock buffer at its centre, except the group nearest the driver.
+# record stream_route_2), and some leaf buffers stand 50 um from their flops.
+# Each group of sinks within ECO_CLOCK_SPAN um gets a clock buffer at its
+# centre, except the group nearest the driver where it lies within that span.
 set clock_span [expr {round($::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron])}]
 # The nets are chosen before any edit, since an edit leaves the timer on
 # wire-load models for the nets that it touches.
@@ -92,19 +93,23 @@ dict for {net_name slew} $slow_nets {
     lappend group $sink
   }
   lappend groups $group
-  if {[llength $groups] < 2} {
-    continue
-  }
   set nearest -1
   set nearest_distance 0
   set index 0
   foreach group $groups {
-    set y [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
-    if {$nearest < 0 || abs($y - $driver_y) < $nearest_distance} {
+    set x [expr {([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / [llength $group]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]]) / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
       set nearest $index
-      set nearest_distance [expr {abs($y - $driver_y)}]
+      set nearest_distance $distance
     }
     incr index
+  }
+  if {$nearest_distance > $clock_span} {
+    set nearest -1
+  } elseif {[llength $groups] < 2} {
+    continue
   }
   set index 0
   foreach group $groups {

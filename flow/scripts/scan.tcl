@@ -188,7 +188,7 @@ proc scan_stitch {chains {band_rows 10} {by_clock_net 0}} {
       error "Scan: no flop on $clock"
     }
     if {$by_clock_net} {
-      set ranked [scan_group_by_clock_net $ranked $band_height \
+      set ranked [scan_group_by_clock_net $ranked \
         [scan_port_location "scan_in\[$index\]"] [scan_port_location "scan_out\[$index\]"]]
     } else {
       set ranked [lsort -command scan_compare $ranked]
@@ -323,17 +323,41 @@ proc scan_length {points} {
 
 # Order inside each clock net's group, so that a shift hop joins two flops of
 # one gate's branch except where the chain passes from one group to the next.
+# A group is cut into pieces of at most 400 flops by location.
 # The groups follow an open path of their centres from the scan_in pin to the
 # scan_out pin; inside a group the flops follow an open path from where the
 # chain enters to the next group's centre (or the scan_out pin), so every hop
-# joins neighbours. Groups of more than 3,000 flops take the serpentine order,
-# entered from its end nearer the chain; groups over 1,000 get four 2-opt
-# passes, which take about 20 s at 1,700 flops.
-proc scan_group_by_clock_net {ranked band_height start end} {
+# joins neighbours.
+proc scan_group_by_clock_net {ranked start end} {
   set groups {}
   foreach entry $ranked {
     dict lappend groups [[[lindex $entry 2] findITerm CLK] getNet] $entry
   }
+
+  # Cut groups of more than 400 flops in halves across their longer side, so
+  # that the path can pass a wide group (the ungated flops span both strips)
+  # on its way out and again on its way back to scan_out
+  set pieces {}
+  set count 0
+  dict for {net entries} $groups {
+    set work [list $entries]
+    while {[llength $work]} {
+      set entries [lindex $work 0]
+      set work [lrange $work 1 end]
+      if {[llength $entries] <= 400} {
+        dict set pieces "$net.[incr count]" $entries
+        continue
+      }
+      set xs [lmap entry $entries {lindex [[lindex $entry 2] getLocation] 0}]
+      set ys [lmap entry $entries {lindex [[lindex $entry 2] getLocation] 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set keyed [lmap entry $entries {list [lindex [[lindex $entry 2] getLocation] $axis] $entry}]
+      set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+      set half [expr {[llength $sorted] / 2}]
+      lappend work [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+  }
+  set groups $pieces
   set centres {}
   dict for {net entries} $groups {
     set x 0.0
@@ -358,22 +382,12 @@ proc scan_group_by_clock_net {ranked band_height start end} {
     set net [lindex $nets $k]
     set next [expr {$k + 1 < [llength $nets] ? [dict get $centre_of [lindex $nets [expr {$k + 1}]]] : $end}]
     set entries [dict get $groups $net]
-    if {[llength $entries] > 3000} {
-      set entries [lsort -command scan_compare $entries]
-      lassign [[lindex $entries 0 2] getLocation] fx fy
-      lassign [[lindex $entries end 2] getLocation] lx ly
-      lassign $here hx hy
-      if {abs($lx - $hx) + abs($ly - $hy) < abs($fx - $hx) + abs($fy - $hy)} {
-        set entries [lreverse $entries]
-      }
-    } else {
-      set points {}
-      foreach entry $entries {
-        lassign [[lindex $entry 2] getLocation] x y
-        lappend points [list $x $y $entry]
-      }
-      set entries [scan_path $points $here $next [expr {[llength $entries] > 1000 ? 4 : 8}]]
+    set points {}
+    foreach entry $entries {
+      lassign [[lindex $entry 2] getLocation] x y
+      lappend points [list $x $y $entry]
     }
+    set entries [scan_path $points $here $next]
     foreach entry $entries {
       lappend trail [[lindex $entry 2] getLocation]
     }
@@ -381,7 +395,7 @@ proc scan_group_by_clock_net {ranked band_height start end} {
     set here [[lindex $entries end 2] getLocation]
   }
   lappend trail $end
-  puts [format "Scan: %d flops in %d clock-net groups, %.1f um from scan_in through the chain to scan_out" \
+  puts [format "Scan: %d flops in %d pieces of clock-net groups, %.1f um from scan_in through the chain to scan_out" \
     [llength $ordered] [llength $nets] [expr {double([scan_length $trail]) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
   return $ordered
 }
