@@ -44,10 +44,14 @@ proc scan_clock_root {inst} {
   return ""
 }
 
-# A synchronizer's first stage: its D comes straight from a register of another clock
+# A synchronizer's first stage: its D comes straight from a register of another
+# clock or from an input port
 proc scan_first_stage {inst roots} {
   set net [[$inst findITerm D] getNet]
   while {1} {
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      return 1
+    }
     set driver [scan_driver $net]
     if {$driver eq ""} {
       return 0
