@@ -204,6 +204,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+source $::env(FLOW_TOP_DIR)/slack_classes.tcl
+report_slack_classes max
+report_slack_classes min
 
 # Repairs with global-route parasitics, as the flow's global-route step makes
 # them when its incremental repair is on
@@ -231,6 +234,8 @@ foreach kind {setup hold} {
 }
 check_placement -verbose
 report_clock repaired
+report_slack_classes max
+report_slack_classes min
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/grt_level_electrical.rpt
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -183,6 +183,9 @@ set_wire_rc -clock -layer M5
 # Legalize the trunk and delay buffers, then repair setup and hold at both corners
 detailed_placement
 estimate_parasitics -placement
+source $::env(FLOW_TOP_DIR)/slack_classes.tcl
+report_slack_classes max
+report_slack_classes min
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -191,3 +194,5 @@ report_clock repaired
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_slack_classes max
+report_slack_classes min
