@@ -14,7 +14,7 @@ clock tree, budgets and the sizes that follow from them.
 Units
 -----
 
-.. list-table:: Top (``gso_top``, about 12,000 cells)
+.. list-table:: Top (``gso_top``, 22,358 cells at synthesis)
    :header-rows: 1
    :widths: 30 70
 
@@ -39,7 +39,7 @@ Units
    * - ``gso_reset_sync``
      - reset synchronizers and the registered reset copies for the partitions
 
-.. list-table:: Partition (``gso_stream``, instances ``u_stream0`` to ``u_stream3``, about 23,000 cells each)
+.. list-table:: Partition (``gso_stream``, instances ``u_stream0`` to ``u_stream3``, 33,423 cells each at synthesis)
    :header-rows: 1
    :widths: 30 70
 
@@ -167,16 +167,16 @@ Floorplan
    :width: 420
    :alt: The top after clock tree synthesis, with the four partitions as abstracts
 
-The die is 267.678 x 326.160 um (run record top_place_4). Lanes, dispatch order, ring, resets and clocks enter
-on the west edge, and every stream output leaves on the east edge. The west strip
-(about 30 um) holds the lane input registers near their pins, the broadcast
-copies, the four order macros, the credits, the ring node and the reset
-synchronizers. The order macros stand in a column, each at the height of the row of
-the partition that it serves, turned so that their pins face the logic. The east
-strip (21.4 um) holds the four output stages and the port buffers, each stream
-pin at the height where its partition output arrives. The
-partitions form a 2x2 array between the strips, with 12 um channels between them
-and margins of about 10 um to the north and south die edges. The south row is
+The die is 267.786 x 326.160 um, as derived in Sizes and margins. Lanes, dispatch
+order, ring, resets and clocks enter on the west edge, and every stream output
+leaves on the east edge. The west strip (29.97 um) holds the lane input registers
+near their pins, the broadcast copies, the four order macros, the credits, the
+ring node and the reset synchronizers. The order macros stand in a column, each at
+the height of the row of the partition that it serves, turned so that their pins
+face the logic. The east strip (21.384 um) holds the four output stages and the
+port buffers, each stream pin at the height where its partition output arrives.
+The partitions form a 2x2 array between the strips, with 12 um channels between
+them and margins of 14.85 um to the north and south die edges. The south row is
 mirrored (MX), so the clock pins of all four partitions face the central channel.
 
 The partition core is portrait, 1.4:1 height to width, at 52% utilization. Its
@@ -374,37 +374,98 @@ analysis.
 Sizes and margins
 -----------------
 
-The sizes below are first estimates from the requirement's cell counts. They are
-recomputed from the first synthesis of each level, and the run record gives the
-figures that the flow uses.
+The partition synthesizes to 33,423 standard cells and the top to 22,358, with
+``VAB_COUNT`` at 4 and before the flops are swapped for scan flops (run records
+stream_route_2 and top_place_2). Neither count includes the register files or the
+partitions. Yosys counts those too and reports 33,431 for the partition. The
+partition count is that of the netlist whose small memories are mapped one
+register per entry. The netlist before that mapping had 33,479 by the Yosys
+count (run record stream_first_pass). The plan started from estimates of 23,000
+and 12,000 cells and a die of about 240 x 280 um, which had spare width rounded
+in. The outline below follows from the netlists alone, with no rounding
+beyond sites and rows.
 
-Partition core. 23,000 cells are about 3,400 um2 after scan. The eight queue
-macros take 8 x 8.36 x 33.6 = 2,247 um2. At 52% the core needs
-(3,400 + 2,247) / 0.52 = 10,860 um2. At 1.4:1 the width is
-sqrt(10,860 / 1.4) = 88 um and the height 1.4 x 88 = 123 um. A column of three
-macros is 3 x 33.6 = 101 um tall, which leaves 22 um of free rows above it. Two
-columns of four would be 134 um tall and do not fit. The three columns take
-3 x 8.36 = 25 um of the 44 um west half, which leaves about 6 um for each pin
-channel.
+Partition outline. The flow sizes the core from the synthesized netlist and counts
+every flop at the area of its scan twin, because the swap follows the floorplan.
+The cells and the eight register files (8 x 8.36 x 33.6 um) at 52% give the core
+area. A 1.4:1 portrait core of that area is snapped to the 0.054 um site in width
+and to the 0.27 um row in height. Four rows (1.08 um) on each side hold the pins.
 
-Top die. The width is 30 (west strip) + 88 + 12 + 88 (partitions and channel)
-+ 8 (east strip) = 226 um, rounded to 240 um, so about 7 um remain between each
-strip and the partitions. The height is 10 + 123 + 12 + 123 + 10 = 278 um, rounded
-to 280 um. The east strip is the densest part of the top. Its four output stages
-hold 4 x 6 x 133 = 3,192 scan flops of 0.36 um2 (data, keep and eop), which is
-1,150 um2 of the strip's 8 x 280 = 2,240 um2 before muxes and port buffers. The
-first top placement must confirm this, and the spare width of the die is where
-the strip grows.
+Top die. The width is the west strip, two partitions, the column channel and the
+east strip, and the height is two margins, two partitions and the row channel.
+Strips, channels and margins are snapped down to the site or row, so that none
+grows past its plan. The east strip holds the two output stages of a row
+(912.5 um2 with flops as scan flops) at a density of 0.5 over 105.5 um, twice the
+span over which the partition outputs arrive. That gives 17.299 um, and the core
+inset (1.08 um), a 2 um halo and 1 um of clearance bring it to 21.384 um after
+rounding up to the site.
 
-M6 tracks. A partition 123 um tall has 123 / 0.064 = 1,920 M6 tracks, and the top
-keeps a third, about 640 (the partition as synthesized is 140 um tall, which gives
-about 730). Over each west partition the top carries the signals of
-its east neighbour: 4 x 132 = 528 lane bits, 3 order bits, 10 credit and
-``config_ready`` bits, 45 ring bits, 2 resets and 6 scan signals, 594 in all. That
-fills 93% of the band, which is too much to route. About 150 of them therefore use
-the north or south margin (about 156 M6 and 208 M4 tracks in 10 um) or the central
-channel, which brings the band to about 70%. The first global route of the top
-checks this.
+.. list-table:: Partition outline and top die (um, um2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Per-entry memories (stream_route_2, top_route_3)
+     - Earlier netlist (stream_first_pass, top_place_4)
+   * - Partition cells, flops as scan flops
+     - 5,041.9
+     - 5,037.1
+   * - Register files
+     - 2,247.2
+     - 2,247.2
+   * - Partition core at 52%
+     - 14,017.5
+     - 14,008.3
+   * - Partition core, width x height
+     - 100.062 x 140.130
+     - 100.008 x 140.130
+   * - Partition outline, width x height
+     - 102.222 x 142.290
+     - 102.168 x 142.290
+   * - West strip
+     - 29.970
+     - 29.970
+   * - Two partitions
+     - 204.444
+     - 204.336
+   * - Column channel
+     - 11.988
+     - 11.988
+   * - East strip
+     - 21.384
+     - 21.384
+   * - Die width
+     - 267.786
+     - 267.678
+   * - North and south margins
+     - 2 x 14.850
+     - 2 x 14.850
+   * - Two partitions
+     - 284.580
+     - 284.580
+   * - Row channel
+     - 11.880
+     - 11.880
+   * - Die height
+     - 326.160
+     - 326.160
+   * - Die area
+     - 87,341
+     - 87,306
+
+The earlier netlist gave the outline of run record top_place_4. Mapping the small
+memories per entry took 4.8 um2 more cell area and widened each partition by one
+site, so the built top is 0.108 um wider. Both outlines are inside the outline
+limits of 14,550 um2 for the partition and 87,350 um2 for the top.
+
+M6 tracks. The partition core is 140.130 um tall, which is about 2,190 M6 tracks,
+and the top keeps a third of them, about 730 in the free band of 46.746 um. Over
+each west partition the top carries the signals of its east neighbour:
+4 x 132 = 528 lane bits, 3 order bits, 10 credit and ``config_ready`` bits,
+45 ring bits, 2 resets and 6 scan signals, 594 in all. That would fill 81% of the
+band, so part of them use the north or south margin (about 230 M6 and 310 M4
+tracks in 14.85 um) or the central channel. The top's global route ended without
+overflow (run record top_route_3).
 
 Latency. A one-beat point-list vertex passes, after the lane input register
 (cycle 0), through the broadcast copy, the partition input register, the queue
