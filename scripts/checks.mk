@@ -25,11 +25,13 @@ FLAT_INPUTS = --macro-libs $(CHECKS_MACRO_LIBS) --jobs $(FLAT_JOBS) \
 	--stream-netlist $(FLAT_STREAM_NETLIST) --stream-spef $(FLAT_STREAM_SPEF) \
 	--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF))
 
-# Flat LVS of the top GDS with its partitions
+# Flat LVS of the top GDS with its partitions. The top merges the partition
+# GDS of the hand-off, so the hand-off netlist is the one that matches it.
 LVS_GDS ?= $(CHECKS_TOP_RESULTS)/6_final.gds
-LVS_TOP_DB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
-LVS_STREAM_DB ?= $(CHECKS_STREAM_RESULTS)/6_final.odb
-LVS_DECK ?=
+LVS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+LVS_STREAM_NETLIST ?= build/flow/handoff/gso_stream.v
+LVS_JOBS ?= 2
+LVS_INPUTS = --netlist $(LVS_TOP_NETLIST) --netlist $(LVS_STREAM_NETLIST) --jobs $(LVS_JOBS)
 
 .PHONY: own-checks scan-sim reset-sim flat-timing clock-report flat-lvs cell-mix
 .PHONY: own-checks-selftest scan-sim-selftest reset-sim-selftest flat-timing-selftest clock-report-selftest flat-lvs-selftest cell-mix-selftest
@@ -139,17 +141,24 @@ clock-report-selftest:
 
 # Flat LVS
 flat-lvs:
-	$(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(LVS_GDS) --top-db $(LVS_TOP_DB) --stream-db $(LVS_STREAM_DB) \
-		--out $(CHECKS_BUILD)/flat_lvs $(if $(LVS_DECK),--deck $(LVS_DECK))
+	$(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(LVS_GDS) $(LVS_INPUTS) --out $(CHECKS_BUILD)/flat_lvs
 
-# A deck that stops with an error must fail the check. The deck stops before it
-# reads the layout, so the kit's cell library stands in for the top GDS.
+# A copy of the GDS with one top wire cut must fail on exactly one open, and a
+# copy with two neighbouring port pins joined on exactly one short
+LVS_SELFTEST = $(CHECKS_BUILD)/flat_lvs_selftest
 flat-lvs-selftest:
-	@mkdir -p $(CHECKS_BUILD)/lvs_selftest
-	@echo "Flat LVS self-test: a deck that stops with an error must fail"
-	@if $(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
-		--top-db $(FLAT_TOP_DB) --stream-db $(FLAT_STREAM_DB) --out $(CHECKS_BUILD)/lvs_selftest \
-		--deck tests/cases/flat_lvs_broken.lylvs > $(CHECKS_BUILD)/lvs_selftest/flat_lvs.log 2>&1; then \
-		echo "Flat LVS self-test: passed with a broken deck"; exit 1; fi
-	@grep "^FAIL flat-lvs: cannot run: klayout returned" $(CHECKS_BUILD)/lvs_selftest/flat_lvs.log
+	@mkdir -p $(LVS_SELFTEST)
+	@echo "Flat LVS self-test: one net cut and two nets shorted must each fail"
+	$(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(LVS_GDS) --out $(LVS_SELFTEST) --write-cut $(LVS_SELFTEST)/cut.gds
+	@if $(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(LVS_SELFTEST)/cut.gds $(LVS_INPUTS) --out $(LVS_SELFTEST)/cut \
+		> $(LVS_SELFTEST)/cut.log 2>&1; then \
+		echo "Flat LVS self-test: passed a GDS with a cut net"; exit 1; fi
+	@grep -A1 "^Mismatch open: 1$$" $(LVS_SELFTEST)/cut.log
+	@grep "^FAIL flat-lvs: 1 mismatch in 1 class" $(LVS_SELFTEST)/cut.log
+	$(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(LVS_GDS) --out $(LVS_SELFTEST) --write-short $(LVS_SELFTEST)/short.gds
+	@if $(CHECKS_PYTHON) scripts/flat_lvs.py --gds $(LVS_SELFTEST)/short.gds $(LVS_INPUTS) --out $(LVS_SELFTEST)/short \
+		> $(LVS_SELFTEST)/short.log 2>&1; then \
+		echo "Flat LVS self-test: passed a GDS with two nets shorted"; exit 1; fi
+	@grep -A1 "^Mismatch short: 1$$" $(LVS_SELFTEST)/short.log
+	@grep "^FAIL flat-lvs: 1 mismatch in 1 class" $(LVS_SELFTEST)/short.log
 	@echo "Flat LVS self-test: failed as expected"

@@ -9,6 +9,11 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+try:
+    import klayout.db as db
+except ImportError:
+    db = None
+
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
 LAYER_TECH = PLATFORM / "KLayout/asap7.lyt"
@@ -38,13 +43,14 @@ def read_layer_map(path):
         raise CannotRun(f"missing layer map {path}")
     found = dict((name, (int(layer), int(datatype)))
                  for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", path.read_text()))
-    missing = [name for name in METALS + VIAS + [f"{metal}.PIN" for metal in METALS] if name not in found]
+    missing = [name for name in METALS + VIAS + [f"{metal}.{kind}" for metal in METALS for kind in ("PIN", "LABEL")]
+               if name not in found]
     if missing:
         raise CannotRun(f"layer map {path} has no {', '.join(missing)}")
     return found
 
 
-# LEF macros: size and pin shapes
+# LEF macros: pin shapes and their use
 class Macro:
     def __init__(self, name):
         self.name = name
@@ -233,7 +239,7 @@ class Parser:
                     bits = self.expression(module) if self.peek()[1] != ")" else []
                     self.take(")")
                     connections.append((pin, bits))
-                    if self.peek()[1] == ",":
+                    if self.peek()[1] != ")":
                         self.take(",")
                 self.take(")")
                 self.take(";")
@@ -323,19 +329,32 @@ def flatten_netlist(modules, top, macros):
 
 
 # Layout copies for the self-test: one net cut, or two ports shorted
+def touching(layout, index, box):
+    shapes = db.RecursiveShapeIterator(layout, layout.top_cell(), index, box, False)
+    count = 0
+    while not shapes.at_end():
+        count += 1
+        shapes.next()
+    return count
+
+
 def write_cut(layout, layers, target):
-    import klayout.db as db
     top = layout.top_cell()
+    gap = int(round(0.1 / layout.dbu))
     for name in ("M3", "M4", "M2"):
         index = layers[name]
-        whole = db.Region(db.RecursiveShapeIterator(layout, top, index))
-        width = min(min(shape.box.width(), shape.box.height()) for shape in top.shapes(index).each(db.Shapes.SBoxes))
-        wires = sorted((shape for shape in top.shapes(index).each(db.Shapes.SBoxes)
-                        if min(shape.box.width(), shape.box.height()) == width),
-                       key=lambda shape: -max(shape.box.width(), shape.box.height()))
-        gap = int(round(0.1 / layout.dbu))
-        for shape in wires[:200]:
-            box = shape.box
+        boxes = [(shape, shape.polygon.bbox()) for shape in top.shapes(index).each(db.Shapes.SBoxes | db.Shapes.SPaths)
+                 if shape.polygon.is_box()]
+        widths = defaultdict(int)
+        for shape, box in boxes:
+            widths[min(box.width(), box.height())] += 1
+        if not widths:
+            continue
+        # Signal wires have the layer's most common width
+        width = max(widths, key=widths.get)
+        wires = sorted((item for item in boxes if min(item[1].width(), item[1].height()) == width),
+                       key=lambda item: -max(item[1].width(), item[1].height()))
+        for shape, box in wires[:200]:
             center = box.center()
             if box.width() > box.height():
                 cut = db.Box(center.x - gap // 2, box.bottom, center.x + gap // 2, box.top)
@@ -344,7 +363,7 @@ def write_cut(layout, layers, target):
                 cut = db.Box(box.left, center.y - gap // 2, box.right, center.y + gap // 2)
                 pieces = [db.Box(box.left, box.bottom, box.right, cut.bottom), db.Box(box.left, cut.top, box.right, box.top)]
             # Keep only a cut that no other shape on the layer bridges
-            if whole.interacting(db.Region(cut)).count() != 1:
+            if touching(layout, index, cut) != 1:
                 continue
             shapes = top.shapes(index)
             shapes.erase(shape)
@@ -358,25 +377,21 @@ def write_cut(layout, layers, target):
 
 
 def write_short(layout, layers, target):
-    import klayout.db as db
     top = layout.top_cell()
     for name in METALS:
-        pins = db.Region(top.begin_shapes_rec(layers[name + ".PIN"])) if name + ".PIN" in layers else db.Region()
-        labels = [(shape.text_string, shape.text.disp) for label in (name + ".LABEL",) if label in layers
-                  for shape in top.shapes(layers[label]).each(db.Shapes.STexts)]
+        pins = [shape.bbox() for shape in top.shapes(layers[name + ".PIN"]).each(db.Shapes.SBoxes)]
         placed = []
-        for text, point in labels:
-            found = [polygon.bbox() for polygon in pins.each() if polygon.bbox().contains(point)]
+        for shape in top.shapes(layers[name + ".LABEL"]).each(db.Shapes.STexts):
+            found = [box for box in pins if box.contains(shape.text_pos)]
             if found:
-                placed.append((text, found[0]))
-        placed.sort(key=lambda item: (item[1].left, item[1].bottom, item[1].right))
-        whole = db.Region(db.RecursiveShapeIterator(layout, top, layers[name]))
+                placed.append((shape.text_string, found[0]))
+        placed.sort(key=lambda item: (item[1].left, item[1].right, item[1].bottom))
         for (first, first_box), (second, second_box) in zip(placed, placed[1:]):
             if (first_box.left, first_box.right) != (second_box.left, second_box.right):
                 continue
             bridge = db.Box(first_box.left, first_box.top, first_box.right, second_box.bottom)
             # Bridge two neighbouring pins on one edge with nothing else between them
-            if bridge.empty() or whole.interacting(db.Region(bridge)).count() != 2:
+            if bridge.empty() or touching(layout, layers[name], bridge) != 2:
                 continue
             top.shapes(layers[name]).insert(bridge)
             layout.write(str(target))
@@ -387,7 +402,6 @@ def write_short(layout, layers, target):
 
 
 def extract(layout, layers, macros, modules, jobs):
-    import klayout.db as db
     top = layout.top_cell()
 
     # Replace each black box by its LEF pins and one label per pin shape
@@ -470,31 +484,44 @@ def flatten_layout(layout, netlist, macros, modules):
         return (cell, trans.is_mirror(), int(round(trans.angle)) % 360,
                 int(round(trans.disp.x / dbu)), int(round(trans.disp.y / dbu)))
 
-    # Instance names from the GDS properties
+    # Instance names from the GDS properties, each cell read once
     names = {}
-    instances = {}
+    members = {}
     unnamed = []
 
-    def walk(cell, prefix):
+    def read_cell(cell):
+        if cell.name in names:
+            return
         local = {}
+        children = []
         for instance in cell.each_inst():
             child = instance.cell
             if child.name not in macros and child.name not in modules:
                 continue
             name = instance.property(1)
             if name is None or instance.is_regular_array():
-                unnamed.append(f"{prefix}{child.name} at {instance.dcplx_trans}")
+                unnamed.append(f"{child.name} at {instance.dcplx_trans} in {cell.name}")
                 continue
             local[key(child.name, instance.dcplx_trans)] = str(name)
-            if child.name in macros:
-                instances[prefix + str(name)] = child.name
-            else:
-                walk(child, f"{prefix}{name}/")
-        names.setdefault(cell.name, local)
+            children.append((str(name), child))
+            if child.name in modules:
+                read_cell(child)
+        names[cell.name] = local
+        members[cell.name] = children
 
-    walk(top, "")
+    read_cell(top)
     if unnamed:
         raise CannotRun(f"{len(unnamed)} instances without a name, for example {unnamed[0]}")
+    instances = {}
+
+    def walk(cell, prefix):
+        for name, child in members[cell.name]:
+            if child.name in macros:
+                instances[prefix + name] = child.name
+            else:
+                walk(child, f"{prefix}{name}/")
+
+    walk(top, "")
 
     # Each hierarchical circuit once: its leaf terminals and child pins per net
     summaries = {}
@@ -510,6 +537,10 @@ def flatten_layout(layout, netlist, macros, modules):
             if name is None:
                 raise CannotRun(f"no GDS instance of {inner.name} at {subcircuit.trans} in {circuit.name}")
             subcircuits[subcircuit.id()] = (name, inner)
+        # Nets are told apart by their cluster, so a repeated cluster would merge two nets
+        clusters = [net.cluster_id for net in circuit.each_net()]
+        if len(set(clusters)) != len(clusters):
+            raise CannotRun(f"nets of {circuit.name} share a cluster id after the routing cells were flattened")
         leaves = []
         joins = []
         for net in circuit.each_net():
@@ -612,12 +643,15 @@ def compare(schematic, layout, schematic_instances, layout_instances, macros):
             continue
         compared_nets += 1
         compared_pins += len(members)
-        places = {layout.get(terminal) for terminal in members}
+        places = defaultdict(list)
+        for terminal in sorted(members):
+            places[layout.get(terminal)].append("/".join(terminal))
         if len(places) > 1 or None in places:
-            missing = [terminal for terminal in members if terminal not in layout]
-            detail = f"{net}: {len(members)} pins on {len(places - {None})} layout nets"
-            if missing:
-                detail += f", {len(missing)} unconnected, e.g. {'/'.join(missing[0])}"
+            groups = [" ".join(pins[:3]) + (" ..." if len(pins) > 3 else "")
+                      for place, pins in places.items() if place is not None]
+            detail = f"{net}: {len(members)} pins on {len(groups)} layout nets: {' | '.join(groups[:4])}"
+            if None in places:
+                detail += f", unconnected: {' '.join(places[None][:3])}"
             classes["open"].append(detail)
     supply_set = set(supply_nets.values())
     for net, members in by_layout.items():
@@ -630,14 +664,17 @@ def compare(schematic, layout, schematic_instances, layout_instances, macros):
             continue
         if len(members) < 2:
             continue
-        owners = {schematic.get(terminal) for terminal in signals}
-        if len(owners - {None}) > 1:
-            shown = ", ".join(sorted(str(owner) for owner in owners - {None})[:4])
-            classes["short"].append(f"layout net joins {len(owners - {None})} netlist nets: {shown}")
-        if None in owners and len(members) > 1:
+        owners = {}
+        for terminal in sorted(signals):
+            owners.setdefault(schematic.get(terminal), "/".join(terminal))
+        if len(set(owners) - {None}) > 1:
+            shown = ", ".join([f"{owner} ({pin})" for owner, pin in sorted(owners.items(), key=str)
+                               if owner is not None][:4])
+            classes["short"].append(f"layout net joins {len(set(owners) - {None})} netlist nets: {shown}")
+        if None in owners:
             extra = [terminal for terminal in signals if terminal not in schematic]
             classes["pin connected only in the layout"].append(
-                f"{'/'.join(extra[0])} with {len(members) - 1} other pins")
+                f"{'/'.join(extra[0])} on a layout net of {len(members)} pins")
     for terminal, net in layout.items():
         if terminal[0] == PORT and terminal not in schematic and net not in supply_set:
             classes["label without a netlist port"].append(terminal[1])
@@ -647,7 +684,7 @@ def compare(schematic, layout, schematic_instances, layout_instances, macros):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--netlist", required=True, action="append",
+    parser.add_argument("--netlist", action="append",
                         help="top netlist first, then the netlists of the hardened partitions")
     parser.add_argument("--lef", action="append", help="LEF of the black-box cells (kit cells and register files by default)")
     parser.add_argument("--out", required=True)
@@ -658,11 +695,9 @@ def main():
 
     folder = Path(arguments.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    try:
-        import klayout.db as db
-    except ImportError:
-        raise CannotRun("no klayout module in this Python")
-    missing = [path for path in [arguments.gds] + arguments.netlist if not Path(path).exists()]
+    if db is None:
+        raise CannotRun(f"no klayout module in {sys.executable}")
+    missing = [path for path in [arguments.gds] + (arguments.netlist or []) if not Path(path).exists()]
     if missing:
         raise CannotRun(f"missing {', '.join(missing)}")
 
@@ -684,6 +719,8 @@ def main():
         return
 
     # Read the black boxes and the netlists
+    if not arguments.netlist:
+        raise CannotRun("no netlist given")
     macros = read_lefs(arguments.lef or DEFAULT_LEFS)
     progress(f"read {len(macros)} LEF macros")
     modules = {}
@@ -701,7 +738,7 @@ def main():
     # Compare
     classes, nets, pins, dangling, supply_pins, physical = compare(
         schematic, extracted, schematic_instances, layout_instances, macros)
-    print(f"Flat LVS: compared {nets} nets with {pins} pins ({dangling} single-pin netlist nets not compared), "
+    print(f"Flat LVS: compared {nets} nets with {pins} pins ({dangling} single-pin netlist nets checked for shorts only), "
           f"{supply_pins} supply pins, {physical} physical-only cells")
     report = folder / "flat_lvs.rpt"
     with open(report, "w") as output:
@@ -714,8 +751,9 @@ def main():
             print(f"Mismatch {name}: {len(items)}")
             for item in items[:EXAMPLES]:
                 print(f"  {item}")
-        print(f"FAIL flat-lvs: {sum(len(items) for items in classes.values())} mismatches in "
-              f"{len(classes)} classes, see {report}")
+        count = sum(len(items) for items in classes.values())
+        print(f"FAIL flat-lvs: {count} mismatch{'es' if count > 1 else ''} in {len(classes)} "
+              f"class{'es' if len(classes) > 1 else ''}, see {report}")
         sys.exit(1)
     print(f"PASS flat-lvs: {nets} nets and {pins} pins match, {len(schematic_instances)} instances")
 
