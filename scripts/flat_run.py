@@ -106,7 +106,7 @@ def main():
     if arguments.report == "timing":
         sessions = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
     else:
-        sessions = [("func", "slow")]
+        sessions = [("func", "slow"), ("func", "fast")]
     print(f"Flat run: {len(sessions)} sta sessions, {arguments.jobs} at a time")
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         runs = list(pool.map(lambda pair: session(arguments, inputs, arguments.report, *pair, folder), sessions))

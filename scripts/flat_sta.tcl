@@ -107,14 +107,14 @@ if {$report eq "timing"} {
 
   # Insertion by group and clock
   set failed 0
-  puts [format "%-18s %-9s %6s %8s %8s %8s" group clock sinks min mean max]
+  puts [format "%-18s %-9s %6s %8s %8s %8s %8s" group clock sinks min mean max spread]
   foreach key [lsort [dict keys $arrivals]] {
     set values [dict get $arrivals $key]
     set minimum [tcl::mathfunc::min {*}$values]
     set maximum [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "%-18s %-9s %6d %8.1f %8.1f %8.1f" {*}$key [llength $values] $minimum $mean $maximum]
-    puts [format "RESULT insertion %s %s %d %.1f %.1f %.1f" {*}$key [llength $values] $minimum $mean $maximum]
+    puts [format "%-18s %-9s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] $minimum $mean $maximum [expr {$maximum - $minimum}]]
+    puts [format "RESULT insertion %s %s %d %.1f %.1f %.1f %.1f" {*}$key [llength $values] $minimum $mean $maximum [expr {$maximum - $minimum}]]
     if {$maximum > 595} {
       puts [format "FAIL %s: %s insertion %.1f ps over 595 ps" $name $key $maximum]
       set failed 1
