@@ -247,6 +247,47 @@ in the strips, channels and margins, sparse M7 straps that cross the partitions 
 drop vias onto their M6 pins, and an M8 and M9 mesh fed from bump sites that are
 declared as the power sources. Integration notes describes the joint.
 
+The top grid is sized from where its current goes. The four partitions draw
+40.4 mW each, 162 of the top's 204 mW in the routed top's sign-off run (run
+record top_route_3), so most of the current crosses the top's M9 and M8 mesh from
+the bumps to the M7 straps over the partitions. Sign-off charges 0.40 ohm a
+square on M7 to M9, 0.46 on M5, 1.27 on M1 and 17.2 ohm a cut on V1 to V3. With
+1.6 um M8 and M9 straps every 10.8 um (15% of each layer a rail) and M5 every
+5.4 um, that top dropped 4.24% (29.7 mV). Setting one group of layers to no
+resistance at a time shows where it arose:
+
+.. list-table:: Worst VDD drop of run record top_route_3 with one group of layers at no resistance
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Layers without resistance
+     - Worst drop (mV)
+     - Mean drop (mV)
+   * - none (as routed)
+     - 29.7
+     - 9.8
+   * - M8, M9 and V7 to V9
+     - 16.6
+     - 0.9
+   * - M7 and V6
+     - 23.3
+     - 5.5
+   * - M5, M6, V4 and V5
+     - 18.4
+     - 5.5
+   * - M1 to M4 and V1 to V3
+     - 16.5
+     - 9.4
+
+The mesh above M7 carries nearly all of the mean drop, and the single-cut stacks
+from the rails to M5 add the local part beside the strips' clock buffers. M8 and
+M9 carry no signal, so each rail now takes a third of both layers, 2.0 um straps
+(M8's maximum width) every 6.0 um, 1.0 um apart as the spacing table asks of wide
+parallel straps. M5 stands every 2.7 um in the strips and channels, as in the
+partition, which doubles the stacks. M6 keeps 5.4 um, since the margins carry
+east-bound nets on M6. On the placed top with these changes and the previous
+run's instance power, the drop reads 7.8 mV on VDD and 7.3 mV on VSS (1.1%).
+
 The static drop limit of 3% per rail is shared between the levels because their
 drops add. Each partition may drop 1% from its M6 pins to its cells, and the top
 2% from the bumps to every cell and partition pin. The analysis charges 2.5 mW per
