@@ -21,7 +21,7 @@ STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/base
 include flow/gso_top/top.mk
 
 .PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-eco stream-clock stream-views \
-	stream-eco-route stream-eco-round stream-handoff stream-handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
+	stream-eco-route stream-eco-round stream-handoff stream-handoff-views handoff handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
 
 # Run-time copies of kit views
 kit: $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
@@ -140,6 +140,25 @@ stream-handoff-views: stream-clock
 	cp constraints/gso_stream/common.sdc constraints/gso_stream/func.sdc constraints/gso_stream/shift.sdc $(HANDOFF)/
 	cp $(BUILD)/reports/gso_stream_clock_6_final_slow.txt $(BUILD)/reports/gso_stream_clock_6_final_fast.txt $(HANDOFF)/
 	@echo "Hand-off views in $(HANDOFF)"
+
+# Hand-off of both levels from their final databases: the partition's views
+# (abstract, timing views at SS, TT and FF, netlist, SPEF, SDC by mode, GDS) in
+# build/flow/handoff, and the top's merged GDS, netlist, SPEF and SDC by mode in
+# build/flow_top/handoff. The kit has one extraction rule set, so one SPEF a
+# level serves every corner. Sign-off's macros and levels checks then read the
+# partition's views as the top's configuration names them.
+TOP_HANDOFF = build/flow_top/handoff
+handoff: stream-handoff top-final
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: stream-handoff-views
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/gso_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/gso_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/gso_top.spef
+	cp constraints/gso_top/common.sdc constraints/gso_top/func.sdc constraints/gso_top/shift.sdc $(TOP_HANDOFF)/
+	signoff run signoff/gso_top.toml --only macros,levels --out build/signoff_handoff
+	@echo "Hand-off views in $(HANDOFF) and $(TOP_HANDOFF)"
 
 # Every level from a clean checkout to GDS, the sign-off runs and the project's
 # own checks. It takes hours and runs outside CI. A failing step does not stop
