@@ -107,25 +107,31 @@ puts [format "grt_level: leaves' means %.1f to %.1f ps at SS, median %.1f ps is 
   [lindex $values 0] [lindex $values end] $target]
 
 # A BUFx2 in front of a leaf adds about 23 ps at SS, each further one about 17.5
-global_route -start_incremental
 # The detailed placer's grid must be up before insert_buffer legalizes a new
 # buffer: in a fresh session it stopped on a division by zero (SIGFPE in
-# Opendp::pointOffMacro). The placement is legal, so nothing moves here.
+# Opendp::pointOffMacro). The placement is legal, so nothing moves here, but
+# the estimate is made again after it, because insert_buffer stops on any
+# parasitics that an edit left stale (EST-0104).
 detailed_placement
+estimate_parasitics -global_routing
+global_route -start_incremental
 set raised 0
 set added 0
-set lowered 0
-set removed 0
 dict for {leaf mean} $means {
-  if {[leaf_input $leaf] == ""} {
-    continue
-  }
-  if {$mean < $target - 8.0} {
+  if {[leaf_input $leaf] != "" && $mean < $target - 8.0} {
     set count [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
     chain_delay_buffers $leaf $count
     incr raised
     incr added $count
-  } elseif {$mean > $target + 12.0} {
+  }
+}
+
+# Take delay buffers out of late leaves after every insertion, since the
+# removal edits the database behind the estimator's back
+set lowered 0
+set removed 0
+dict for {leaf mean} $means {
+  if {[leaf_input $leaf] != "" && $mean > $target + 12.0} {
     set count [expr {int(floor(($mean - $target - 3.0) / 17.5))}]
     set taken 0
     while {$taken < $count} {
