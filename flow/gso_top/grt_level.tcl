@@ -186,7 +186,10 @@ set offset_slow [expr {$top_slow - $pin_slow - $::partition_latency}]
 set offset_fast [expr {$top_fast - $pin_fast - $::partition_latency_fast}]
 set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
 set driver [expr {$delay > 0 ? "clk_top_root" : "clk_partition_split"}]
-set count [expr {int(round(abs($delay) / 17.5))}]
+# A BUFx2 before the trunk's split adds about 19 ps at SS here; round down, so
+# that the partitions' flops never end up later than the top's at SS, where
+# the partitions' outputs and scan outputs have the least room
+set count [expr {int(floor(abs($delay) / 19.0))}]
 puts [format "grt_level: top sinks against partition sinks %+.1f ps at SS, %+.1f ps at FF: %d delay buffers before %s" \
   $offset_slow $offset_fast $count $driver]
 if {$count > 0} {
@@ -213,6 +216,8 @@ report_tns -digits 1
 source $::env(FLOW_TOP_DIR)/slack_classes.tcl
 report_slack_classes max
 report_slack_classes min
+report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
 
 # Repairs with global-route parasitics, as the flow's global-route step makes
 # them when its incremental repair is on
@@ -229,7 +234,11 @@ foreach kind {setup hold} {
     continue
   }
   global_route -start_incremental
-  repair_timing_helper -$kind
+  # The incremental route inside repair_timing can stop on GRT-0229 (an edge
+  # usage of 65535); the repair done up to there is kept and the rest skipped
+  if {[catch {repair_timing_helper -$kind} message]} {
+    puts "grt_level: $kind repair stopped: $message"
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_level.rpt
   estimate_parasitics -global_routing
