@@ -15,10 +15,11 @@ proc path_class {path} {
   if {[string match scan_out* $end]} {
     return "scan output"
   }
-  if {[string match u_stream*/* $start] && [string match u_out* $end]} {
+  # A partition's timing view starts its paths at the instance itself
+  if {[string match u_stream* $start] && [string match u_out* $end]} {
     return "partition to output stage"
   }
-  if {[string match u_stream*/* $start] || [string match u_stream*/* $end]} {
+  if {[string match u_stream* $start] || [string match u_stream* $end]} {
     return "partition boundary"
   }
   if {[string match *u_copy*u_macro* $start] || [string match *u_copy*u_macro* $end]} {
