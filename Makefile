@@ -51,13 +51,13 @@ stream-route: kit
 stream-final: kit
 	$(STREAM_FLOW) finish
 
-# ECO round on the routed partition (flow/gso_stream/eco.tcl): slew, setup and
+# ECO round on the routed partition (flow/scripts/eco.tcl): slew, setup and
 # hold repair with extracted parasitics, the changed nets and any nets named in
 # STREAM_ECO_NETS routed again, then the final report and the GDS once more.
 # Run record stream_route_1 routed again the four nets that sign-off found
 # without full parasitics; their cause was a port buffer's name, which scan.tcl
 # no longer gives, so a new build names none.
-# The detailed route runs in eco_route.tcl. When it stops on a pin without an
+# The detailed route runs in flow/scripts/eco_route.tcl. When it stops on a pin without an
 # access point (DRT-1231), the cell's nets are routed again, up to three times.
 # Clock nets with a sink slew over STREAM_ECO_CLOCK_SLEW ps at SS are split
 # into groups of sinks within STREAM_ECO_CLOCK_SPAN um, each behind a buffer.
@@ -69,20 +69,26 @@ stream-eco: stream-final
 
 # The round alone, on the routed partition as it stands
 stream-eco-round:
-	$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)" \
+	$(STREAM_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)" \
 		ECO_CLOCK_SLEW=$(STREAM_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(STREAM_ECO_CLOCK_SPAN)
 	$(MAKE) --no-print-directory stream-eco-route
 	$(STREAM_FLOW) do-6_report do-gds
 
-stream-eco-route:
+# Detailed route of an ECO round, up to four attempts: after each DRT-1231 the
+# nets of the cell whose pin had no access point are routed again
+define eco_route_attempts
 	@pins=""; for attempt in 1 2 3 4; do \
-		if $(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
+		if $(1) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
 			ECO_REROUTE_PINS="$$pins"; then exit 0; fi; \
-		found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(STREAM_LOGS)/6_eco_route_$$attempt.log); \
-		if [ -z "$$found" ]; then echo "stream-eco-route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
-		echo "stream-eco-route: attempt $$attempt found no access point on $$found"; \
+		found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/6_eco_route_$$attempt.log); \
+		if [ -z "$$found" ]; then echo "eco-route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
+		echo "eco-route: attempt $$attempt found no access point on $$found"; \
 		pins="$$pins $$found"; \
 	done; exit 1
+endef
+
+stream-eco-route:
+	$(call eco_route_attempts,$(STREAM_FLOW),$(STREAM_LOGS))
 
 # Clock latency from the clock port to the sinks, one session a corner, from
 # the routed and extracted partition. The port has no driving cell, as in the

@@ -12,6 +12,7 @@ export VERILOG_FILES := $(shell /usr/bin/python3 -c 'import json; print(" ".join
 endif
 export SDC_FILE = $(FLOW_DIR)/flow.sdc
 export STREAM_SDC = $(FLOW_DIR)/flow.sdc
+export ECO_SDC = $(FLOW_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # Register file view without internal power (made by 'make kit')

@@ -15,6 +15,7 @@ TOP_MODULES = gso_pkg gso_sync gso_clock_gate gso_ring_cdc gso_ring_node gso_res
 export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_DIR)/rtl/$(module).sv)
 export SDC_FILE ?= $(FLOW_TOP_DIR)/flow.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
+export ECO_SDC = $(SDC_FILE)
 
 # Partition views, the partition flow's abstract by default
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/views

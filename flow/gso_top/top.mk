@@ -23,7 +23,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-eco top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -74,6 +74,17 @@ top-finish:
 		openroad -no_init -exit $(TOP_PROJECT)/flow/scripts/rename_drivers.tcl
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-finish
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-gds
+
+# ECO round on the routed top with its extracted parasitics (flow/scripts/eco.tcl,
+# as for the partition), its detailed route in up to four attempts, then the
+# final report and the merged GDS again
+TOP_ECO_CLOCK_SLEW ?= 70
+TOP_ECO_CLOCK_SPAN ?= 15
+top-eco:
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= \
+		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) run
+	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
 
 # Report timing, strip utilization, hold buffers and Vt mix of the placed and repaired top
 top-place-report: top-place

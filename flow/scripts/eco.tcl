@@ -1,14 +1,14 @@
-# ECO round on the routed partition
+# ECO round on a routed level
 #
-# The first full sign-off run of the routed partition (run record
-# stream_route_1) found slew over the limit on 112 pins, hold misses at FF on
-# 264 endpoints and at 126 outputs, three setup misses, and four nets without
-# full parasitics. This round reads the final database with its extracted
-# parasitics at both corners, reads the constraints again so that the port
-# budgets count from the routed tree's mean arrival, repairs slew, setup and
-# hold, moves only new and resized cells, routes again the nets that changed
-# and the nets named in ECO_REROUTE_NETS, fills the rows and writes
-# 6_1_fill.odb for the final report and the GDS.
+# Reads the final database of the partition or the top with its extracted
+# parasitics at both corners, reads the level's constraints (ECO_SDC) again so
+# that the port budgets count from the routed tree's mean arrival, strengthens
+# the drivers of nets over the slew limit, splits clock nets whose sinks
+# spread, repairs slew, setup and hold, moves only new and resized cells,
+# destroys the wires of the nets that changed and of those named in
+# ECO_REROUTE_NETS, and saves the round for eco_route.tcl. The partition's
+# first full sign-off run (run record stream_route_1) found 112 slew pins, hold
+# misses at FF on 264 endpoints and at 126 outputs, and three setup misses.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -19,7 +19,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
-source $::env(STREAM_SDC)
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 proc eco_report {stage} {
@@ -46,6 +46,89 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 remove_fillers
 global_route -start_incremental
+
+# Strengthen the drivers of the nets over the slew limit, read before any edit.
+# repair_design left nets such as an AO21x1 driving 36 um to a single load
+# (run record stream_route_3). Each such driver is sized up one step in its
+# family; a driver at its family's top gets a buffer halfway to its loads.
+proc drive_strength {name} {
+  if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7} $name -> point whole - fraction]} {
+    return -1
+  }
+  if {$point eq "p"} {
+    return [expr {double("0.$whole")}]
+  }
+  return [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction"))}]
+}
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*?)x[0-9p]+f?(_ASAP7_75t_\w+)$} $name -> family suffix]} {
+    return ""
+  }
+  set strength [drive_strength $name]
+  set best ""
+  set best_strength 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [$candidate getName]
+      if {![regexp "^[string map {[ \\[ ] \\]} $family]x\[0-9p\]+f?$suffix\$" $other]} {
+        continue
+      }
+      set other_strength [drive_strength $other]
+      if {$other_strength > $strength && $other_strength < $best_strength} {
+        set best $candidate
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_drivers [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] [get_property $driver lib_pin_name]
+  }
+}
+set sized 0
+set split 0
+dict for {driver_name driver_pin} $slow_drivers {
+  set inst [sta::sta_to_db_inst [get_cells $driver_name]]
+  set master [stronger_master [$inst getMaster]]
+  if {$master ne ""} {
+    puts "eco: slew, $driver_name [[$inst getMaster] getName] -> [$master getName]"
+    replace_cell $driver_name [$master getName]
+    incr sized
+    continue
+  }
+  set net [[$inst findITerm $driver_pin] getNet]
+  set net_name [$net getName]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [$inst getLocation] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {($driver_x + $x / [llength $loads]) / 2 / $dbu}] [expr {($driver_y + $y / [llength $loads]) / 2 / $dbu}]]
+  puts "eco: slew, $net_name from $driver_name buffered at $location"
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_R -location $location \
+    -buffer_name eco_slew -net_name eco_slew_net
+  incr split
+}
+puts "eco: [dict size $slow_drivers] drivers of nets over the slew limit, $sized sized up, $split buffered"
 
 # Split clock nets whose sinks spread far from their driver. Lane 0's slot
 # trees end in leaf nets of nine flops over 62 um of the pin channel between
