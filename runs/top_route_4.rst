@@ -130,3 +130,95 @@ The scan output misses are the partitions' chains: ``u_stream2/scan_out[0]``
 leaves the partition 518 ps after its clock pin (its chain ends far from its
 pin in the routed partition, which predates the path ordering), and a 215 ps
 wire follows at the top.
+
+Detailed route, GDS and sign-off
+--------------------------------
+
+The detailed route took 1 h 17 min at 12 threads (10,961, 1,801, 1,047 and
+then 4 violations, 0 at the end), then fill, extraction and the GDS merged with
+the partition's hand-off after its ECO rounds (run record stream_route_3).
+
+``signoff run signoff/gso_top.toml --record -j 8``. Its drop check stopped,
+because the bump feed points in the sign-off configuration were still those
+of the old grid (``['M9', 62.48, 58.08] lies on no wire of VDD``); they were
+written again from the placed grid (``make top-signoff-config``) and the check
+ran alone (``--only ir`` with its own ``--out``):
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.12701 ns, u_out1/read_index[0] QN to u_out1/stream_keep[0] D; 360 of 16532 endpoints
+                      output_setup/func/SS: -0.080006 ns, u_stream2/scan_out[0] to scan_out[6]; 2 of 596 endpoints
+                      hold/func/FF: -0.06286 ns, u_credit.g_lane[0].g_stream[1].beats[7] QN to ...beats[6] SI; 711 of 16527 endpoints
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.063585 ns (at most 0.04715); 76 of 1165 port registers over
+                      slew/func/TT: 66.314 ps (at most 60), u_broadcast.in_data[1535] CLK; 1 of 6917 pins over
+   OPEN  electrical   slew/func/SS: 670 pins over; worst _16766_/Y 0.4859 ns (at most 0.32)
+   PASS  ir (alone)   VDD: Worstcase IR drop 1.20e-02 V, 1.72 %; VSS: 8.87e-03 V, 1.27 %
+
+The project's own checks on the final data:
+
+.. code-block:: text
+
+   cell_mix: hold buffers 6137, area 495.4 um2 (9.00% of standard-cell area, limit 10.0%)
+   cell_mix: LVT 13128, RVT 18545, SLVT 3474 (9.9% of cells, limit 35.0%)
+   cell_mix: core 86062.8 um2, macros 59117.0 um2, utilization 75.3%
+   PASS flat-lvs: 184239 nets and 640445 pins match, 184207 instances
+
+   mode   corner  setup WNS   setup TNS  crossing  hold WNS   hold TNS  crossing
+   func   slow       -127.0    -10311.0     -19.8     -55.5     -684.6      33.2
+   func   fast        120.3         0.0     130.5     -72.9   -14025.7       2.4
+   shift  slow        737.4         0.0    5697.6     -55.5     -395.9      33.2
+   shift  fast        834.5         0.0    5794.9     -67.8    -7533.4       2.4
+
+   group              clock      sinks      min     mean      max   spread   (SS)
+   top                core_clk    6722    431.9    502.0    568.5    136.5
+   top_sram           core_clk       8    507.0    521.5    538.1     31.1
+   u_stream0          core_clk    7340    474.1    493.3    560.1     86.1
+   u_stream0_sram     core_clk      16    488.9    512.7    533.7     44.8
+   FAIL flat func slow: core_clk skew 136.5 ps over 100 ps
+   top                core_clk    6722    288.5    333.8    409.2    120.7   (FF)
+   u_stream0          core_clk    7340    282.3    301.2    354.1     71.8
+   FAIL flat func fast: core_clk skew 128.1 ps over 100 ps
+
+.. list-table:: Against top_route_3
+   :header-rows: 1
+
+   * - Figure
+     - top_route_3
+     - top_route_4
+   * - Setup at SS (sign-off)
+     - -198.4 ps, 229 endpoints
+     - -127.0 ps, 360 endpoints
+   * - Hold at FF (sign-off)
+     - -29.5 ps, 384 endpoints
+     - -62.9 ps, 711 endpoints
+   * - Port registers about the mean
+     - 118.6 ps, 115 over
+     - 63.6 ps, 76 over
+   * - Data slew pins at SS
+     - 630
+     - 670
+   * - Static drop VDD / VSS
+     - 4.24% / 3.00%
+     - 1.72% / 1.27%
+   * - Hold buffers
+     - 10.45%
+     - 9.00%
+   * - Flat insertion, latest sink
+     - 672.8 ps
+     - 568.5 ps
+   * - Flat skew at SS
+     - 181.4 ps
+     - 136.5 ps
+   * - Flat LVS
+     - no deck
+     - passes (black-box connectivity)
+
+The drop, the hold buffers and the insertion now meet their limits. The top's
+own sinks spread 136.5 ps routed against 42 ps in the levelled global route:
+slew repair on global-route parasitics resized clock-tree buffers, and the
+detailed route moved the tree's leaves again. Hold at FF got worse because the
+hold repair on global-route parasitics stopped early (RSZ-0064, 88 buffers)
+and the setup repair did not run there (GRT-0229). The next step is an ECO
+round on the routed top with its extracted parasitics (``make top-eco``,
+written in this pass, not yet run), and a tree that keeps slew repair off the
+clock nets.

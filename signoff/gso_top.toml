@@ -72,103 +72,179 @@ reason = "held from request to acknowledge, captured only after the synchronized
 [power]
 # Bump feed points on the M9 straps, written by flow/gso_top/signoff_power.py from the placed grid
 sources.VDD = [
+  ["M9", 36.080, 23.080],
   ["M9", 30.080, 23.080],
+  ["M9", 24.080, 23.080],
+  ["M9", 36.080, 93.080],
   ["M9", 30.080, 93.080],
+  ["M9", 24.080, 93.080],
+  ["M9", 36.080, 163.080],
   ["M9", 30.080, 163.080],
+  ["M9", 24.080, 163.080],
+  ["M9", 36.080, 233.080],
   ["M9", 30.080, 233.080],
+  ["M9", 24.080, 233.080],
+  ["M9", 36.080, 303.080],
   ["M9", 30.080, 303.080],
-  ["M9", 62.480, 58.080],
-  ["M9", 62.480, 128.080],
-  ["M9", 62.480, 198.080],
-  ["M9", 62.480, 268.080],
-  ["M9", 105.680, 23.080],
-  ["M9", 94.880, 23.080],
-  ["M9", 105.680, 93.080],
-  ["M9", 94.880, 93.080],
-  ["M9", 105.680, 163.080],
-  ["M9", 94.880, 163.080],
-  ["M9", 105.680, 233.080],
-  ["M9", 94.880, 233.080],
-  ["M9", 105.680, 303.080],
-  ["M9", 94.880, 303.080],
+  ["M9", 24.080, 303.080],
+  ["M9", 66.080, 58.080],
+  ["M9", 60.080, 58.080],
+  ["M9", 66.080, 128.080],
+  ["M9", 60.080, 128.080],
+  ["M9", 66.080, 198.080],
+  ["M9", 60.080, 198.080],
+  ["M9", 66.080, 268.080],
+  ["M9", 60.080, 268.080],
+  ["M9", 102.080, 23.080],
+  ["M9", 96.080, 23.080],
+  ["M9", 102.080, 93.080],
+  ["M9", 96.080, 93.080],
+  ["M9", 102.080, 163.080],
+  ["M9", 96.080, 163.080],
+  ["M9", 102.080, 233.080],
+  ["M9", 96.080, 233.080],
+  ["M9", 102.080, 303.080],
+  ["M9", 96.080, 303.080],
   ["M9", 138.080, 58.080],
-  ["M9", 127.280, 58.080],
+  ["M9", 132.080, 58.080],
+  ["M9", 126.080, 58.080],
   ["M9", 138.080, 128.080],
-  ["M9", 127.280, 128.080],
+  ["M9", 132.080, 128.080],
+  ["M9", 126.080, 128.080],
   ["M9", 138.080, 198.080],
-  ["M9", 127.280, 198.080],
+  ["M9", 132.080, 198.080],
+  ["M9", 126.080, 198.080],
   ["M9", 138.080, 268.080],
-  ["M9", 127.280, 268.080],
-  ["M9", 170.480, 23.080],
-  ["M9", 170.480, 93.080],
-  ["M9", 170.480, 163.080],
-  ["M9", 170.480, 233.080],
-  ["M9", 170.480, 303.080],
-  ["M9", 202.880, 58.080],
-  ["M9", 202.880, 128.080],
-  ["M9", 202.880, 198.080],
-  ["M9", 202.880, 268.080],
+  ["M9", 132.080, 268.080],
+  ["M9", 126.080, 268.080],
+  ["M9", 174.080, 23.080],
+  ["M9", 168.080, 23.080],
+  ["M9", 162.080, 23.080],
+  ["M9", 174.080, 93.080],
+  ["M9", 168.080, 93.080],
+  ["M9", 162.080, 93.080],
+  ["M9", 174.080, 163.080],
+  ["M9", 168.080, 163.080],
+  ["M9", 162.080, 163.080],
+  ["M9", 174.080, 233.080],
+  ["M9", 168.080, 233.080],
+  ["M9", 162.080, 233.080],
+  ["M9", 174.080, 303.080],
+  ["M9", 168.080, 303.080],
+  ["M9", 162.080, 303.080],
+  ["M9", 210.080, 58.080],
+  ["M9", 204.080, 58.080],
+  ["M9", 198.080, 58.080],
+  ["M9", 210.080, 128.080],
+  ["M9", 204.080, 128.080],
+  ["M9", 198.080, 128.080],
+  ["M9", 210.080, 198.080],
+  ["M9", 204.080, 198.080],
+  ["M9", 198.080, 198.080],
+  ["M9", 210.080, 268.080],
+  ["M9", 204.080, 268.080],
+  ["M9", 198.080, 268.080],
   ["M9", 246.080, 23.080],
-  ["M9", 235.280, 23.080],
+  ["M9", 240.080, 23.080],
+  ["M9", 234.080, 23.080],
   ["M9", 246.080, 93.080],
-  ["M9", 235.280, 93.080],
+  ["M9", 240.080, 93.080],
+  ["M9", 234.080, 93.080],
   ["M9", 246.080, 163.080],
-  ["M9", 235.280, 163.080],
+  ["M9", 240.080, 163.080],
+  ["M9", 234.080, 163.080],
   ["M9", 246.080, 233.080],
-  ["M9", 235.280, 233.080],
+  ["M9", 240.080, 233.080],
+  ["M9", 234.080, 233.080],
   ["M9", 246.080, 303.080],
-  ["M9", 235.280, 303.080],
+  ["M9", 240.080, 303.080],
+  ["M9", 234.080, 303.080],
 ]
 sources.VSS = [
-  ["M9", 35.480, 58.080],
-  ["M9", 24.680, 58.080],
-  ["M9", 35.480, 128.080],
-  ["M9", 24.680, 128.080],
-  ["M9", 35.480, 198.080],
-  ["M9", 24.680, 198.080],
-  ["M9", 35.480, 268.080],
-  ["M9", 24.680, 268.080],
-  ["M9", 67.880, 23.080],
+  ["M9", 33.080, 58.080],
+  ["M9", 27.080, 58.080],
+  ["M9", 21.080, 58.080],
+  ["M9", 33.080, 128.080],
+  ["M9", 27.080, 128.080],
+  ["M9", 21.080, 128.080],
+  ["M9", 33.080, 198.080],
+  ["M9", 27.080, 198.080],
+  ["M9", 21.080, 198.080],
+  ["M9", 33.080, 268.080],
+  ["M9", 27.080, 268.080],
+  ["M9", 21.080, 268.080],
+  ["M9", 69.080, 23.080],
+  ["M9", 63.080, 23.080],
   ["M9", 57.080, 23.080],
-  ["M9", 67.880, 93.080],
+  ["M9", 69.080, 93.080],
+  ["M9", 63.080, 93.080],
   ["M9", 57.080, 93.080],
-  ["M9", 67.880, 163.080],
+  ["M9", 69.080, 163.080],
+  ["M9", 63.080, 163.080],
   ["M9", 57.080, 163.080],
-  ["M9", 67.880, 233.080],
+  ["M9", 69.080, 233.080],
+  ["M9", 63.080, 233.080],
   ["M9", 57.080, 233.080],
-  ["M9", 67.880, 303.080],
+  ["M9", 69.080, 303.080],
+  ["M9", 63.080, 303.080],
   ["M9", 57.080, 303.080],
-  ["M9", 100.280, 58.080],
-  ["M9", 100.280, 128.080],
-  ["M9", 100.280, 198.080],
-  ["M9", 100.280, 268.080],
-  ["M9", 132.680, 23.080],
-  ["M9", 132.680, 93.080],
-  ["M9", 132.680, 163.080],
-  ["M9", 132.680, 233.080],
-  ["M9", 132.680, 303.080],
-  ["M9", 175.880, 58.080],
+  ["M9", 105.080, 58.080],
+  ["M9", 99.080, 58.080],
+  ["M9", 93.080, 58.080],
+  ["M9", 105.080, 128.080],
+  ["M9", 99.080, 128.080],
+  ["M9", 93.080, 128.080],
+  ["M9", 105.080, 198.080],
+  ["M9", 99.080, 198.080],
+  ["M9", 93.080, 198.080],
+  ["M9", 105.080, 268.080],
+  ["M9", 99.080, 268.080],
+  ["M9", 93.080, 268.080],
+  ["M9", 141.080, 23.080],
+  ["M9", 135.080, 23.080],
+  ["M9", 129.080, 23.080],
+  ["M9", 141.080, 93.080],
+  ["M9", 135.080, 93.080],
+  ["M9", 129.080, 93.080],
+  ["M9", 141.080, 163.080],
+  ["M9", 135.080, 163.080],
+  ["M9", 129.080, 163.080],
+  ["M9", 141.080, 233.080],
+  ["M9", 135.080, 233.080],
+  ["M9", 129.080, 233.080],
+  ["M9", 141.080, 303.080],
+  ["M9", 135.080, 303.080],
+  ["M9", 129.080, 303.080],
+  ["M9", 171.080, 58.080],
   ["M9", 165.080, 58.080],
-  ["M9", 175.880, 128.080],
+  ["M9", 171.080, 128.080],
   ["M9", 165.080, 128.080],
-  ["M9", 175.880, 198.080],
+  ["M9", 171.080, 198.080],
   ["M9", 165.080, 198.080],
-  ["M9", 175.880, 268.080],
+  ["M9", 171.080, 268.080],
   ["M9", 165.080, 268.080],
-  ["M9", 208.280, 23.080],
-  ["M9", 197.480, 23.080],
-  ["M9", 208.280, 93.080],
-  ["M9", 197.480, 93.080],
-  ["M9", 208.280, 163.080],
-  ["M9", 197.480, 163.080],
-  ["M9", 208.280, 233.080],
-  ["M9", 197.480, 233.080],
-  ["M9", 208.280, 303.080],
-  ["M9", 197.480, 303.080],
-  ["M9", 240.680, 58.080],
-  ["M9", 240.680, 128.080],
-  ["M9", 240.680, 198.080],
-  ["M9", 240.680, 268.080],
+  ["M9", 207.080, 23.080],
+  ["M9", 201.080, 23.080],
+  ["M9", 207.080, 93.080],
+  ["M9", 201.080, 93.080],
+  ["M9", 207.080, 163.080],
+  ["M9", 201.080, 163.080],
+  ["M9", 207.080, 233.080],
+  ["M9", 201.080, 233.080],
+  ["M9", 207.080, 303.080],
+  ["M9", 201.080, 303.080],
+  ["M9", 243.080, 58.080],
+  ["M9", 237.080, 58.080],
+  ["M9", 231.080, 58.080],
+  ["M9", 243.080, 128.080],
+  ["M9", 237.080, 128.080],
+  ["M9", 231.080, 128.080],
+  ["M9", 243.080, 198.080],
+  ["M9", 237.080, 198.080],
+  ["M9", 231.080, 198.080],
+  ["M9", 243.080, 268.080],
+  ["M9", 237.080, 268.080],
+  ["M9", 231.080, 268.080],
 ]
 macro_mw.fakeregfile_64x64 = 1.2
 # Each partition at the power of its own sign-off run on the routed partition
