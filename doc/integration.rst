@@ -11,8 +11,14 @@ and every copy is the same layout.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools. No
-view is committed.
+``make handoff`` builds every view from a clean checkout and the installed tools,
+then runs sign-off's macros and levels checks on them. The partition's views go
+to ``build/flow/handoff`` (``gso_stream.lef``, ``gso_stream_slow.lib``,
+``gso_stream_typical.lib``, ``gso_stream_fast.lib``, ``gso_stream.v``,
+``gso_stream.spef``, ``gso_stream.gds``, ``common.sdc``, ``func.sdc``,
+``shift.sdc`` and the clock-latency reports), the top's to
+``build/flow_top/handoff`` (``gso_top.gds``, ``gso_top.v``, ``gso_top.spef``
+and the three SDC files). No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +36,16 @@ view is committed.
        M6 outside the top's bands and supply pins
    * - timing model (Liberty)
      - partition
-     - one view per corner (slow and fast), each written in its own session from
-       an SDC without ``set_driving_cell``
+     - one view per corner (slow, typical and fast), each written in its own
+       session from the routed and extracted partition and an SDC without
+       ``set_driving_cell``
    * - netlist
      - both
      - final Verilog netlist with scan flops and chains
    * - SPEF
      - both
-     - extracted parasitics of the final layout, per corner
+     - extracted parasitics of the final layout; the kit has one extraction
+       rule set, so one file serves every corner
    * - SDC
      - both
      - one common file and one per mode (``func``, ``shift``)
@@ -116,24 +124,91 @@ the placed top exist, and the measured values will replace them here.
      - clock pin to every sink, one value for all four, from the routed and
        extracted partition
      - 200 ps
-     - routed and extracted, with the pin driven ideally (run record
-       stream_route_2, ICGx4 register-file gates): 293.8 ps mean at the flops
-       at SS (272.0 to 365.3 ps) and 184.5 ps at FF (169.4 to 254.6 ps); 288.6
-       and 180.6 ps on its global route. The first routed partition (run
-       record stream_route_1) read 343.2 ps (298.1 to 474.2 ps) and 212.0 ps
+     - routed and extracted after its ECO rounds, with the pin driven ideally
+       (run record stream_route_3): 293.9 ps mean at the flops at SS (272.0 to
+       359.8 ps) and 184.5 ps at FF (169.4 to 236.8 ps); the register files'
+       clock pins 295.5 to 337.5 ps at SS
    * - top port to partition clock pin
      - equal within 15 ps at the four pins, within 595 ps minus the partition
        latency
      - 395 ps at most
-     - 249.6 to 250.6 ps at SS on the rebuilt top's global route after its
-       second levelling (run record top_route_3); with the routed partition's
-       365.3 ps behind the pin that is 616 ps, over 595 ps. The first build
-       read 223.7 ps after its tree on placement estimates (run record
-       top_cts_4)
+     - about 199 ps at SS in the routed top (the four instances' flop means,
+       492.0 to 493.4 ps in the flat clock report, less the 293.9 ps behind the
+       pin), so the latest partition flop is at 560.2 ps (run record
+       top_route_4)
    * - top sink mean
      - within 20 ps of the partitions' sink mean
      -
-     - not yet measured
+     - 502.0 ps at SS against 492.0 to 493.4 ps at the partitions' flops, 9 ps
+       (run record top_route_4); 333.8 against 299.9 to 301.2 ps at FF, 34 ps
+
+The port budgets for each interface group and each instance's worst boundary
+slack against them are not yet derived from the routed top; the partition's
+constraints still use the first estimates above.
+
+Flat clock report
+-----------------
+
+``make -f scripts/checks.mk clock-report`` times both levels flat with their
+extracted parasitics, one session a corner. Figures from run record
+top_route_4, ``core_clk`` rising edge, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS min / mean / max
+     - SS spread
+     - FF min / mean / max
+     - FF spread
+   * - top's own flops
+     - 6,722
+     - 431.9 / 502.0 / 568.5
+     - 136.5
+     - 288.5 / 333.8 / 409.2
+     - 120.7
+   * - top's order register files
+     - 8
+     - 507.0 / 521.5 / 538.1
+     - 31.1
+     - 336.6 / 348.6 / 362.4
+     - 25.8
+   * - ``u_stream0`` flops
+     - 7,340
+     - 474.1 / 493.3 / 560.1
+     - 86.1
+     - 282.3 / 301.2 / 354.1
+     - 71.8
+   * - ``u_stream1`` flops
+     - 7,340
+     - 472.7 / 492.0 / 558.8
+     - 86.1
+     - 281.0 / 299.9 / 352.8
+     - 71.8
+   * - ``u_stream2`` flops
+     - 7,340
+     - 472.8 / 492.0 / 558.9
+     - 86.1
+     - 281.1 / 300.0 / 352.9
+     - 71.8
+   * - ``u_stream3`` flops
+     - 7,340
+     - 474.1 / 493.4 / 560.2
+     - 86.1
+     - 282.3 / 301.2 / 354.1
+     - 71.8
+   * - each partition's register files
+     - 16
+     - 487.6 to 533.8
+     - 44.8
+     - 287.6 to 320.9
+     - 32.0
+
+Every sink is within the 595 ps insertion limit. The skew across the core
+domain is 136.5 ps at SS and 128.1 ps at FF, over the 100 ps limit; the top's
+own flops make most of it. ``ring_clk`` reaches the top's flops at 368.9 to
+406.9 ps and the partitions' at 335.1 to 370.2 ps at SS.
 
 The partition's timing views assume these budgets. If you re-route a partition,
 take its latency from the new routed and extracted views, and rebalance the top's
@@ -178,8 +253,8 @@ The following are not part of the hand-off:
 * macro timing beyond the kit's typical view, so every figure that rests on a
   queue or order macro is an estimate with a 10% derate
 
-The design is work in progress and not yet signed off. The layout of the
-partition and of the top, flat timing, the flat clock report, static IR drop and
-LVS at every level have still to be run and passed, and the budgets above are
-estimates until then. The pending list under ``signoff/`` names each open item
-with its current figure, and the run record shows what has been run.
+The design is not signed off. The partition's own sign-off and the top's
+drop, LVS (at each level and flat), hold-buffer share and insertion meet their
+limits; the top's setup, hold, port skew and slew, the flat skew and flat
+timing do not. The pending list under ``signoff/`` names each open item with
+its current figure, and the run records show what has been run.
