@@ -243,3 +243,21 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,680
+   * - stream_route_3
+     - gso_stream
+     - three ECO rounds on the routed partition of stream_route_2 (clock nets split, slow drivers sized, hold mended), GDS, hand-off views, full sign-off run
+     - +66.6 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,532
+   * - top_route_4
+     - gso_top
+     - rebuilt with the new grid, scan chains by path, register-file gates ICGx4 and the tree without mixed leaves; global-route levelling with slew and hold repair only (setup repair stops on GRT-0229); detailed route, GDS, full sign-off run (SIGNOFF OPEN: slack, clocks, electrical)
+     - -127.0 (sign-off, SS)
+     - -11,290
+     - -62.9 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,506

@@ -1,31 +1,31 @@
 name,figure,value
 gso_stream,bench_accepted_beats_per_kcycle,4000
 gso_stream,bench_vertex_latency_cycles,10
-gso_stream,cell_area_um2,5529.1
+gso_stream,cell_area_um2,5532.6
 gso_stream,core_area_um2,14021.7
 gso_stream,die_area_um2,14545.2
 gso_stream,excepted_endpoints,232
 gso_stream,exceptions,8
-gso_stream,hold_slack_ns,-0.001001
+gso_stream,hold_slack_ns,0.005102
 gso_stream,max_delays_ns,0.943
 gso_stream,period_ns,0.943
-gso_stream,power_mw,39.6239
-gso_stream,setup_slack_ns,0.066634
+gso_stream,power_mw,39.6172
+gso_stream,setup_slack_ns,0.066577
 gso_stream,synth_cells,33423
 gso_stream,timed_endpoints,31960
-gso_stream,wire_length_um,287853
+gso_stream,wire_length_um,287309
 gso_top,bench_accepted_beats_per_kcycle,4000
 gso_top,bench_vertex_latency_cycles,10
-gso_top,cell_area_um2,5679.6
+gso_top,cell_area_um2,5506.43
 gso_top,core_area_um2,86062.8
 gso_top,die_area_um2,87341.1
 gso_top,excepted_endpoints,92
 gso_top,exceptions,10
-gso_top,hold_slack_ns,-0.029546
+gso_top,hold_slack_ns,-0.06286
 gso_top,max_delays_ns,0.943
 gso_top,period_ns,0.943
-gso_top,power_mw,204.313
-gso_top,setup_slack_ns,-0.198436
+gso_top,power_mw,202.765
+gso_top,setup_slack_ns,-0.127015
 gso_top,synth_cells,22358
 gso_top,timed_endpoints,34256
-gso_top,wire_length_um,651680
+gso_top,wire_length_um,609758

@@ -113,3 +113,24 @@ Not done: the partition's own spread of 88 ps is left. Its tail is lane 0's
 slot trees and the row trees ``u_assembly/row_clock[0]`` and ``[1]``, whose
 leaves come 40 ps after the other rows'; both are the tree builder's placement
 of gated subtrees and need a new tree, not an ECO.
+
+Round 3 and the final sign-off run
+----------------------------------
+
+Round 3 sized one driver, split one clock net and mended the hold miss; its
+detailed route took 46 min at 3 threads (162, 3, 0 violations). The sign-off
+run after it failed only on the three pending rows of this partition, which
+then named nothing that failed; with them removed, ``signoff run
+signoff/gso_stream.toml --record -j 4`` (25 min):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed     (0.37% on VDD, 0.39% on VSS)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS gso_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +66.6 ps at SS, hold +5.1 ps at FF, 39.6 mW. Hold buffers 2.78%, SLVT
+14.4% and utilization 56.2% (``make -f scripts/checks.mk cell-mix``). The scan
+shift simulation passes through both chains (7,556 flops) of the final
+netlist. The top's levels check, run alone after this run, passes.
