@@ -222,3 +222,14 @@ and the setup repair did not run there (GRT-0229). The next step is an ECO
 round on the routed top with its extracted parasitics (``make top-eco``,
 written in this pass, not yet run), and a tree that keeps slew repair off the
 clock nets.
+
+The top's sign-off run ended SIGNOFF FAIL on its levels check, because the
+partition's final GDS had not yet been judged by a passing run of its own.
+After the partition's SIGNOFF PASS (run record stream_route_3) the levels check
+ran alone (``--only levels`` with its own ``--out``) and passes. The scan shift
+simulation passes through all 10 chains of the final netlists:
+
+.. code-block:: text
+
+   PASS scan-sim gso_top: 10 chains, 37141 flops
+   PASS levels       1 of 1 items passed
