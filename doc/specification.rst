@@ -179,6 +179,15 @@ The partitions form a 2x2 array between the strips, with 12 um channels between
 them and margins of 14.85 um to the north and south die edges. The south row is
 mirrored (MX), so the clock pins of all four partitions face the central channel.
 
+.. image:: images/gso_stream_route.png
+   :width: 300
+   :alt: The routed partition after its ECO rounds (run record stream_route_3)
+
+The picture shows the routed partition (run record stream_route_3): four
+columns of two register files in the south-west (MY, pins east), the lane pins
+on the west edge and the stream output on the east edge, both inside the band
+kept for the top along the north edge.
+
 The partition core is portrait, 1.4:1 height to width, at 52% utilization. Its
 lanes, order, credits, ``config_ready``, ring and scan pins are on the west edge,
 the stream output and ``out_ready`` on the east edge, and the clock pins at the

@@ -18,8 +18,10 @@ strip. The partition's own picture is in the specification.
 
 **Status: not signed off.** The partition signs off: SIGNOFF PASS after three ECO rounds on its routed database (run record stream_route_3).
 The top is routed without violations and its sign-off run (run record
-top_route_4) passes drop, LVS, routing, the RTL comparison, equivalence, power,
-gate-level simulation and mutants, and leaves open setup (-127 ps), hold
+top_route_4) passes LVS, DRC, routing, the RTL comparison, equivalence, power,
+gate-level simulation and mutants, and the drop check passes in a run of its
+own (1.72%) after the bump feed points were written for the new grid. It leaves
+open setup (-127 ps), hold
 (-63 ps at FF), port skew and data slew. Flat LVS, the hold-buffer share and
 the clock insertion now meet their limits; the flat skew (136.5 ps) and flat
 timing do not. `signoff/pending` lists every open item with its figure.
