@@ -64,8 +64,14 @@ stream-final: kit
 STREAM_ECO_NETS ?=
 STREAM_ECO_CLOCK_SLEW ?= 70
 STREAM_ECO_CLOCK_SPAN ?= 15
+# The four rounds that the partition's final database went through: one in
+# run record stream_route_2, three in stream_route_3, the last with clock nets
+# split from 60 ps of sink slew
 stream-eco: stream-final
 	$(MAKE) --no-print-directory stream-eco-round
+	$(MAKE) --no-print-directory stream-eco-round
+	$(MAKE) --no-print-directory stream-eco-round
+	$(MAKE) --no-print-directory stream-eco-round STREAM_ECO_CLOCK_SLEW=60
 
 # The round alone, on the routed partition as it stands
 stream-eco-round:
@@ -173,7 +179,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) stream-route stream-handoff || failed="$$failed stream-flow"; \
 	signoff run signoff/gso_stream.toml --record || failed="$$failed signoff-gso_stream"; \
-	$(MAKE) top-final || failed="$$failed top-flow"; \
+	$(MAKE) top-final top-eco-rounds || failed="$$failed top-flow"; \
 	signoff run signoff/gso_top.toml --record || failed="$$failed signoff-gso_top"; \
 	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -1,13 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it.
-They had only the requirements and the plan, worked concrete cases through it step
-by step and recomputed its budgets, and reported only faults that they could show
-with a failing case (R1 to R14). A second review later worked six more cases
+The plan was reviewed before any design work from the requirements and the plan
+alone: concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that a failing case could show were reported
+(R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Each fix below is written into Interface or
+right after it. Findings of the closure runs that changed the plan (C1 to C5)
+were not given a separate review: each row's failing case is the figure of the
+run that found it, and its fix is judged by the run named under Covered by.
+Each fix below is written into Interface or
 Specification, and into the flow where it concerns the layout. A bench run is
 named by its plusargs, and a sign-off check by its group.
 
@@ -232,3 +235,58 @@ named by its plusargs, and a sign-off check by its group.
      - the floorplan check in CI (register files below the band), global route of
        run record stream_second_pass, detailed route of run record
        stream_route_1 (no violation left after eight iterations)
+   * - C1
+     - The top's grid with M8 and M9 straps of the first pass and M5 at 5.4 um in
+       the strips dropped 4.24% on VDD and 3.00% on VSS at sign-off against 2%
+       (run record top_route_3). Split by layer group, the M8/M9 mesh carried
+       nearly all of the mean drop, and single-cut stacks beside clock buffers
+       the local part.
+     - serious
+     - M8 and M9 straps of 2.0 um every 6.0 um for each rail and M5 every 2.7 um,
+       derived in Specification (power grid); the band's M6 tracks stay free.
+     - signoff ir of the top (run record top_route_4: 1.72% VDD, 1.27% VSS)
+   * - C2
+     - Scan chains stitched by clock-net group without regard to their ports: the
+       top's worst setup path ran from ``scan_in[0]`` on the west edge to a chain
+       head in the east strip, -198.4 ps at the functional period (run record
+       top_route_3), and chain 0 was 39.7 mm long.
+     - serious
+     - Each chain is an open path from its ``scan_in`` pin to its ``scan_out`` pin:
+       clock-net groups are cut into pieces of at most 400 flops and ordered by
+       nearest neighbour with 2-opt, and no chain ends on a port-fed
+       synchronizer.
+     - signoff slack and crossings of the top, the scan shift simulation through
+       every chain of both levels (run record top_route_4)
+   * - C3
+     - The top's order register files were clocked through ICGx1 gates, about
+       390 ps of slew at their clock pins (run record top_route_3).
+     - moderate
+     - The gates are ICGx4 (``flow/scripts/regfile_gates.tcl``).
+     - signoff clocks of the top (clock slew at TT)
+   * - C4
+     - The top's tree, levelled to 22 ps at the tree step, spread from 401 to
+       529 ps at SS on the routed wires (run record top_route_4): port registers
+       63.6 ps from the mean against 47 ps, and 711 hold misses at FF between
+       far leaves. Tree nets from the die's middle ran 138 to 144 um to the west
+       strip with up to 399 ps of slew (run record top_eco_1).
+     - serious
+     - The ECO round levels the routed tree on extracted parasitics
+       (``flow/gso_top/eco_level.tcl``): long tree nets get a repeater halfway,
+       with its effect on the leaves behind it predicted from the measurement,
+       then leaves are raised with delay buffers or lowered by taking the
+       tree's delay buffers out, and the top's tree is shifted against the
+       partitions' trunk. The regional tree that the closure plan asks for has
+       not been built.
+     - signoff clocks of the top, the flat clock report (run records top_eco_1
+       and top_eco_2)
+   * - C5
+     - Select and enable nets of the output stages reached their 128 loads
+       through up to eleven slew buffers in series (383 ps), strung by
+       ``repair_design`` at global route; the setup repair there stopped on
+       GRT-0229 and the ECO round's buffer removal left them (run records
+       top_route_4 and top_eco_1).
+     - serious
+     - The ECO round takes such chains out on the paths that miss setup and
+       gives the loads a two-level tree by location (``flow/scripts/eco.tcl``,
+       ECO_CHAIN_SLACK).
+     - signoff slack of the top (run record top_eco_2)

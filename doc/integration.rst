@@ -248,7 +248,7 @@ Not delivered, and open items
 The following are not part of the hand-off:
 
 * test patterns and a fault-coverage figure (only the scan shift path is
-  verified)
+  simulated, through every chain of both levels)
 * a power-intent file, since the block has one supply
 * macro timing beyond the kit's typical view, so every figure that rests on a
   queue or order macro is an estimate with a 10% derate

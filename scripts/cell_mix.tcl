@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
   }
 
   # Hold buffers are the resizer's, named hold<N>, inside a module too
-  # (module/hold<N> with a hierarchical netlist)
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  # (module/hold<N> with a hierarchical netlist), and the delay cells that
+  # the ECO round puts in front of the endpoints that hold repair leaves
+  # (eco_hold<N>, flow/scripts/eco.tcl)
+  if {[regexp {(^|/)(eco_)?hold[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

@@ -114,12 +114,19 @@ def main():
     # Collect the results
     failures = 0
     rows = []
+    boundary = []
     for mode, corner, code, log in runs:
         lines = log.read_text().splitlines()
         for line in lines:
             if line.startswith(("Flat ", "FAIL ", "PASS ")) or re.match(r"(group|top|u_stream)\S* ", line):
                 print(line)
         results = [line.split()[1:] for line in lines if line.startswith("RESULT ")]
+        for line in lines:
+            if line.startswith("BOUNDARY "):
+                fields = line.split()[1:]
+                if len(fields) != 6:
+                    fail(check, f"cannot parse boundary line {line} in {log}")
+                boundary.append(fields)
         verdicts = [line for line in lines if line.startswith(("PASS flat", "FAIL flat"))]
         if not verdicts:
             print(f"FAIL {check}: cannot run: session {mode} {corner} gave no verdict (exit {code}), see {log}")
@@ -139,6 +146,13 @@ def main():
         for mode, corner, setup_wns, setup_tns, setup_crossing, hold_wns, hold_tns, hold_crossing in rows:
             print(f"{mode:6} {corner:6} {setup_wns:>10} {setup_tns:>11} {setup_crossing:>9} {hold_wns:>9} {hold_tns:>10} {hold_crossing:>9}")
         print("Slacks in ps; crossing is the worst path through a partition boundary. Setup counts at slow, hold at both.")
+    if arguments.report == "timing":
+        if not boundary:
+            fail(check, "cannot run: no boundary group slack in any session")
+        print(f"{'mode':6} {'corner':6} {'instance':10} {'group':14} {'setup':>8} {'hold':>8}")
+        for mode, corner, instance, group, setup, hold in boundary:
+            print(f"{mode:6} {corner:6} {instance:10} {group:14} {setup:>8} {hold:>8}")
+        print("Boundary: worst slack in ps of the paths through each interface group's pins of each partition instance.")
     if failures:
         print(f"FAIL {check}: {failures} of {len(sessions)} sessions failed")
         sys.exit(1)

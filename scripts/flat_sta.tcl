@@ -46,6 +46,36 @@ if {$report eq "timing"} {
     report_checks -path_delay $side -through $boundary -format full_clock -digits 1
   }
 
+  # Worst slack of each interface group of each partition instance, so that
+  # the R0 and MX placements can be compared against the partition's budgets
+  set groups {
+    lanes          {in*_valid in*_marker in*_cut in*_eop in*_data*}
+    credits        {credit* boundary_credit*}
+    order          {order_valid order_lane* order_ready}
+    config_ready   {config_ready}
+    stream_output  {out_valid out_data* out_keep* out_eop out_ready}
+    ring           {ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+    scan           {scan_in* scan_out*}
+  }
+  foreach partition $partitions {
+    foreach {group patterns} $groups {
+      set pins {}
+      foreach pattern $patterns {
+        set pins [concat $pins [get_pins -quiet $partition/$pattern]]
+      }
+      if {![llength $pins]} {
+        puts "FAIL $name: no pins of group $group on $partition"
+        exit 1
+      }
+      set figures {}
+      foreach {check side} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack] 0]
+        lappend figures [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+      }
+      puts [format "BOUNDARY %s %s %s %s %s %s" $mode $corner $partition $group {*}$figures]
+    }
+  }
+
   # Setup counts at the slow corner only, hold at both
   set failed 0
   lassign [dict get $results setup] setup_wns setup_tns setup_crossing

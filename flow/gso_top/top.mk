@@ -23,7 +23,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-eco top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-eco top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -78,13 +78,46 @@ top-finish:
 # ECO round on the routed top with its extracted parasitics (flow/scripts/eco.tcl,
 # as for the partition), its detailed route in up to four attempts, then the
 # final report and the merged GDS again
+# The tree is levelled first (flow/gso_top/eco_level.tcl). Settings left empty
+# are off; run record top_eco_2 gives the second round's:
+#   TOP_ECO_LONG_NET        data nets with slow loads further than this (um) get a repeater
+#   TOP_ECO_LONG_CLOCK_NET  tree nets with loads further than this (um) get a repeater
+#   TOP_ECO_CHAIN_SLACK     buffer chains on paths below this setup slack (ps) become trees
+#   TOP_ECO_SETUP_MARGIN    setup margin of the round's repair (ps)
+#   TOP_ECO_HOLD_RECOVER    hold buffers whose removal leaves this hold slack (ps) are taken out
+#   TOP_ECO_LEVEL           1 to level the tree in the round, 0 to leave it
 TOP_ECO_CLOCK_SLEW ?= 70
 TOP_ECO_CLOCK_SPAN ?= 15
+TOP_ECO_LONG_NET ?=
+TOP_ECO_LONG_CLOCK_NET ?=
+TOP_ECO_CHAIN_SLACK ?=
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_HOLD_RECOVER ?=
+TOP_ECO_LEVEL ?= 1
+TOP_ECO_2 = TOP_ECO_LONG_NET=60 TOP_ECO_LONG_CLOCK_NET=90 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_SETUP_MARGIN=30 TOP_ECO_HOLD_RECOVER=15
+# The rounds that the top's final database went through (run records
+# top_eco_1 and top_eco_2), after the detailed route
+top-eco-rounds:
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_2)
+
 top-eco:
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= \
-		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) run
+		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_LEVEL_TCL=$(if $(filter 1,$(TOP_ECO_LEVEL)),$(abspath $(TOP_FLOW_DIR))/eco_level.tcl) \
+		ECO_LONG_NET=$(TOP_ECO_LONG_NET) ECO_LONG_CLOCK_NET=$(TOP_ECO_LONG_CLOCK_NET) ECO_CHAIN_SLACK=$(TOP_ECO_CHAIN_SLACK) \
+		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) run
 	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
+
+# Partition port budgets measured on the routed top, one corner a session
+# (flow/gso_top/port_budgets.tcl): maxima at SS, minima at FF
+TOP_BUDGET_DIR = $(TOP_WORK)/reports/budgets
+top-budgets:
+	mkdir -p $(TOP_BUDGET_DIR)
+	for corner in slow fast; do \
+		$(TOP_ORFS) CORNERS=$$corner RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/port_budgets.tcl RUN_LOG_NAME_STEM=budgets_$$corner \
+			BUDGET_REPORT=$(TOP_BUDGET_DIR)/budgets_$$corner.txt run || exit 1; \
+	done
 
 # Report timing, strip utilization, hold buffers and Vt mix of the placed and repaired top
 top-place-report: top-place

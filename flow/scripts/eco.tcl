@@ -31,6 +31,148 @@ proc eco_report {stage} {
 }
 eco_report before
 
+# Rebuild the fanout of select and enable nets that repair_design strung as
+# chains of buffers in series along their loads. On the routed top of run
+# record top_eco_1, u_out1/read_index[0] reached its 128 multiplexer loads
+# through eleven slew buffers in series (383 ps) and the setup repair did not
+# take them out. For each path that misses setup by more than ECO_CHAIN_SLACK
+# ps and passes a repair buffer driven by another repair buffer, the chain's
+# root driver is found here, before any edit; ahead of repair_design every
+# repair buffer of its fanout tree is taken out and its loads are given a tree
+# of their own: groups of at most ten loads by location, each behind a buffer
+# at its centre, and groups of at most eight of those behind a second level.
+proc eco_repair_buffer {inst} {
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  # Tree buffers and repeaters on clock nets are never chain members
+  set out_net [[$inst findITerm Y] getNet]
+  if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK" || [string match clk* [$out_net getName]]} {
+    return 0
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return 0
+    }
+  }
+  return [regexp {(^|/)(load_slew|rebuffer|wire|split|max_cap|max_length|eco_fanout)[0-9]+$} [$inst getName]]
+}
+proc eco_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+# Split a list of {name x y} loads into groups of at most size, by halving along the longer side
+proc eco_group_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_group_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_group_loads [lrange $sorted $half end] $size]]
+}
+proc eco_tree_level {net_name loads size cell dbu} {
+  set made {}
+  foreach group [eco_group_loads $loads $size] {
+    if {![llength $group]} {
+      continue
+    }
+    set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / double([llength $group])}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]) / double([llength $group])}]
+    insert_buffer -net $net_name -load_pins [lmap load $group {lindex $load 0}] -buffer_cell $cell \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_fanout -net_name eco_fanout_net
+    lappend made [list $x $y]
+  }
+  return $made
+}
+
+# Hold buffers that the paths through them no longer need, read before any
+# edit (ECO_HOLD_RECOVER, the hold slack in ps that each removal must leave).
+# Each round's hold repair works on estimates for the nets that the round
+# changed: run record top_eco_2's repair put in 628 hold buffers against
+# estimated misses, and the hold buffers reached 10.57% of the top's cell area
+# after top_eco_1 against the limit of 10%. A buffer goes when the worst hold
+# slack through its output, less its own earliest delay, keeps that margin;
+# of buffers in series only one goes in a round.
+set recover_keep [expr {[info exists ::env(ECO_HOLD_RECOVER)] && $::env(ECO_HOLD_RECOVER) ne "" ? $::env(ECO_HOLD_RECOVER) : ""}]
+set recover {}
+if {$recover_keep ne ""} {
+  set touched [dict create]
+  set considered 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)(eco_)?hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+      continue
+    }
+    if {[dict exists $touched [$in_net getName]] || [dict exists $touched [$out_net getName]]} {
+      continue
+    }
+    incr considered
+    set name [$inst getName]
+    set out_pin [get_pins $name/Y]
+    set in_pin [get_pins $name/A]
+    set slack [get_property $out_pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+      continue
+    }
+    set delay 1e9
+    foreach edge {rise fall} {
+      set a [get_property $in_pin arrival_min_$edge]
+      set y [get_property $out_pin arrival_min_$edge]
+      if {$a ne "" && $y ne "" && abs($a) < 1e6 && abs($y) < 1e6} {
+        set delay [expr {min($delay, $y - $a)}]
+      }
+    }
+    if {$delay > 1e8 || $slack - $delay < $recover_keep} {
+      continue
+    }
+    lappend recover $inst
+    dict set touched [$in_net getName] 1
+    dict set touched [$out_net getName] 1
+  }
+  puts "eco: [llength $recover] of $considered hold buffers to take out, each leaving at least $recover_keep ps of hold slack"
+}
+
+# Roots of buffer chains on paths that miss setup (rebuilt below, before repair_design)
+set chain_slack [expr {[info exists ::env(ECO_CHAIN_SLACK)] && $::env(ECO_CHAIN_SLACK) ne "" ? $::env(ECO_CHAIN_SLACK) : ""}]
+if {$chain_slack ne ""} {
+  set roots [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $chain_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![eco_repair_buffer $inst]} {
+        continue
+      }
+      set upstream [eco_driver_iterm [[$inst findITerm A] getNet]]
+      if {$upstream eq "NULL" || ![eco_repair_buffer [$upstream getInst]]} {
+        continue
+      }
+      # Up the chain to its root driver
+      while {$upstream ne "NULL" && [eco_repair_buffer [$upstream getInst]]} {
+        set upstream [eco_driver_iterm [[[$upstream getInst] findITerm A] getNet]]
+      }
+      if {$upstream ne "NULL"} {
+        dict set roots "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]" \
+          [list [[$upstream getInst] getName] [[$upstream getMTerm] getName]]
+      }
+    }
+  }
+}
+
 # Record the cells as they are before the edits, so that only new and resized cells move
 proc snapshot_masters {} {
   set masters [dict create]
@@ -41,11 +183,73 @@ proc snapshot_masters {} {
 }
 set masters [snapshot_masters]
 
+# Record each signal net's pins, so that every net whose pins change in the
+# edits (a buffer inserted or removed, pins swapped) gets its wire destroyed
+# and is routed again, however the edit was made
+proc net_pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc snapshot_net_pins {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [net_pin_list $net]
+    }
+  }
+  return $nets
+}
+set net_pins [snapshot_net_pins]
+
 # The kit's delay cells for hold, as in the tree's repair
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 remove_fillers
 global_route -start_incremental
+
+# The detailed placer's grid must be up before insert_buffer legalizes a new
+# cell (in a fresh session it stopped on a division by zero in
+# Opendp::pointOffMacro, grt_level.tcl); every cell is locked for it, so that
+# nothing moves whose wires would then be stale
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The top levels its tree here, before the other edits (flow/gso_top/eco_level.tcl)
+if {[info exists ::env(ECO_LEVEL_TCL)] && $::env(ECO_LEVEL_TCL) ne ""} {
+  source $::env(ECO_LEVEL_TCL)
+}
+
+# The hold buffers chosen above go: each one's loads move to its input net
+foreach inst $recover {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] != $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+if {[llength $recover]} {
+  puts "eco: [llength $recover] hold buffers taken out"
+}
 
 # Strengthen the drivers of the nets over the slew limit, read before any edit.
 # repair_design left nets such as an AO21x1 driving 36 um to a single load
@@ -87,15 +291,68 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set slow_drivers [dict create]
+# A net whose slow loads lie more than ECO_LONG_NET um from its driver gets a
+# repeater halfway to them instead: on the routed top of run record
+# top_route_4, BUFx16f drivers at the die's middle drove 110 um of wire to the
+# west strip (45 to 55 fF), 330 to 396 ps of slew at the far pins, tree nets
+# among them, and no stronger driver mends the wire's resistance.
+set long_net [expr {[info exists ::env(ECO_LONG_NET)] && $::env(ECO_LONG_NET) ne "" ? $::env(ECO_LONG_NET) : 0}]
+set long_nets [dict create]
+set dbu [$block getDbUnitsPerMicron]
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
   }
   set net [get_nets -of_objects [get_pins $pin_name]]
+  if {$long_net > 0} {
+    set sta_pin [get_pins -quiet $pin_name]
+    set db_net "NULL"
+    if {$sta_pin ne ""} {
+      set db_net [[sta::sta_to_db_inst [$sta_pin instance]] findITerm [get_property $sta_pin lib_pin_name]]
+      set db_net [expr {$db_net eq "NULL" ? "NULL" : [$db_net getNet]}]
+    }
+    set driver_xy ""
+    foreach iterm [expr {$db_net eq "NULL" ? {} : [$db_net getITerms]}] {
+      if {[$iterm isOutputSignal]} {
+        set driver_xy [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {$driver_xy ne ""} {
+      set far {}
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          if {(abs($x - [lindex $driver_xy 0]) + abs($y - [lindex $driver_xy 1])) / double($dbu) > $long_net} {
+            lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+          }
+        }
+      }
+      if {[llength $far]} {
+        dict set long_nets [$db_net getName] [list $driver_xy $far]
+        continue
+      }
+    }
+  }
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] [get_property $driver lib_pin_name]
   }
 }
+set repeaters 0
+dict for {net_name plan} $long_nets {
+  lassign $plan driver_xy far
+  set x [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]) / double([llength $far])}]
+  set y [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]]) / double([llength $far])}]
+  set location [list [expr {([lindex $driver_xy 0] + $x) / 2.0 / $dbu}] [expr {([lindex $driver_xy 1] + $y) / 2.0 / $dbu}]]
+  # Tree nets get the tree's buffer, data nets a strong repeater
+  set clock_net [expr {[string match clknet* $net_name] || [[$block findNet $net_name] getSigType] eq "CLOCK"}]
+  set cell [expr {$clock_net ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_R"}]
+  puts [format "eco: slew, %s net %s: %d loads beyond %s um, repeater %s at (%.1f, %.1f)" \
+    [expr {$clock_net ? "tree" : "data"}] $net_name [llength $far] $long_net $cell {*}$location]
+  insert_buffer -net $net_name -load_pins [lmap load $far {lindex $load 0}] -buffer_cell $cell -location $location \
+    -buffer_name eco_repeater -net_name eco_repeater_net
+  incr repeaters
+}
+puts "eco: $repeaters long nets given a repeater"
 set sized 0
 set split 0
 dict for {driver_name driver_pin} $slow_drivers {
@@ -216,10 +473,86 @@ dict for {net_name slew} $slow_nets {
 }
 puts "eco: $split_nets clock nets split with $clock_buffers buffers"
 
+if {$chain_slack ne ""} {
+  set rebuilt 0
+  dict for {root_name root} $roots {
+    # Found again by name, since the slew step may have resized the root's cell
+    set root [[$block findInst [lindex $root 0]] findITerm [lindex $root 1]]
+    # The fanout tree below the root, through repair buffers only
+    set members {}
+    set loads {}
+    set frontier [list [$root getNet]]
+    set ports 0
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      incr ports [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[eco_repair_buffer $inst]} {
+          lappend members $inst
+          lappend frontier [[$inst findITerm Y] getNet]
+        } else {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+      }
+    }
+    # A tree that reaches a port keeps its buffers: the port's net would go
+    if {[llength $members] < 3 || $ports > 0 || ![llength $loads]} {
+      puts [format "eco: chain at %s left alone: %d repair buffers, %d loads, %d ports" $root_name [llength $members] [llength $loads] $ports]
+      continue
+    }
+    # Take the repair buffers out: each one's loads move to the root net
+    set root_net [$root getNet]
+    foreach inst $members {
+      set out_net [[$inst findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] != $inst} {
+          $iterm disconnect
+          $iterm connect $root_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set leaf_count [llength [eco_group_loads $loads 10]]
+    eco_tree_level [$root_net getName] $loads 10 BUFx6f_ASAP7_75t_R $dbu
+    # A second level when the root drives more than eight leaf buffers
+    if {$leaf_count > 8} {
+      set leaf_pins {}
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [string match eco_fanout* [[$iterm getInst] getName]]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend leaf_pins [list "[[$iterm getInst] getName]/A" $x $y]
+        }
+      }
+      eco_tree_level [$root_net getName] $leaf_pins 8 BUFx12f_ASAP7_75t_R $dbu
+    }
+    puts [format "eco: chain at %s: %d repair buffers taken out, %d loads in %d groups" $root_name [llength $members] [llength $loads] $leaf_count]
+    incr rebuilt
+  }
+  puts "eco: $rebuilt buffer chains rebuilt as trees"
+}
+
 repair_design -verbose
-# No buffer removal and no pin swaps: their nets would keep old wires to pins
-# of unchanged cells, which the router would not see as changed
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+# Setup repair with every move, buffer removal and pin swaps included: the
+# nets whose pins they change are found by their pin lists after the edits.
+# The routed top of run record top_route_4 missed setup by 127 ps behind
+# chains of up to eleven slew buffers in series, which repair_design had
+# strung along the loads of select and enable nets at global route, where the
+# setup repair had stopped on GRT-0229.
+# The incremental route inside repair_timing can stop on GRT-0229 (an edge
+# usage of 65535, grt_level.tcl); the repair done up to there is kept.
+set setup_skips [expr {[info exists ::env(ECO_SETUP_SKIP)] ? $::env(ECO_SETUP_SKIP) : ""}]
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_skips -verbose} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+eco_report "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Mend what hold repair leaves (RSZ-0064) with a delay cell in front of each
@@ -247,7 +580,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # abuts one. In the first round (run record stream_route_1) the router stopped
 # on DRT-1231 at a pin of an untouched register beside new hold buffers, whose
 # access points the neighbours had taken.
-proc legalize_and_release {masters} {
+proc legalize_and_release {masters net_pins} {
   set block [ord::get_db_block]
   set moved 0
   foreach inst [$block getInsts] {
@@ -298,6 +631,17 @@ proc legalize_and_release {masters} {
       }
     }
   }
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [net_pin_list $net]} {
+      dict set changed [$net getName] $net
+      incr rewired
+    }
+  }
+  puts "eco: $rewired further nets with new or changed pins"
   dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire != "NULL"} {
@@ -306,7 +650,7 @@ proc legalize_and_release {masters} {
   }
   puts "eco: wires of [dict size $changed] nets on [llength $new_boxes] new or resized cells and their neighbours destroyed"
 }
-legalize_and_release $masters
+legalize_and_release $masters $net_pins
 
 # Nets that the extraction found without full parasitics are routed again
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
