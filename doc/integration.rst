@@ -242,6 +242,60 @@ The kit's scan flop has only an inverted output, so a chain inverts the data at
 every stage, and your pattern tool must know the position of each flop in its
 chain.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Clock
+     - Flops
+   * - top 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``core_clk``
+     - 6,722
+   * - top 1
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - ``ring_clk``
+     - 195
+   * - partition ``u_streamN``, chain 0
+     - ``scan_in[2+2N]`` to ``scan_out[2+2N]``
+     - ``core_clk``
+     - 7,340 in each of the four
+   * - partition ``u_streamN``, chain 1
+     - ``scan_in[3+2N]`` to ``scan_out[3+2N]``
+     - ``ring_clk``
+     - 216 in each of the four
+
+The lengths are those traced by the scan shift simulation (``make -f
+scripts/checks.mk scan-sim``) on the final netlists of run records
+stream_route_3 and top_route_4, 37,141 flops in all; the ECO rounds after
+top_route_4 add no flop.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` (5 ns) from ``ring_in`` through the top node and
+the nodes of ``u_stream0``, ``u_stream1``, ``u_stream2`` and ``u_stream3``, and
+back through the top to ``ring_out``. A word's ``hop`` field selects its target
+in that order (0 for the top node, 1 to 4 for the partitions), and every node
+and partition boundary registers the word, so the latency from ``ring_in`` to
+``ring_out`` is fixed. Interface, section Register ring, gives the word format
+and each node's registers. The ring's status crosses from ``core_clk`` as held
+data with a synchronized update.
+
+What an integrator must not change
+----------------------------------
+
+* The partition instances' placement and orientation (R0 in the north row, MX in
+  the south row) and the top's M7 straps over their M6 supply pins: the
+  partition's views, its drop share and the top's timing were made for them.
+* The clock entry: ``core_clk`` and ``ring_clk`` enter on the west edge and the
+  top's trunk balances the partitions' pins against its own sinks; a different
+  clock arrival at the block's port moves every port budget with it.
+* The tie-off of ``scan_en`` and ``test_mode`` at 0 in functional operation.
+* The port budgets of Specification, section Port budgets, which the top was
+  closed against.
+
 Not delivered, and open items
 -----------------------------
 

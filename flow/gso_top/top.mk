@@ -95,11 +95,12 @@ TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_HOLD_RECOVER ?=
 TOP_ECO_LEVEL ?= 1
 TOP_ECO_2 = TOP_ECO_LONG_NET=60 TOP_ECO_LONG_CLOCK_NET=90 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_SETUP_MARGIN=30 TOP_ECO_HOLD_RECOVER=15
-# The rounds that the top's final database went through (run records
-# top_eco_1 and top_eco_2), after the detailed route
+# The round that the top's final database went through (run record
+# top_eco_1), after the detailed route. The second round with TOP_ECO_2 (run
+# record top_eco_2) made setup worse (-348.5 ps against -106.0 ps) and was
+# not kept; its settings stay here for that record.
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco
-	$(MAKE) --no-print-directory top-eco $(TOP_ECO_2)
 
 top-eco:
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= \

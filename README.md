@@ -92,7 +92,8 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database (`make stream-eco-round` for one more round), and its hand-off views (`make stream-handoff-views` without a new ECO round) |
 | `make handoff` | the hand-off views of both levels, then sign-off's macros and levels checks on them |
-| `make top-eco` | an ECO round on the routed top with its extracted parasitics |
+| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; both recorded rounds (run records top_eco_1 and top_eco_2) |
+| `make top-budgets` | the partition's port budgets measured on the routed top, one corner a session; `scripts/budget_table.py` makes the integration notes' tables from them |
 | `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
 | `make own-checks` | hold-buffer, SLVT and utilization figures, scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
 
