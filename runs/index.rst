@@ -261,3 +261,21 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,506
+   * - top_eco_1
+     - gso_top
+     - ECO round on the routed top_route_4 (tree levelled on extraction, setup repair with every move, slew drivers sized), detailed route, GDS, full sign-off run (SIGNOFF OPEN: slack, clocks, electrical); kept
+     - -106.0 (sign-off, SS)
+     - -2,006
+     - -26.6 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,627
+   * - top_eco_2
+     - gso_top
+     - second ECO round (long tree and data nets repeated, buffer chains rebuilt, hold buffers recovered), detailed route, GDS, full sign-off run; not kept
+     - -348.5 (sign-off, SS)
+     - not read
+     - -57.2 (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,648

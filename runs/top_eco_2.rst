@@ -42,3 +42,20 @@ Read before any edit, on both corners' extraction of top_eco_1:
   faster threshold voltage), 35 cloned, pins swapped on 63; +3.0 ps on the
   session's timing. Hold repair: 706 hold buffers for 1,103 endpoints.
 - 2,130 new or resized cells legalized; 11,847 nets routed again.
+
+Result: not kept
+----------------
+
+The detailed route of the changed nets ended with no violation, and the full
+sign-off run (``signoff run signoff/gso_top.toml --record -j 11``) gave
+SIGNOFF OPEN: setup -348.5 ps at SS (TNS -17.5 ns on 298 endpoints, flow's
+reading), hold -57.2 ps, port registers -58.5 to +54.5 ps about the mean at
+SS, hold buffers 10.18% (project script). Cause of the setup miss: the core
+reset's rebuilt tree. Its root (``u_reset.core_reset``) drives eight
+second-level buffers across the die (42.9 fF, 352 ps of slew), and leaf
+buffers (BUFx6f) drive groups spread over long wires (72.8 fF, 388 ps): the
+grouping by location cut the loads by count, not by distance, and gave no
+group a repeater. The result was not kept: the top's database is that of run
+record top_eco_1, and the round-2 sign-off row was not kept in
+``runs/signoff.csv``. Next: rebuild only trees whose groups stay within a
+span, and level the tree in a round of its own, on a fresh extraction.

@@ -16,15 +16,16 @@ north row, MX in the south row), the order register files in the west strip's
 corners, the lanes' logic in the west strip and the output stages in the east
 strip. The partition's own picture is in the specification.
 
-**Status: not signed off.** The partition signs off: SIGNOFF PASS after three ECO rounds on its routed database (run record stream_route_3).
-The top is routed without violations and its sign-off run (run record
-top_route_4) passes LVS, DRC, routing, the RTL comparison, equivalence, power,
-gate-level simulation and mutants, and the drop check passes in a run of its
-own (1.72%) after the bump feed points were written for the new grid. It leaves
-open setup (-127 ps), hold
-(-63 ps at FF), port skew and data slew. Flat LVS, the hold-buffer share and
-the clock insertion now meet their limits; the flat skew (136.5 ps) and flat
-timing do not. `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The partition signs off: SIGNOFF PASS after three ECO rounds on its routed database (run record stream_route_3), and its release run (`signoff run signoff/gso_stream.toml --release`) gave SIGNOFF PASS on commit `b18b950`.
+The top's database is that of ECO round 1 on the routed top (run record
+top_eco_1). Its sign-off run (not recorded in `runs/signoff.csv`; the recorded
+top row is still top_route_4's) passes LVS, DRC, drop, routing, the RTL
+comparison, equivalence, power, gate-level simulation and mutants, and leaves
+open setup (-106.0 ps at SS), hold (-26.6 ps at FF), port skew at TT and FF
+(64.8 ps at FF against 47 ps) and 44 slew pins. The hold buffers are 10.57%
+against under 10%. A second ECO round (run record top_eco_2) made setup worse
+and was not kept. Flat timing and the flat clock report were not run again on
+this database. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -64,11 +65,10 @@ failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top: setup -127.0 ps at SS (output stages and the partitions' scan outputs),
-  hold -62.9 ps at FF on scan hops, port registers up to 63.6 ps from the mean,
-  670 slew pins (run record top_route_4). The setup repair on global-route
-  parasitics stops on GRT-0229, and no ECO round has run on the routed top
-  (`make top-eco` is written, not yet run).
+- Top after ECO round 1 (run record top_eco_1): setup -106.0 ps at SS (slew
+  buffer chains on output-stage selects), hold -26.6 ps at FF, port registers
+  64.8 ps from the mean at FF, 44 slew pins at SS on long nets, hold buffers
+  10.57%. The figures in the table below are top_route_4's unless named.
 - Flat timing on both levels' final data fails (func setup -127.0 ps, hold
   -72.9 ps at FF), and the flat clock report fails on skew (136.5 ps against
   100 ps); the partitions' own flops spread 86 ps of it.
