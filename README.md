@@ -11,7 +11,7 @@ declared components into 128-bit beats. The target is ASAP7 at 943 ps
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top of run record top_route_4: four partitions (abstracts, R0 in the
+The routed top after ECO round 1 (run record top_eco_1, flow commit `b18b950`): four partitions (abstracts, R0 in the
 north row, MX in the south row), the order register files in the west strip's
 corners, the lanes' logic in the west strip and the output stages in the east
 strip. The partition's own picture is in the specification.
@@ -41,12 +41,13 @@ and top_route_4 ran on the flow of commit `117a687`, with the sign-off configura
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +66.6 ps (routed after three ECO rounds, sign-off) | stream_route_3 | `117a687` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off; -1.0 ps in stream_route_2) | stream_route_3 | `117a687` |
 | Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off); 54 clock sinks and 15 data pins over in stream_route_2 | stream_route_3 | `117a687` |
-| Top setup at SS | WNS at least 0 | -127.0 ps routed (sign-off, 360 endpoints); -198.4 ps in top_route_3 | top_route_4 | `117a687` |
-| Top hold at FF | WNS at least 0 | -62.9 ps routed (sign-off, 711 endpoints, scan hops); -29.5 ps in top_route_3 | top_route_4 | `117a687` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock passes; 44 data pins over at SS after ECO round 1 (sign-off; 670 in top_route_4) | top_eco_1 | `b18b950` |
+| Top setup at SS | WNS at least 0 | -106.0 ps after ECO round 1 (sign-off, 143 endpoints); -127.0 ps in top_route_4 | top_eco_1 | `b18b950` |
+| Top hold at FF | WNS at least 0 | -26.6 ps after ECO round 1 (sign-off, 81 endpoints); -62.9 ps in top_route_4 | top_eco_1 | `b18b950` |
 | Clock insertion, port to any sink | at most 595 ps | flat on final data: 568.5 ps at the top's flops, 538.1 ps at its register files, 560.2 ps at the partitions' flops (672.8 ps in top_route_3) | top_route_4 | `117a687` |
-| Clock skew across the core domain, flat | at most 100 ps | 136.5 ps at SS, 128.1 ps at FF (181.4 ps in top_route_3) | top_route_4 | `117a687` |
-| Port registers about the mean | within 47 ps | top up to 63.6 ps at SS (sign-off, 76 of 1,165 over; 118.6 ps in top_route_3) | top_route_4 | `117a687` |
-| Hold buffers | under 10% of standard-cell area | partition 2.78%, top 9.00% (routed, project script) | stream_route_3, top_route_4 | `117a687` |
+| Clock skew across the core domain, flat | at most 100 ps | 136.5 ps at SS, 128.1 ps at FF on top_route_4's data (181.4 ps in top_route_3); not run again after ECO round 1 | top_route_4 | `117a687` |
+| Port registers about the mean | within 47 ps | top 44.8 ps at SS (passes), 57.0 ps at TT and 64.8 ps at FF (sign-off, 92 of 1,165 over); 63.6 ps at SS in top_route_4 | top_eco_1 | `b18b950` |
+| Hold buffers | under 10% of standard-cell area | partition 2.78%, top 10.57% after ECO round 1, delay cells counted (project script); top 9.00% in top_route_4 | stream_route_3, top_eco_1 | `117a687`, `b18b950` |
 | SLVT share | at most 35% of cells | partition 14.4%, top 9.9% (routed) | stream_route_3, top_route_4 | `117a687` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.2% routed without fill | stream_route_3 | `117a687` |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% on VDD and 0.39% on VSS (sign-off over its M6 pins); top 1.72% on VDD and 1.27% on VSS from the declared bumps (sign-off's ir alone; 4.24% and 3.00% in top_route_3) | stream_route_3, top_route_4 | `117a687` |
@@ -68,7 +69,7 @@ Open, each in `signoff/pending` with its figure:
 - Top after ECO round 1 (run record top_eco_1): setup -106.0 ps at SS (slew
   buffer chains on output-stage selects), hold -26.6 ps at FF, port registers
   64.8 ps from the mean at FF, 44 slew pins at SS on long nets, hold buffers
-  10.57%. The figures in the table below are top_route_4's unless named.
+  10.57%. Each figure in the table below names its run and commit.
 - Flat timing on both levels' final data fails (func setup -127.0 ps, hold
   -72.9 ps at FF), and the flat clock report fails on skew (136.5 ps against
   100 ps); the partitions' own flops spread 86 ps of it.
