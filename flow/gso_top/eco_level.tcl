@@ -148,6 +148,85 @@ if {$long_clock > 0} {
     }
   }
 }
+# With ECO_LONG_CLOCK_WINDOW (ps), a tree net keeps its repeater only where
+# every leaf behind it is predicted to end within that window of the port
+# registers' mean at SS and at FF, and the worst of them comes closer to it.
+# In run record top_eco_2 all 19 long tree nets were repeated and the leaves
+# were levelled again on the predictions; the port registers then spread from
+# -58.5 to +54.5 ps about their mean at SS. On the routed top of run record
+# top_eco_1 the late port registers (u_lane0 and u_lane1 beat_data, up to
+# +44.8 ps at SS and +64.8 ps at FF) all sit behind clknet_5_18 to wire14377,
+# 143.6 um from the die's middle to the west strip.
+set long_window [expr {[info exists ::env(ECO_LONG_CLOCK_WINDOW)] && $::env(ECO_LONG_CLOCK_WINDOW) ne "" ? $::env(ECO_LONG_CLOCK_WINDOW) : ""}]
+if {$long_window ne "" && [llength $long_plans]} {
+  # Each leaf's tree cells up to the root
+  array unset ::ancestors
+  foreach leaf [array names ::leaf_sinks] {
+    set chain {}
+    set inst [$block findInst $leaf]
+    for {set depth 0} {$depth < 30 && $inst ne "NULL"} {incr depth} {
+      lappend chain [$inst getName]
+      set next "NULL"
+      set input [tree_input $inst]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        foreach other [[$input getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set next [$other getInst]
+          }
+        }
+      }
+      set inst $next
+    }
+    set ::ancestors($leaf) $chain
+  }
+  foreach corner {slow fast} {
+    lassign [arrival_figures $::port_sinks $corner] port_mean($corner)
+    foreach leaf [array names ::leaf_sinks] {
+      lassign [arrival_figures $::leaf_sinks($leaf) $corner] leaf_mean($leaf,$corner)
+    }
+  }
+  set kept {}
+  foreach plan $long_plans {
+    lassign $plan net driver far
+    set far_names [lmap iterm $far {[$iterm getInst] getName}]
+    set before 0.0
+    set after 0.0
+    set behind 0
+    foreach leaf [array names ::leaf_sinks] {
+      set shift [dict create slow 0.0 fast 0.0]
+      set hit 0
+      foreach name $::ancestors($leaf) {
+        if {$name in $far_names} {
+          set hit 1
+          foreach corner {slow fast} {
+            dict set shift $corner [expr {[dict get $shift $corner] + $::shift_of($name,$corner)}]
+          }
+        }
+      }
+      if {!$hit} {
+        continue
+      }
+      incr behind
+      foreach corner {slow fast} {
+        set deviation [expr {$leaf_mean($leaf,$corner) - $port_mean($corner)}]
+        set before [expr {max($before, abs($deviation))}]
+        set after [expr {max($after, abs($deviation + [dict get $shift $corner]))}]
+      }
+    }
+    set keep [expr {$behind > 0 && $after <= $long_window && $after < $before}]
+    puts [format "eco_level: tree net %s, %d leaves behind, worst %.1f ps from the port registers' mean before, %.1f ps predicted after: %s" \
+      [$net getName] $behind $before $after [expr {$keep ? "repeated" : "left alone"}]]
+    if {$keep} {
+      lappend kept $plan
+    } else {
+      foreach name $far_names {
+        array unset ::shift_of "$name,*"
+      }
+    }
+  }
+  set long_plans $kept
+}
+
 # The predicted shift of a leaf: the sum over the repeated tree nets above it
 proc predicted_shift {leaf corner} {
   set block [ord::get_db_block]
@@ -171,6 +250,9 @@ proc predicted_shift {leaf corner} {
   return $total
 }
 
+# ECO_LEVEL_LEAVES = 0 leaves the leaves and the trunk as they are: only the
+# repeaters above are placed (run record top_eco_3)
+set level_leaves [expr {[info exists ::env(ECO_LEVEL_LEAVES)] && $::env(ECO_LEVEL_LEAVES) ne "" ? $::env(ECO_LEVEL_LEAVES) : 1}]
 # One measurement, then the plan: a BUFx2 in front of a leaf adds about 23 ps
 # at SS and each further one about 17.5 (grt_level.tcl)
 set means [leaf_means]
@@ -194,11 +276,11 @@ set count 0
 dict for {leaf mean} $means {
   set sinks [llength $::leaf_sinks($leaf)]
   set planned $mean
-  if {[leaf_input $leaf] != "" && $mean < $target - 8.0} {
+  if {$level_leaves && [leaf_input $leaf] != "" && $mean < $target - 8.0} {
     set buffers [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
     dict set raise $leaf $buffers
     set planned [expr {$mean + 23.0 + 17.5 * ($buffers - 1)}]
-  } elseif {[leaf_input $leaf] != "" && $mean > $target + 12.0} {
+  } elseif {$level_leaves && [leaf_input $leaf] != "" && $mean > $target + 12.0} {
     set buffers [expr {int(floor(($mean - $target - 3.0) / 17.5))}]
     if {$buffers > 0} {
       dict set lower $leaf $buffers
@@ -275,7 +357,7 @@ puts [format "eco_level: %d leaves raised with %d delay buffers, %d lowered by %
 set offset_slow [expr {$planned_top_slow - $pin_slow - $::partition_latency}]
 set offset_fast [expr {$planned_top_fast - $pin_fast - $::partition_latency_fast}]
 set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
-set steps [expr {int(round(abs($delay) / 19.0))}]
+set steps [expr {$level_leaves ? int(round(abs($delay) / 19.0)) : 0}]
 puts [format "eco_level: top sinks' mean %.1f ps at SS before, %.1f ps planned; against the partitions' sinks %+.1f ps at SS and %+.1f ps at FF planned, %+.1f ps of shift wanted" \
   $top_slow $planned_top_slow $offset_slow $offset_fast $delay]
 set shifted 0

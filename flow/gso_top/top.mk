@@ -94,19 +94,38 @@ TOP_ECO_CHAIN_SLACK ?=
 TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_HOLD_RECOVER ?=
 TOP_ECO_LEVEL ?= 1
+#   TOP_ECO_LEVEL_LEAVES    0 to place only the long tree nets' repeaters, leaves and trunk left as they are
+#   TOP_ECO_LONG_CLOCK_WINDOW  a long tree net is repeated only where every leaf behind it ends this close (ps) to the port registers' mean
+#   TOP_ECO_CHAIN_LEAF_SPAN a rebuilt tree's leaf groups span at most this (um), and its upper groups three times that
+#   TOP_ECO_CHAIN_MAX_SPAN  chains whose loads span more than this (um) are not rebuilt
+TOP_ECO_LEVEL_LEAVES ?= 1
+TOP_ECO_LONG_CLOCK_WINDOW ?=
+TOP_ECO_CHAIN_LEAF_SPAN ?=
+TOP_ECO_CHAIN_MAX_SPAN ?=
 TOP_ECO_2 = TOP_ECO_LONG_NET=60 TOP_ECO_LONG_CLOCK_NET=90 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_SETUP_MARGIN=30 TOP_ECO_HOLD_RECOVER=15
-# The round that the top's final database went through (run record
-# top_eco_1), after the detailed route. The second round with TOP_ECO_2 (run
-# record top_eco_2) made setup worse (-348.5 ps against -106.0 ps) and was
-# not kept; its settings stay here for that record.
+# The third round (run record top_eco_3), from the result of round 1
+TOP_ECO_3 = TOP_ECO_LONG_NET=60 TOP_ECO_LONG_CLOCK_NET=90 TOP_ECO_LONG_CLOCK_WINDOW=35 TOP_ECO_LEVEL_LEAVES=0 \
+  TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_CHAIN_LEAF_SPAN=20 TOP_ECO_CHAIN_MAX_SPAN=120 TOP_ECO_SETUP_MARGIN=20 TOP_ECO_HOLD_RECOVER=15
+# The fourth round (run record top_eco_4), from the result of round 3: no tree edit
+TOP_ECO_4 = TOP_ECO_LEVEL=0 TOP_ECO_LONG_NET=60 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_CHAIN_LEAF_SPAN=20 TOP_ECO_CHAIN_MAX_SPAN=120 \
+  TOP_ECO_SETUP_MARGIN=20
+# The rounds that the top's final database went through, after the detailed
+# route: round 1 (run record top_eco_1), round 3 (top_eco_3) and round 4
+# (top_eco_4). The second round with TOP_ECO_2 (run record top_eco_2) made
+# setup worse (-348.5 ps against -106.0 ps) and was not kept; its settings
+# stay here for that record.
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_3)
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_4)
 
 top-eco:
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= \
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_LEVEL_TCL=$(if $(filter 1,$(TOP_ECO_LEVEL)),$(abspath $(TOP_FLOW_DIR))/eco_level.tcl) \
 		ECO_LONG_NET=$(TOP_ECO_LONG_NET) ECO_LONG_CLOCK_NET=$(TOP_ECO_LONG_CLOCK_NET) ECO_CHAIN_SLACK=$(TOP_ECO_CHAIN_SLACK) \
-		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) run
+		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) \
+		ECO_LEVEL_LEAVES=$(TOP_ECO_LEVEL_LEAVES) ECO_LONG_CLOCK_WINDOW=$(TOP_ECO_LONG_CLOCK_WINDOW) \
+		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) run
 	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
 

@@ -65,21 +65,35 @@ proc eco_driver_iterm {net} {
   }
   return "NULL"
 }
-# Split a list of {name x y} loads into groups of at most size, by halving along the longer side
-proc eco_group_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
+# Split a list of {name x y} loads into groups of at most size, by halving
+# along the longer side, and, with a span (um), until each group's bounding
+# box is no wider and taller than that in all. In run record top_eco_2 the
+# groups were cut by count alone: u_order.reserve_valid's 49 loads went into
+# eight groups spread over the die, behind BUFx6f leaves, and read -233.1 ps.
+proc eco_group_loads {loads size {span 0}} {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[llength $loads] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] : 0}]
+  set height [expr {[llength $loads] ? [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $loads] <= $size && ([llength $loads] < 2 || $span <= 0 || ($width + $height) <= $span * $dbu)} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [eco_group_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [eco_group_loads [lrange $sorted $half end] $size]]
+  return [concat [eco_group_loads [lrange $sorted 0 [expr {$half - 1}]] $size $span] [eco_group_loads [lrange $sorted $half end] $size $span]]
 }
-proc eco_tree_level {net_name loads size cell dbu} {
+# Half-perimeter of the loads' bounding box in um
+proc eco_load_span {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+proc eco_tree_level {net_name loads size cell dbu {span 0}} {
   set made {}
-  foreach group [eco_group_loads $loads $size] {
+  foreach group [eco_group_loads $loads $size $span] {
     if {![llength $group]} {
       continue
     }
@@ -145,6 +159,10 @@ if {$recover_keep ne ""} {
 
 # Roots of buffer chains on paths that miss setup (rebuilt below, before repair_design)
 set chain_slack [expr {[info exists ::env(ECO_CHAIN_SLACK)] && $::env(ECO_CHAIN_SLACK) ne "" ? $::env(ECO_CHAIN_SLACK) : ""}]
+# ECO_CHAIN_LEAF_SPAN (um) bounds each leaf group of a rebuilt tree, and
+# ECO_CHAIN_MAX_SPAN (um) the loads of a tree that is rebuilt at all; 0 is no bound
+set chain_leaf_span [expr {[info exists ::env(ECO_CHAIN_LEAF_SPAN)] && $::env(ECO_CHAIN_LEAF_SPAN) ne "" ? $::env(ECO_CHAIN_LEAF_SPAN) : 0}]
+set chain_max_span [expr {[info exists ::env(ECO_CHAIN_MAX_SPAN)] && $::env(ECO_CHAIN_MAX_SPAN) ne "" ? $::env(ECO_CHAIN_MAX_SPAN) : 0}]
 if {$chain_slack ne ""} {
   set roots [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $chain_slack] {
@@ -327,6 +345,13 @@ foreach line [split $slew_report "\n"] {
           }
         }
       }
+      # Tree nets are left to the tree's own step, which chooses them by the
+      # leaves behind them (ECO_LONG_CLOCK_WINDOW, flow/gso_top/eco_level.tcl):
+      # a repeater moves every leaf behind it by 30 to 50 ps
+      set tree_net [expr {[string match clknet* [$db_net getName]] || [$db_net getSigType] eq "CLOCK"}]
+      if {[llength $far] && $tree_net} {
+        continue
+      }
       if {[llength $far]} {
         dict set long_nets [$db_net getName] [list $driver_xy $far]
         continue
@@ -501,9 +526,13 @@ if {$chain_slack ne ""} {
         }
       }
     }
-    # A tree that reaches a port keeps its buffers: the port's net would go
-    if {[llength $members] < 3 || $ports > 0 || ![llength $loads]} {
-      puts [format "eco: chain at %s left alone: %d repair buffers, %d loads, %d ports" $root_name [llength $members] [llength $loads] $ports]
+    # A tree that reaches a port keeps its buffers: the port's net would go.
+    # So does one whose loads spread wider than ECO_CHAIN_MAX_SPAN um: in run
+    # record top_eco_2 the core reset's 411 loads over the whole die, rebuilt,
+    # read -348.5 ps behind 352 to 388 ps of slew.
+    set load_span [expr {[llength $loads] ? [eco_load_span $loads] : 0.0}]
+    if {[llength $members] < 3 || $ports > 0 || ![llength $loads] || ($chain_max_span > 0 && $load_span > $chain_max_span)} {
+      puts [format "eco: chain at %s left alone: %d repair buffers, %d loads over %.1f um, %d ports" $root_name [llength $members] [llength $loads] $load_span $ports]
       continue
     }
     # Take the repair buffers out: each one's loads move to the root net
@@ -520,10 +549,18 @@ if {$chain_slack ne ""} {
       odb::dbNet_destroy $out_net
     }
     set dbu [$block getDbUnitsPerMicron]
-    set leaf_count [llength [eco_group_loads $loads 10]]
-    eco_tree_level [$root_net getName] $loads 10 BUFx6f_ASAP7_75t_R $dbu
-    # A second level when the root drives more than eight leaf buffers
-    if {$leaf_count > 8} {
+    set leaf_count [llength [eco_group_loads $loads 10 $chain_leaf_span]]
+    eco_tree_level [$root_net getName] $loads 10 BUFx6f_ASAP7_75t_R $dbu $chain_leaf_span
+    # A second level when the root drives more than eight leaf buffers, or
+    # leaf buffers spread wider than three leaf spans
+    set leaf_pins {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && [string match eco_fanout* [[$iterm getInst] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend leaf_pins [list "[[$iterm getInst] getName]/A" $x $y]
+      }
+    }
+    if {$leaf_count > 8 || ($chain_leaf_span > 0 && [llength $leaf_pins] > 1 && [eco_load_span $leaf_pins] > 3 * $chain_leaf_span)} {
       set leaf_pins {}
       foreach iterm [$root_net getITerms] {
         if {[$iterm isInputSignal] && [string match eco_fanout* [[$iterm getInst] getName]]} {
@@ -531,9 +568,28 @@ if {$chain_slack ne ""} {
           lappend leaf_pins [list "[[$iterm getInst] getName]/A" $x $y]
         }
       }
-      eco_tree_level [$root_net getName] $leaf_pins 8 BUFx12f_ASAP7_75t_R $dbu
+      eco_tree_level [$root_net getName] $leaf_pins 8 BUFx12f_ASAP7_75t_R $dbu [expr {3 * $chain_leaf_span}]
     }
-    puts [format "eco: chain at %s: %d repair buffers taken out, %d loads in %d groups" $root_name [llength $members] [llength $loads] $leaf_count]
+    # The root's own driver (a register's QN, or a gate that setup repair
+    # cloned) drives the top level through a strong buffer beside it when the
+    # top level spreads wider than a leaf span: in run record top_eco_2,
+    # u_order.reserve_valid's SDFHx1 drove eight leaf buffers over the die
+    # (42.6 fF, 536 ps of slew).
+    if {$chain_leaf_span > 0} {
+      set top_pins {}
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend top_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+      }
+      lassign [$root getAvgXY] found root_x root_y
+      if {[llength $top_pins] > 1 && [eco_load_span [concat $top_pins [list [list root $root_x $root_y]]]] > $chain_leaf_span} {
+        insert_buffer -net [$root_net getName] -load_pins [lmap pin $top_pins {lindex $pin 0}] -buffer_cell BUFx12f_ASAP7_75t_R \
+          -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] -buffer_name eco_fanout -net_name eco_fanout_net
+      }
+    }
+    puts [format "eco: chain at %s: %d repair buffers taken out, %d loads over %.1f um in %d groups" $root_name [llength $members] [llength $loads] $load_span $leaf_count]
     incr rebuilt
   }
   puts "eco: $rebuilt buffer chains rebuilt as trees"
@@ -553,7 +609,10 @@ if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repai
   puts "eco: setup repair stopped: $message"
 }
 eco_report "after setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold repair keeps the setup margin too: in run record top_eco_3 a delay cell
+# (HB4xp67, 150 ps at SS) went in at u_order.write_pointer[0], whose other
+# loads missed setup by 106.5 ps once routed and extracted
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Mend what hold repair leaves (RSZ-0064) with a delay cell in front of each
 # missing endpoint, as the first round left scan_in[0] to a scan input at -0.9 ps
