@@ -279,3 +279,21 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,648
+   * - top_eco_3
+     - gso_top
+     - third ECO round from top_eco_1 (chain trees bounded by span, three long tree nets repeated, hold buffers recovered), detailed route, GDS, sign-off run without drc and mutants (stopped for round 4); kept as round 4's start
+     - -106.5 (sign-off, SS)
+     - -3,383
+     - -55.5 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc not run
+     - 5,573 (project script)
+   * - top_eco_4
+     - gso_top
+     - fourth ECO round from top_eco_3 (no tree edit, setup and hold repair on its extraction), detailed route, GDS, full sign-off run with --record (SIGNOFF OPEN: slack, clocks, electrical); kept
+     - -102.8 (sign-off, SS)
+     - -3,111
+     - passes (sign-off, SS, TT, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,597

@@ -11,21 +11,22 @@ declared components into 128-bit beats. The target is ASAP7 at 943 ps
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top after ECO round 1 (run record top_eco_1, flow commit `b18b950`): four partitions (abstracts, R0 in the
+The routed top after ECO rounds 1, 3 and 4 (run record top_eco_4, flow commit `3972d8d`): four partitions (abstracts, R0 in the
 north row, MX in the south row), the order register files in the west strip's
 corners, the lanes' logic in the west strip and the output stages in the east
 strip. The partition's own picture is in the specification.
 
 **Status: not signed off.** The partition signs off: SIGNOFF PASS after three ECO rounds on its routed database (run record stream_route_3), and its release run (`signoff run signoff/gso_stream.toml --release`) gave SIGNOFF PASS on commit `b18b950`.
-The top's database is that of ECO round 1 on the routed top (run record
-top_eco_1). Its sign-off run (not recorded in `runs/signoff.csv`; the recorded
-top row is still top_route_4's) passes LVS, DRC, drop, routing, the RTL
-comparison, equivalence, power, gate-level simulation and mutants, and leaves
-open setup (-106.0 ps at SS), hold (-26.6 ps at FF), port skew at TT and FF
-(64.8 ps at FF against 47 ps) and 44 slew pins. The hold buffers are 10.57%
-against under 10%. A second ECO round (run record top_eco_2) made setup worse
-and was not kept. Flat timing and the flat clock report were not run again on
-this database. `signoff/pending` lists every open item with its figure.
+The top's database is that of ECO rounds 1, 3 and 4 on the routed top (run
+records top_eco_1, top_eco_3, top_eco_4; round 2 was not kept). Its sign-off
+run (`--record`, the top's row in `runs/signoff.csv`) passes LVS, DRC, drop,
+routing, the RTL comparison, equivalence, power, gate-level simulation,
+mutants and hold at every corner (+1.0 ps), and leaves open setup (-102.8 ps at SS),
+one scan output (-3.9 ps), port skew at SS and TT (65.8 ps at SS against
+47 ps) and 10 clock pins over the slew limit. The hold buffers are 9.63%.
+Flat timing and the flat clock report still fail (skew 116.1 ps against
+100 ps). The top's release run and `make signoff` from a clean checkout were
+not run. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -41,16 +42,16 @@ and top_route_4 ran on the flow of commit `117a687`, with the sign-off configura
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +66.6 ps (routed after three ECO rounds, sign-off) | stream_route_3 | `117a687` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off; -1.0 ps in stream_route_2) | stream_route_3 | `117a687` |
 | Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off); 54 clock sinks and 15 data pins over in stream_route_2 | stream_route_3 | `117a687` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock passes; 44 data pins over at SS after ECO round 1 (sign-off; 670 in top_route_4) | top_eco_1 | `b18b950` |
-| Top setup at SS | WNS at least 0 | -106.0 ps after ECO round 1 (sign-off, 143 endpoints); -127.0 ps in top_route_4 | top_eco_1 | `b18b950` |
-| Top hold at FF | WNS at least 0 | -26.6 ps after ECO round 1 (sign-off, 81 endpoints); -62.9 ps in top_route_4 | top_eco_1 | `b18b950` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data: 568.5 ps at the top's flops, 538.1 ps at its register files, 560.2 ps at the partitions' flops (672.8 ps in top_route_3) | top_route_4 | `117a687` |
-| Clock skew across the core domain, flat | at most 100 ps | 136.5 ps at SS, 128.1 ps at FF on top_route_4's data (181.4 ps in top_route_3); not run again after ECO round 1 | top_route_4 | `117a687` |
-| Port registers about the mean | within 47 ps | top 44.8 ps at SS (passes), 57.0 ps at TT and 64.8 ps at FF (sign-off, 92 of 1,165 over); 63.6 ps at SS in top_route_4 | top_eco_1 | `b18b950` |
-| Hold buffers | under 10% of standard-cell area | partition 2.78%, top 10.57% after ECO round 1, delay cells counted (project script); top 9.00% in top_route_4 | stream_route_3, top_eco_1 | `117a687`, `b18b950` |
-| SLVT share | at most 35% of cells | partition 14.4%, top 9.9% (routed) | stream_route_3, top_route_4 | `117a687` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock passes; 10 pins over at SS, TT and FF after ECO round 4, all clock pins behind one 144 um tree net (sign-off; 44 after round 1, 670 in top_route_4) | top_eco_4 | `3972d8d` |
+| Top setup at SS | WNS at least 0 | -102.8 ps after ECO round 4 (sign-off, 123 endpoints, TNS -3.1 ns); -106.0 ps after round 1, -127.0 ps in top_route_4 | top_eco_4 | `3972d8d` |
+| Top hold at FF | WNS at least 0 | passes at SS, TT and FF after ECO round 4 (sign-off); -26.6 ps after round 1, -62.9 ps in top_route_4 | top_eco_4 | `3972d8d` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data: 557.2 ps at the top's flops, 527.8 ps at its register files, 560.2 ps at the partitions' flops (672.8 ps in top_route_3) | top_eco_4 | `3972d8d` |
+| Clock skew across the core domain, flat | at most 100 ps | 116.1 ps at SS, 102.8 ps at FF on the final data (136.5 and 128.1 ps in top_route_4, 181.4 ps in top_route_3) | top_eco_4 | `3972d8d` |
+| Port registers about the mean | within 47 ps | top 65.8 ps at SS and 51.1 ps at TT, FF passes (sign-off, 92 of 1,165 over at SS); 64.8 ps at FF after round 1, 63.6 ps at SS in top_route_4 | top_eco_4 | `3972d8d` |
+| Hold buffers | under 10% of standard-cell area | partition 2.78%, top 9.63% after ECO round 4, delay cells counted (project script); top 10.57% after round 1 | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
+| SLVT share | at most 35% of cells | partition 14.4%, top 10.8% (routed, after ECO round 4) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.2% routed without fill | stream_route_3 | `117a687` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% on VDD and 0.39% on VSS (sign-off over its M6 pins); top 1.72% on VDD and 1.27% on VSS from the declared bumps (sign-off's ir alone; 4.24% and 3.00% in top_route_3) | stream_route_3, top_route_4 | `117a687` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% on VDD and 0.39% on VSS (sign-off over its M6 pins); top 1.52% on VDD and 1.10% on VSS from the declared bumps after ECO round 4 (sign-off; 4.24% and 3.00% in top_route_3) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
 | LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes (connectivity with cells as black boxes, project script) | stream_route_3, top_route_4 | `117a687` |
 | Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | stream_route_3, top_place_2 | `117a687`, `2117b5d` |
 | Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_route_4 | `117a687` |
@@ -66,13 +67,18 @@ failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top after ECO round 1 (run record top_eco_1): setup -106.0 ps at SS (slew
-  buffer chains on output-stage selects), hold -26.6 ps at FF, port registers
-  64.8 ps from the mean at FF, 44 slew pins at SS on long nets, hold buffers
-  10.57%. Each figure in the table below names its run and commit.
-- Flat timing on both levels' final data fails (func setup -127.0 ps, hold
-  -72.9 ps at FF), and the flat clock report fails on skew (136.5 ps against
-  100 ps); the partitions' own flops spread 86 ps of it.
+- Top after ECO rounds 1, 3 and 4 (run record top_eco_4): setup -102.8 ps at
+  SS (a rebuilt select tree whose root buffer drives 100 um, and a delay cell
+  on the same path), scan_out[6] -3.9 ps, port registers 65.8 ps from the mean
+  at SS (a tree repeater moved them twice as far as predicted), 10 clock pins
+  over the slew limit behind one long tree net. Each figure in the table
+  names its run and commit.
+- Flat timing on both levels' final data fails (func setup -81.9 ps at SS,
+  hold -25.1 ps at FF, shift hold -19.9 ps at FF), and the flat clock report
+  fails on skew (116.1 ps against 100 ps); the partitions' own flops spread
+  86 ps of it.
+- Not run: the top's release run (`--release`) and `make signoff` from a
+  clean checkout; no release 1.0 has been made.
 - Passing own checks: the scan shift simulation through all 10 chains of the
   final top netlist (37,141 flops) and through both chains of the partition's
   (7,556 flops), and the four-state reset simulation.
@@ -93,7 +99,7 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database (`make stream-eco-round` for one more round), and its hand-off views (`make stream-handoff-views` without a new ECO round) |
 | `make handoff` | the hand-off views of both levels, then sign-off's macros and levels checks on them |
-| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; both recorded rounds (run records top_eco_1 and top_eco_2) |
+| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the kept rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4) |
 | `make top-budgets` | the partition's port budgets measured on the routed top, one corner a session; `scripts/budget_table.py` makes the integration notes' tables from them |
 | `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
 | `make own-checks` | hold-buffer, SLVT and utilization figures, scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
