@@ -727,7 +727,7 @@ The following are not part of the hand-off:
   queue or order macro is an estimate with a 10% derate
 
 The design is not signed off. The partition's own sign-off and the top's
-hold, drop, LVS (at each level; flat LVS ran on run record top_route_4's GDS), hold-buffer share and insertion meet
+hold, drop, LVS (at each level and flat), hold-buffer share and insertion meet
 their limits; the top's setup, port skew and slew, the flat skew and flat
 timing do not (run record top_eco_4). The pending list under ``signoff/`` names each open item with
 its current figure, and the run records show what has been run.

@@ -52,7 +52,7 @@ and top_route_4 ran on the flow of commit `117a687`, with the sign-off configura
 | SLVT share | at most 35% of cells | partition 14.4%, top 10.8% (routed, after ECO round 4) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.2% routed without fill | stream_route_3 | `117a687` |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% on VDD and 0.39% on VSS (sign-off over its M6 pins); top 1.52% on VDD and 1.10% on VSS from the declared bumps after ECO round 4 (sign-off; 4.24% and 3.00% in top_route_3) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes (connectivity with cells as black boxes, project script) | stream_route_3, top_route_4 | `117a687` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS after ECO round 4 passes, 184,588 nets and 641,149 pins (connectivity with cells as black boxes, project script) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
 | Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | stream_route_3, top_place_2 | `117a687`, `2117b5d` |
 | Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_route_4 | `117a687` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
