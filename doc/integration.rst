@@ -687,8 +687,7 @@ chain.
 
 The lengths are those traced by the scan shift simulation (``make -f
 scripts/checks.mk scan-sim``) on the final netlists of run records
-stream_route_3 and top_route_4, 37,141 flops in all; the ECO rounds after
-top_route_4 add no flop.
+stream_route_3 and top_eco_4, 37,141 flops in all.
 
 Register ring
 -------------

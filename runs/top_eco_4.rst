@@ -91,7 +91,10 @@ this database (``make -f scripts/checks.mk``): hold buffers 9.63% and SLVT
 10.8% (cell-mix passes); flat timing fails (func setup -81.9 ps at SS, hold
 -25.1 ps at FF, shift hold -19.9 ps at FF); the flat clock report fails on
 skew only (116.1 ps at SS, 102.8 ps at FF, insertion at most 560.2 ps);
-flat LVS of the merged GDS passes (184,588 nets, 641,149 pins);
+flat LVS of the merged GDS passes (184,588 nets, 641,149 pins); the scan
+shift simulation (``make -f scripts/checks.mk scan-sim``) passes through all
+10 chains of this top netlist (37,141 flops with the partitions'), ended after
+commit ``5bc19bb``;
 ``make top-budgets`` measured the port budgets in the integration notes.
 
 ``make top-eco-rounds`` runs rounds 1, 3 and 4 with the committed scripts; it

@@ -80,11 +80,9 @@ Open, each in `signoff/pending` with its figure:
 - Not run: the top's release run (`--release`) and `make signoff` from a
   clean checkout; no release 1.0 has been made.
 - Passing own checks: the scan shift simulation through all 10 chains of the
-  top netlist of run record top_route_4 (37,141 flops) and through both chains
-  of the partition's final netlist (7,556 flops), and the four-state reset
-  simulation. The ECO rounds since then added and removed buffers only; the
-  top's scan shift simulation on the final netlist (run record top_eco_4) had
-  not ended when this was committed.
+  top's final netlist (run record top_eco_4, 37,141 flops) and through both
+  chains of the partition's final netlist (7,556 flops), and the four-state
+  reset simulation.
 
 ## Using the repository
 
