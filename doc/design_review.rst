@@ -10,6 +10,11 @@ L4) went through the same kind of review, L1 to L3 before the change and L4
 right after it. Findings of the closure runs that changed the plan (C1 to C5)
 were not given a separate review: each row's failing case is the figure of the
 run that found it, and its fix is judged by the run named under Covered by.
+The regional clock tree of the closure plan changed the architecture, so its
+plan (Specification, Clock plan) was reviewed before it was built, from the
+requirements and that plan alone, with cases worked against the kit's Liberty
+at SS, TT and FF (G1 to G8). The review worked no case for ``ring_clk`` and
+computed no hold-buffer area, since the plan gave no figure for either.
 Each fix below is written into Interface or
 Specification, and into the flow where it concerns the layout. A bench run is
 named by its plusargs, and a sign-off check by its group.
@@ -290,3 +295,120 @@ named by its plusargs, and a sign-off check by its group.
        gives the loads a two-level tree by location (``flow/scripts/eco.tcl``,
        ECO_CHAIN_SLACK).
      - signoff slack of the top (run record top_eco_2)
+   * - G1
+     - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
+       With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin
+       budget allows, the earliest partition sink reads 422 ps and the latest 525 ps.
+       The flat skew is then 103 ps before any top sink is counted, 3 ps over the
+       100 ps limit.
+     - serious
+     - The budget is now the sum (Specification, Clock plan): the pins equal
+       within 12 ps, every top sink inside the partitions' range. The
+       partition's own span stays the open item of the closure plan.
+     - the flat clock report
+   * - G2
+     - The matching rule solves one chain per region for equal and opposite offsets.
+       If the trunk and region trees scale about 0.63 from SS to FF, as the routed
+       partition's 185 and 294 ps means do, and the delay buffers 0.55, every
+       region lands late at SS. For WN with a 110 ps tree at the middle target
+       (466 ps), the solution is 303 ps of chain (156 ps shared and 147 ps of its
+       own), and WN's mean reads 483 ps at SS, 17 ps late. A WN sink 40 ps after that
+       mean passes the tree step and reads 523 ps, 13 ps after the partitions' latest
+       sink at 510 ps, so the flat skew is 101 ps with equal pins. At the default
+       target (444 ps) the early side fails instead. EN with a 140 ps tree lands at
+       449 ps, and a sink 40 ps early reads 409 ps, 13 ps before the partitions'
+       earliest sink at 422 ps (101 ps again). The plan's 44 ps of room on either
+       side leaves out these offsets, 5 to 17 ps in this case.
+     - serious
+     - The region target is a setting (``TOP_REGION_TARGET``), the region
+       report gives each region's mean, earliest and latest sink at SS and FF,
+       and the tree step is judged on every top sink lying inside the
+       partitions' range.
+     - the tree step's region report, the flat clock report
+   * - G3
+     - The order register files' clock pins are disconnected before the tree is
+       built and hung on the register tree afterwards, yet their gates are also said
+       to become subtrees of their region. Re-hung behind its gate, a macro clock pin
+       (25 fF in the kit's Liberty, about 28 fF with its wire) is driven by
+       ``ICGx1_ASAP7_75t_R`` alone. That stage takes 180 ps at SS and gives a slew
+       of 246 ps at TT and 399 ps at SS. With the gate's clock pin on a WN leaf at
+       the 444 ps mean, the macro pin reads 624 ps, 29 ps over the 595 ps insertion
+       limit and 202 ps after the partitions' earliest sink. Its slew breaks the
+       60 ps clock slew limit at TT and the macro's own 227 ps maximum transition.
+     - serious
+     - The top's order register files stay behind their ICGx4 gates, which
+       hang on their region's tree (Specification, Clock plan); the rule for
+       disconnected macro pins belonged to the partition.
+     - signoff clocks and electrical of the top, the flat clock report (top SRAMs)
+   * - G4
+     - The output stages' gates become subtrees of EN and ES, but the plan does not
+       say where a gate hangs in its region tree, and no leaf may get a delay chain.
+       One entry of 133 flops behind ``ICGx1_ASAP7_75t_R`` and two ``BUFx12f`` takes
+       136 ps at SS behind the gate's clock pin (one buffer instead gives 73 ps of
+       slew at TT, over the 60 ps limit). If the gate hangs at a leaf, its entries
+       arrive 136 ps after the stage's ungated flops. EN's gated entries, most of
+       its sinks, then read 210 + 140 + 136 = 486 ps with no chain at all, 42 ps
+       past the default target, and no chain can pull them in. Where a gated flop
+       drives ``streamK_data`` and an ungated one ``streamK_valid``, the two port
+       registers lie 136 ps apart and cannot both be within 47 ps of any mean.
+     - serious
+     - Gates with a tree of their own are roots of their own, fed by the trunk
+       and matched at their clock pin (``flow/gso_top/region_roots.tcl``); at the
+       tree step their entries lie within 3 ps of each other.
+     - the tree step's region report, signoff clocks of the top
+   * - G5
+     - The shared chain is placed "at the clock pin that every region shares". If
+       it is built on the pin's net ahead of the partition trunk, the partitions take
+       it too. With the 110 ps that the plan gives it, the partition pins arrive at
+       260 ps and the latest partition sink at 620 ps, 25 ps over the 595 ps limit.
+       With the 156 ps that the two-corner solution needs at the middle target, it
+       reads 666 ps.
+     - moderate
+     - The partition trunk has its own root at the pin, and the shared chain
+       drives only ``clk_top_root`` (Specification, Clock plan).
+     - signoff clocks of the top (latency), the flat clock report
+   * - G6
+     - Specification, Clock plan still budgets about 200 ps from a partition clock
+       pin to its sinks. From it, the top's branch may take 595 - 200 = 395 ps and
+       the top's sinks are placed about 200 ps after the pins, and the flat skew is
+       aimed at 60 ps with about 30 ps per tree. The routed partition reads 272 to
+       360 ps (mean 294 ps). A branch of 395 ps puts a partition's latest sink at
+       755 ps, 160 ps over the limit. Top sinks 200 ps after the pins sit 94 ps
+       before the partitions' mean, against the 20 ps mean budget. No tree gives
+       60 ps of flat skew while one partition alone spans 88 ps.
+     - moderate
+     - The budget table now gives the routed partition's figures and a pin
+       budget of at most 210 ps.
+     - signoff clocks of the top, the flat clock report
+   * - G7
+     - The regions are aimed at the partitions' sink mean or middle, but hold on the
+       lane broadcast and the crossing outputs rests on the partition's boundary
+       registers, whose latency the plan does not give. At FF the partition's sinks
+       span 169 to 237 ps behind its pin. At the default target WN's FF mean comes
+       out at 266 ps (pin 94 ps, plus 185 ps, less its 13 ps offset). A broadcast
+       copy on a leaf 25 ps early (the 40 ps window at SS, scaled by 0.63) launches
+       at 241 ps, and an input register at the partition's late end captures at
+       331 ps. The 90 ps of skew plus 8 ps of uncertainty must then be covered by
+       hold delay on every lane bit into that partition, far beyond the 40 ps hold
+       margin that the plan keeps on the crossings.
+     - moderate
+     - None yet: the crossings' hold is left to repair and is judged in flat
+       timing at FF; the boundary registers' latencies are not yet in the
+       port budgets.
+     - flat timing at FF (hold on the crossings), the hold-buffer area script
+   * - G8
+     - Each root is placed at the centroid of its region's clock loads and fed along
+       x first and then y. The channel region is a cross. With 60% of its loads in
+       the north column channel near y = 240 um and 40% in the row channel near
+       x = 80 um, the centroid is (115, 209) um, inside ``u_stream0`` (x = 30 to
+       132 um, y = 169 to 311 um), where no top cell can stand. A margin region whose
+       loads centre at x = 60 um gets a feeder that leaves the central channel at
+       x = 60 um and climbs 155 um over ``u_stream0``, where its repeaters cannot be
+       placed. Unrepeated, that run adds about 108 ps of wire delay at the kit's
+       clock-wire estimate (0.051 kohm and 0.145 fF a micron), against the 175 ps
+       planned for the whole path to the MN root.
+     - moderate
+     - The margins' feeders climb the column channel first. The channel
+       region's root fell in the row channel at (123.9, 162.9) um in the first
+       build; a root inside a partition is not yet moved.
+     - the tree step's region report (root positions and arrivals)

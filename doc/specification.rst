@@ -310,10 +310,11 @@ Clock plan
 
 The ``core_clk`` trunk runs from the west pin along the central channel, with taps
 to the west strip, to the clock pin of each partition and to the east strip. The
-west partitions sit nearer the root than the east ones, so their branches are
-delayed to match. The macro clock pins are disconnected before clock tree
-synthesis, so that the tool does not build a separate macro tree, and hung on the
-register tree afterwards. ``ring_clk`` has its own small tree at both levels.
+partition trunk has its own root at the pin, so no delay meant for the top's
+own sinks reaches the partitions. The top's order register files are clocked
+through their ICGx4 gates, which stand beside their clock pins and hang on the
+register tree of their region. ``ring_clk`` has its own small tree at both
+levels.
 
 .. list-table:: Clock budgets (SS, propagated)
    :header-rows: 1
@@ -322,29 +323,147 @@ register tree afterwards. ``ring_clk`` has its own small tree at both levels.
    * - Budget
      - Value
    * - insertion, ``core_clk`` port to any flop or macro clock pin
-     - at most 595 ps in every instance
+     - at most 595 ps in every instance, aim at 570 ps
    * - skew across the core domain, measured flat
-     - at most 100 ps, aim at 60 ps
-   * - partition clock pin to any sink inside
-     - about 200 ps, one value for all four instances, from the routed and
-       extracted partition (estimate until then)
+     - at most 100 ps, the sum of the partition's own span, the pins'
+       mismatch and any top sink outside the partitions' range
+   * - partition clock pin to its sinks
+     - 272 to 360 ps at SS (mean 294 ps) and 169 to 237 ps at FF (mean 185 ps),
+       from the routed and extracted partition (run record stream_route_3)
    * - top clock port to each partition clock pin
-     - equal within 15 ps at the four pins
+     - about 150 ps at SS, at most 570 - 360 = 210 ps, equal within 12 ps
+       at the four pins
    * - top sinks (flops and macro clock pins)
-     - mean within 20 ps of the partitions' sink mean
+     - inside the partitions' own range behind the pins, mean within 20 ps of
+       the partitions' sink mean
 
-With about 200 ps inside the partition, the top's branch to a partition clock pin
-may take up to 595 - 200 = 395 ps. The top's own sinks must then arrive about
-200 ps after the partition clock pins to match the partitions' mean. If each tree keeps about 30 ps of skew of
-its own, the 15 ps pin match and the 20 ps mean match hold the flat skew near
-60 ps, which leaves 40 ps of the limit for variation between the trees and at the
-macro clock pins.
+The partition's own span of 88 ps at SS is a lower bound on the flat skew
+whatever the top does. With the limit at 100 ps, the four pins may differ by at
+most 12 ps, and no top sink may leave the partitions' range by more than what
+the pins leave over. The partition's span must come down before the flat skew
+can meet the 90 ps target of the closure plan.
 
 The partition latency comes from the routed and extracted partition, never from
 its clock tree stage, because the routed block differs by about 40 ps. The
 partition's timing views are written one corner per session from an SDC without
 ``set_driving_cell``, and the top's branches to the partition clock pins are
 rebalanced after every partition re-route.
+
+Regional tree
+~~~~~~~~~~~~~
+
+The first routed tops used the tree builder's tree over all the top's sinks,
+branched from the die centre, then 1,600 to 2,500 delay buffers at some 580
+leaves to level it (run records top_cts_4 and top_route_4). Its leaves spread
+123 ps at SS before levelling, the levelled tree spread again to 120 ps on the
+global route, and the delay chains were a cause of the hold buffers. The
+regional tree replaces it (``TOP_CLOCK_TREE = regions`` in the top's flow
+configuration; ``flow/gso_top/region_roots.tcl`` and ``region_trunk.tcl``):
+
+.. code-block:: text
+
+      WN root                MN root (margin)                EN root
+        |                        |                              |
+      feeder                  feeder x2                       feeder
+        |                        |                              |
+   pin--clk_top_root--clk_top_east--clk_top_cross--clk_top_east2--clk_top_far
+        |    (delay chain at the pin, shared)  |  (CH root)
+      feeder                  feeder x2                       feeder
+        |                        |                              |
+      WS root                MS root (margin)                ES root
+
+   partition trunk (unchanged): pin--root--repeater--split--column taps--4 pins
+
+* Regions by position: the west strip north and south of the central channel
+  (WN, WS), the east strip likewise (EN, ES), the north and south margins
+  between the strips (MN, MS), and the channels between the partitions (CH).
+  Each region's root is a BUFx16f at the centroid of its clock loads, and the
+  tree builder builds one tree a region from that root
+  (``clock_tree_synthesis -clk_nets``). Gated clocks inside a region (the
+  output stages' gates, the order register files' gates) become its subtrees.
+* Trunk: a backbone of BUFx16f in the central channel from the west clock pin
+  (x = 1.1 um) through a quarter of the array (69 um), the channels' crossing
+  (138 um), 192 um and the east strip's edge (248 um), and feeders of at most
+  60 um a stage from the backbone to each root, along x first and then y, or
+  for the margins up the column channel first, so that no repeater has to
+  stand over a partition.
+* Clock gates with a tree of their own behind them (the 20 output-stage entry
+  gates and the ring node's status hold gate) are roots of their own. They
+  stay on the clock net, get their own trees from the tree builder, and are
+  fed and matched like a region root at their clock pin, since behind a leaf
+  of the region tree their entries came up to 600 ps after the stage's
+  ungated flops. Gates with one load (the order register files') stay in
+  their region's tree.
+* The region roots are BUFx24, because the tree builder skips a net whose
+  driver is one of its own buffer masters (CTS-0105). Its net repair buffers
+  the long wires from the pin to the roots, so the trunk step takes those
+  buffers out before it builds the trunk.
+* Latency match once a region, at its root: one chain of BUFx2 delay buffers at
+  the clock pin that every region shares, and one chain in front of each root,
+  each sized so that the region's mean lands on the target behind the partition
+  pins with equal and opposite offsets at SS and FF (a delay buffer at FF
+  counted as 0.55 of its delay at SS). No leaf gets a delay chain.
+
+Derived numbers, from the floorplan and the stage delays of the routed tops
+(a BUFx16f trunk stage of 55 to 70 um about 35 ps at SS, from the partition
+trunk's four stages and 147 ps in run record top_cts_4):
+
+.. list-table:: Regional tree, planned figures at SS
+   :header-rows: 1
+
+   * - Item
+     - Distance from the pin
+     - Trunk stages
+     - Planned arrival at the root
+   * - WN, WS roots (west strip, about 77 um off the channel)
+     - about 91 um
+     - 2
+     - about 70 ps
+   * - CH root (near the crossing)
+     - about 140 um
+     - 3
+     - about 105 ps
+   * - MN, MS roots (margins, 155 um up and down the column channel)
+     - about 293 um
+     - 5
+     - about 175 ps
+   * - EN, ES roots (east strip)
+     - about 334 um
+     - 6
+     - about 210 ps
+   * - partition pins (trunk as before)
+     - 81 and 195 um
+     - 4
+     - about 150 ps
+
+A region's own tree over a strip of 21 to 30 by 150 um, or a margin of 216 by
+15 um, takes three to four levels of BUFx12f, about 110 to 140 ps at SS. With the
+partition's 294 ps behind its pin, the partitions' sinks average about 444 ps
+at SS, so the shared chain at the pin takes about 110 ps (the east regions'
+need) and the west regions about 140 ps more at their roots. The latest flop
+is then a partition's latest sink, about 150 + 360 = 510 ps, within the 570 ps
+target and the 595 ps limit, and the top's own sinks lie about 444 ps plus or
+minus their region's spread.
+
+The flat skew is the span from the earliest to the latest sink of the core
+domain. The partition's own sinks span 272 to 360 ps behind its pin at SS
+(169 to 237 ps at FF; run record stream_route_3), so with the four pins equal
+the flat skew is at least that 88 ps, whatever the top does; the top adds to it
+only where its own sinks leave that range. The top's regions are therefore
+aimed at a target behind the pins that the flow takes as a setting
+(``TOP_REGION_TARGET``, ``TOP_REGION_TARGET_FAST``): the partitions' sink mean
+(294 and 185 ps) by default, or the middle of their range (316 and 203 ps),
+which leaves the top's regions 44 ps at SS (34 at FF) on either side before
+they widen the flat skew. The 90 ps target of the closure plan then needs the
+partition's own spread lowered as well (its second item); the regional tree
+alone brings the flat skew to about 88 ps plus the pins' mismatch plus the
+part of any region's spread that leaves the partitions' range.
+
+Judged at the tree step and at global route against: insertion at most 570 ps
+at every sink, the top's own sinks within 40 ps of their mean, every port
+register within 47 ps of the top's mean, and hold buffers under 10% of the
+cell area. The flow keeps the stock tree as its default until a regional build
+meets those at global route and has been routed in detail.
 
 Port budgets
 ------------

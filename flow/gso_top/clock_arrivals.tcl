@@ -78,6 +78,10 @@ proc collect_top_sinks {} {
 # such a driver got six delay buffers for one flop, and the leaves behind it
 # came up to 150 ps after the target.
 proc collect_leaves {} {
+  if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+    collect_regions
+    return
+  }
   array unset ::leaf_sinks
   array unset ::mixed_leaves
   sta::worst_slack_cmd max
@@ -128,6 +132,17 @@ proc chain_delay_buffers {leaf count} {
   set dbu [$block getDbUnitsPerMicron]
   set input [leaf_input $leaf]
   set location [lmap c [[$block findInst $leaf] getLocation] {expr {double($c) / $dbu}}]
+  if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+    # Insert by odb, since gate names hold brackets
+    if {![info exists ::chain_index]} {
+      set ::chain_index 0
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      feed_buffer [[$block findInst $leaf] findITerm $input] {*}$location clk_delay_g$::chain_index clk_delay_g${::chain_index}_net $::delay_buffer
+      incr ::chain_index
+    }
+    return
+  }
   for {set i 0} {$i < $count} {incr i} {
     set net [get_full_name [get_nets -of_objects [get_pins $leaf/$input]]]
     insert_buffer -net $net -load_pins [list $leaf/$input] -buffer_cell $::delay_buffer -location $location \
@@ -175,4 +190,93 @@ proc report_clock {stage} {
     puts [format "post_cts: %-8s %-4s partition pins %s ps (%s), sinks' mean %.1f ps (pins and %.0f ps inside), %+.1f ps against the top sinks" \
       $stage $corner [join $pins " "] [join $::partition_pins " "] [expr {$pin_mean + $latency}] $latency [expr {$pin_mean + $latency - $top_mean}]]
   }
+}
+
+# Regional tree (TOP_CLOCK_TREE = regions): the leaves that the levelling and
+# the latency match work on are the region roots (clk_region_*), each with
+# every top sink behind it, found by walking from the sink's clock pin up
+# through the tree's buffers and clock gates. A sink that reaches no region
+# root stops the step.
+proc region_root_of {inst} {
+  set block [ord::get_db_block]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set name [$inst getName]
+    if {[regexp {^clk_region_[A-Z]+$} $name]} {
+      return $name
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      return ""
+    }
+    set net [[$inst findITerm $input] getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    # A gate fed by the trunk is a root of its own
+    if {$input == "CLK" && [regexp {^clk_(top|feed|delay)} [[$driver getInst] getName]]} {
+      return $name
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+proc collect_regions {} {
+  array unset ::leaf_sinks
+  array unset ::mixed_leaves
+  set block [ord::get_db_block]
+  array unset root_of_driver
+  foreach pin $::top_sinks {
+    set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set key [$driver getName]
+    if {![info exists root_of_driver($key)]} {
+      set root_of_driver($key) [region_root_of $driver]
+    }
+    set root $root_of_driver($key)
+    if {$root == ""} {
+      utl::error FLW 50 "clock sink $pin reaches no region root"
+    }
+    lappend ::leaf_sinks($root) $pin
+    set ::mixed_leaves($root) 0
+  }
+}
+
+# Arrivals of each region's sinks at both corners
+proc report_regions {stage} {
+  foreach root [lsort [array names ::leaf_sinks]] {
+    set line [format "post_cts: %-8s region %-14s %5d sinks" $stage $root [llength $::leaf_sinks($root)]]
+    foreach corner {slow fast} {
+      lassign [arrival_figures $::leaf_sinks($root) $corner] mean earliest latest
+      append line [format "  %s mean %6.1f ps, %6.1f to %6.1f" [expr {$corner == "slow" ? "SS" : "FF"}] $mean $earliest $latest]
+    }
+    puts $line
+  }
+}
+
+# Put a trunk buffer in front of one pin by odb, since gate names hold
+# brackets that insert_buffer's pin lookup reads as patterns; returns its input
+proc feed_buffer {iterm x y name output_name {master ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$master == "" ? "BUFx16f_ASAP7_75t_L" : $master}]] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set input_net [$iterm getNet]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm Y] connect $output
+  [$inst findITerm A] connect $input_net
+  return [$inst findITerm A]
 }

@@ -34,3 +34,8 @@ check_placement -verbose
 set_wire_rc -clock -layer M5
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L]
+
+# Regional tree (TOP_CLOCK_TREE = regions): a root a region, one tree each
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  source $::env(FLOW_TOP_DIR)/region_roots.tcl
+}

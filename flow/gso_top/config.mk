@@ -73,6 +73,12 @@ export FASTROUTE_TCL = $(FLOW_TOP_DIR)/fastroute.tcl
 
 # Clock tree: own trunk and taps, then the SDC again, branch balance and repair
 export PRE_CTS_TCL = $(FLOW_TOP_DIR)/clock_trunk.tcl
+# stock: the tree builder's tree over all top sinks from the die centre, its
+# leaves levelled by delay chains. regions: one root a floorplan region at its
+# loads' centroid, one tree a region, the roots fed by a placed trunk from the
+# clock pin and matched once a region at the root (region_roots.tcl,
+# region_trunk.tcl; the specification's clock plan)
+export TOP_CLOCK_TREE ?= stock
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold margin as in the partition: with each corner's parasitics read on their

@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
 collect_top_sinks
 collect_leaves
 report_clock grt
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  report_regions grt
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -174,6 +177,9 @@ set means [leaf_means]
 set values [lsort -real [dict values $means]]
 puts [format "grt_level: %d leaves topped up; leaves' means now %.1f to %.1f ps at SS" $topped [lindex $values 0] [lindex $values end]]
 report_clock levelled
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  report_regions levelled
+}
 
 # Land the partition sinks' mean on the top sinks' mean, as the tree step does:
 # the delay that leaves equal and opposite offsets at SS and FF, counting a
@@ -196,6 +202,11 @@ if {$count > 0} {
   global_route -start_incremental
   set location [lmap c [[$block findInst $driver] getLocation] {expr {double($c) / $dbu}}]
   for {set i 0} {$i < $count} {incr i} {
+    if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+      # Insert by odb, since the regions' edits leave insert_buffer on EST-0104
+      feed_buffer [[$block findInst $driver] findITerm A] {*}$location clk_trunk_delay_$i clk_trunk_delay_${i}_net $::delay_buffer
+      continue
+    }
     set net [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
     insert_buffer -net $net -load_pins [list $driver/A] -buffer_cell $::delay_buffer -location $location \
       -buffer_name clk_trunk_delay -net_name clk_trunk_delay_net
@@ -205,6 +216,9 @@ if {$count > 0} {
   estimate_parasitics -global_routing
 }
 report_clock balanced
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  report_regions balanced
+}
 
 # The port budgets count from the levelled tree's mean arrival
 uplevel #0 [list source $::env(TOP_SDC_FILE)]
@@ -249,10 +263,17 @@ foreach kind {setup hold} {
 }
 check_placement -verbose
 report_clock repaired
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  report_regions repaired
+}
 report_slack_classes max
 report_slack_classes min
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $::env(REPORTS_DIR)/grt_level_electrical.rpt
 
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  # Connect the supplies of the buffers that odb inserted
+  global_connect
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -92,88 +92,93 @@ foreach name {clk_partition_trunk clk_partition_repeated clk_partition_split_net
 }
 
 
-# Gather the tree builder's roots behind one buffer at the clock pin, so that
-# the pin drives two buffer inputs and no wire across the die
-set roots {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [$inst getName] != "clk_partition_root"} {
-    lappend roots "[$inst getName]/[[$iterm getMTerm] getName]"
-  }
-}
-trunk_buffer [$clock_net getName] $roots [expr {$core_inset + 1.0}] $channel_middle clk_top_root clk_top_trunk
-estimate_parasitics -placement
-
-collect_top_sinks
-set ::partition_pins $partition_pins
-puts "post_cts: [llength $::top_sinks] top sinks, [llength $::sram_sinks] of them SRAM clock pins, [llength $::port_sinks] registers on port paths"
-
-report_clock built
-
-# Level the top tree's leaves to its late end at the slow corner. The tree builder
-# branches from the die centre inside the column channel, so the leaves in the
-# east strip's far corners come about 85 ps after the median leaf (the output
-# stages' port registers among them), while the broadcast copies in the margins
-# come early. Held to the mean, such a spread leaves hold misses across the
-# output stages that repair cannot close, and port registers far from the mean
-# that the port budgets count from. Every leaf whose mean lies more than 8 ps
-# before the target gets a chain of delay buffers in front of its input. The
-# target is the latest leaf's mean less 10 ps, at most TOP_LEVEL_CAP ps, so
-# that the partitions' flops behind their pins stay inside the insertion limit.
-# The chains are inserted in two passes, each measured once, since one
-# estimate of the whole top per buffer would take most of an hour.
-set ::level_cap [expr {[info exists ::env(TOP_LEVEL_CAP)] ? $::env(TOP_LEVEL_CAP) : 540.0}]
-collect_leaves
-set means [leaf_means]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-set target [expr {min($latest - 10.0, $::level_cap)}]
-puts [format "post_cts: leaves' means %.1f to %.1f ps at SS, target %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] $latest $target]
-# A BUFx2 in front of a leaf adds about 23 ps at SS, each further one about 17.5
-set raised 0
-set added 0
-dict for {leaf mean} $means {
-  if {$mean > $target - 8.0 || [leaf_input $leaf] == ""} {
-    continue
-  }
-  set count [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
-  chain_delay_buffers $leaf $count
-  incr raised
-  incr added $count
-}
-estimate_parasitics -placement
-set means [leaf_means]
-set topped 0
-dict for {leaf mean} $means {
-  if {$mean < $target - 9.0 && [leaf_input $leaf] != ""} {
-    chain_delay_buffers $leaf [expr {max(1, int(round(($target - $mean) / 17.5)))}]
-    incr topped
-  }
-}
-estimate_parasitics -placement
-set means [leaf_means]
-puts [format "post_cts: %d leaves raised with %d delay buffers, %d topped up; leaves' means now %.1f to %.1f ps at SS" \
-  $raised $added $topped [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
-report_clock leveled
-
-# Land the partition sinks' mean on the top sinks' mean. The partition's own
-# tree scales from SS to FF more than the top's trunk and buffers, so no delay
-# balances both corners. Take the delay that leaves equal and opposite offsets
-# at SS and FF, counting a delay buffer at FF as 0.55 of its delay at SS.
-lassign [arrival_figures $::top_sinks slow] top_slow
-lassign [arrival_figures $partition_pins slow] pin_slow
-lassign [arrival_figures $::top_sinks fast] top_fast
-lassign [arrival_figures $partition_pins fast] pin_fast
-set offset_slow [expr {$top_slow - $pin_slow - $::partition_latency}]
-set offset_fast [expr {$top_fast - $pin_fast - $::partition_latency_fast}]
-set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
-puts [format "post_cts: top sinks against partition sinks %+.1f ps at SS, %+.1f ps at FF, so delay the %s by %.1f ps at SS" \
-  $offset_slow $offset_fast [expr {$delay > 0 ? "top tree" : "partition trunk"}] [expr {abs($delay)}]]
-if {$delay > 0} {
-  delay_branch clk_top_root $delay
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  # Regional tree: trunk to the region roots, latency matched at each root
+  source $::env(FLOW_TOP_DIR)/region_trunk.tcl
 } else {
-  delay_branch clk_partition_split [expr {-$delay}]
+  # Gather the tree builder's roots behind one buffer at the clock pin, so that
+  # the pin drives two buffer inputs and no wire across the die
+  set roots {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst getName] != "clk_partition_root"} {
+      lappend roots "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  trunk_buffer [$clock_net getName] $roots [expr {$core_inset + 1.0}] $channel_middle clk_top_root clk_top_trunk
+  estimate_parasitics -placement
+
+  collect_top_sinks
+  set ::partition_pins $partition_pins
+  puts "post_cts: [llength $::top_sinks] top sinks, [llength $::sram_sinks] of them SRAM clock pins, [llength $::port_sinks] registers on port paths"
+
+  report_clock built
+
+  # Level the top tree's leaves to its late end at the slow corner. The tree builder
+  # branches from the die centre inside the column channel, so the leaves in the
+  # east strip's far corners come about 85 ps after the median leaf (the output
+  # stages' port registers among them), while the broadcast copies in the margins
+  # come early. Held to the mean, such a spread leaves hold misses across the
+  # output stages that repair cannot close, and port registers far from the mean
+  # that the port budgets count from. Every leaf whose mean lies more than 8 ps
+  # before the target gets a chain of delay buffers in front of its input. The
+  # target is the latest leaf's mean less 10 ps, at most TOP_LEVEL_CAP ps, so
+  # that the partitions' flops behind their pins stay inside the insertion limit.
+  # The chains are inserted in two passes, each measured once, since one
+  # estimate of the whole top per buffer would take most of an hour.
+  set ::level_cap [expr {[info exists ::env(TOP_LEVEL_CAP)] ? $::env(TOP_LEVEL_CAP) : 540.0}]
+  collect_leaves
+  set means [leaf_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set target [expr {min($latest - 10.0, $::level_cap)}]
+  puts [format "post_cts: leaves' means %.1f to %.1f ps at SS, target %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] $latest $target]
+  # A BUFx2 in front of a leaf adds about 23 ps at SS, each further one about 17.5
+  set raised 0
+  set added 0
+  dict for {leaf mean} $means {
+    if {$mean > $target - 8.0 || [leaf_input $leaf] == ""} {
+      continue
+    }
+    set count [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
+    chain_delay_buffers $leaf $count
+    incr raised
+    incr added $count
+  }
+  estimate_parasitics -placement
+  set means [leaf_means]
+  set topped 0
+  dict for {leaf mean} $means {
+    if {$mean < $target - 9.0 && [leaf_input $leaf] != ""} {
+      chain_delay_buffers $leaf [expr {max(1, int(round(($target - $mean) / 17.5)))}]
+      incr topped
+    }
+  }
+  estimate_parasitics -placement
+  set means [leaf_means]
+  puts [format "post_cts: %d leaves raised with %d delay buffers, %d topped up; leaves' means now %.1f to %.1f ps at SS" \
+    $raised $added $topped [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+  report_clock leveled
+
+  # Land the partition sinks' mean on the top sinks' mean. The partition's own
+  # tree scales from SS to FF more than the top's trunk and buffers, so no delay
+  # balances both corners. Take the delay that leaves equal and opposite offsets
+  # at SS and FF, counting a delay buffer at FF as 0.55 of its delay at SS.
+  lassign [arrival_figures $::top_sinks slow] top_slow
+  lassign [arrival_figures $partition_pins slow] pin_slow
+  lassign [arrival_figures $::top_sinks fast] top_fast
+  lassign [arrival_figures $partition_pins fast] pin_fast
+  set offset_slow [expr {$top_slow - $pin_slow - $::partition_latency}]
+  set offset_fast [expr {$top_fast - $pin_fast - $::partition_latency_fast}]
+  set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
+  puts [format "post_cts: top sinks against partition sinks %+.1f ps at SS, %+.1f ps at FF, so delay the %s by %.1f ps at SS" \
+    $offset_slow $offset_fast [expr {$delay > 0 ? "top tree" : "partition trunk"}] [expr {abs($delay)}]]
+  if {$delay > 0} {
+    delay_branch clk_top_root $delay
+  } else {
+    delay_branch clk_partition_split [expr {-$delay}]
+  }
+  report_clock balanced
 }
-report_clock balanced
 
 # Read the constraints with the tree built, so that the port budgets count from its mean arrival
 set ::clock_tree_built 1
@@ -191,6 +196,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock repaired
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  report_regions repaired
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -10,10 +10,13 @@ FLOW_HOME ?= /opt/orfs/flow
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it comes from the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Clock tree of the top: stock or regions (config.mk and the specification's clock plan)
+TOP_CLOCK_TREE ?= stock
+
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-  PARTITION_MARGIN_LIB=$(TOP_MARGIN_LIB) \
+  PARTITION_MARGIN_LIB=$(TOP_MARGIN_LIB) TOP_CLOCK_TREE=$(TOP_CLOCK_TREE) \
   $(TOP_FLOW_ARGS)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/gso_top/$(TOP_VARIANT)
 TOP_IMAGE ?= $(TOP_WORK)/gso_top_place.png
@@ -54,8 +57,19 @@ top-grt: top-cts
 	$(TOP_ORFS) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_tree.odb
 
+# With the regional tree the levelling and the repairs run in two sessions,
+# since the levelling's odb edits leave the resizer on EST-0104, and setup
+# repair is left out, since its incremental route stops on GRT-0228 (run record
+# top_region_1); the flow's own global route is kept as 5_1_grt_flow.odb
 top-grt-level:
+ifeq ($(TOP_CLOCK_TREE),regions)
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_level TOP_GRT_REPAIR=none run
+	cp $(TOP_RESULTS)/5_1_grt_tree.odb $(TOP_RESULTS)/5_1_grt_flow.odb
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_tree.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_repair TOP_GRT_REPAIR="design hold" run
+else
 	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_level run
+endif
 
 top-route: top-grt
 	$(MAKE) --no-print-directory top-grt-level

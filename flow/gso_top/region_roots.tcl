@@ -1,0 +1,100 @@
+# Regional clock roots before the tree
+
+# Make the geometry's figures global for region_of, since hooks run inside a proc
+foreach name {west_x east_strip_x north_top south_y channel_middle} {
+  set ::$name [set $name]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm core_clk] getNet]
+# The tree builder skips a net whose driver is one of its own buffer masters
+# (CTS-0105), so the roots are BUFx24, which its lists do not hold
+set region_buffer BUFx24_ASAP7_75t_L
+
+proc region_of {x y} {
+  if {$x < $::west_x} {
+    return [expr {$y >= $::channel_middle ? "WN" : "WS"}]
+  }
+  if {$x >= $::east_strip_x} {
+    return [expr {$y >= $::channel_middle ? "EN" : "ES"}]
+  }
+  if {$y >= $::north_top} {
+    return MN
+  }
+  if {$y < $::south_y} {
+    return MS
+  }
+  return CH
+}
+
+# Give each load on the clock net to the region where it stands
+array unset region_loads
+array unset ::root_class
+set ::gate_roots {}
+set gated_nets {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  # Keep gates with a tree behind them on the clock net as roots of their own
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads 0
+    if {$gated != "NULL"} {
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$loads > 1} {
+      lappend ::gate_roots [$inst getName]
+      set ::root_class([$inst getName]) [region_of $x $y]
+      lappend gated_nets [$gated getName]
+      continue
+    }
+  }
+  lappend region_loads([region_of $x $y]) [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+}
+puts "region_roots: [llength $::gate_roots] clock gates with a tree behind them are roots of their own"
+
+# Put a root at the centroid of each region's loads
+set ::clock_region_nets {}
+foreach region [lsort [array names region_loads]] {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $region_loads($region) {
+    lassign $load pin x y
+    lappend pins $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  insert_buffer -net [$clock_net getName] -load_pins $pins -buffer_cell $region_buffer -location [list $cx $cy] \
+    -buffer_name clk_region_$region -net_name clk_region_${region}_net
+  # Take the numbers off the names that insert_buffer made unique
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp "^clk_region_${region}\\d*\$" [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      $inst rename clk_region_$region
+      $output rename clk_region_${region}_net
+    }
+  }
+  lappend ::clock_region_nets clk_region_${region}_net
+  set ::root_class(clk_region_$region) $region
+  puts [format "region_roots: %-2s %5d loads, root at (%.1f, %.1f) um" $region $count $cx $cy]
+}
+detailed_placement
+check_placement -verbose
+
+# Build one tree a region, each from its root
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join [concat $::clock_region_nets $gated_nets] " "]]]
+puts "region_roots: CTS_ARGS $::env(CTS_ARGS)"
