@@ -367,7 +367,7 @@ configuration; ``flow/gso_top/region_roots.tcl`` and ``region_trunk.tcl``):
       feeder                  feeder x2                       feeder
         |                        |                              |
    pin--clk_top_root--clk_top_east--clk_top_cross--clk_top_east2--clk_top_far
-        |    (delay chain at the pin, shared)  |  (CH root)
+        |    (delay chain at the pin, shared)  |  (channel roots)
       feeder                  feeder x2                       feeder
         |                        |                              |
       WS root                MS root (margin)                ES root
@@ -376,7 +376,10 @@ configuration; ``flow/gso_top/region_roots.tcl`` and ``region_trunk.tcl``):
 
 * Regions by position: the west strip north and south of the central channel
   (WN, WS), the east strip likewise (EN, ES), the north and south margins
-  between the strips (MN, MS), and the channels between the partitions (CH).
+  between the strips (MN, MS), and the channels between the partitions in
+  their four arms (CW, CE, CN, CS). One channel region over both channels
+  spread 88 ps on the global route in the first build (run record
+  top_region_1), so each arm has its own root.
   Each region's root is a BUFx16f at the centroid of its clock loads, and the
   tree builder builds one tree a region from that root
   (``clock_tree_synthesis -clk_nets``). Gated clocks inside a region (the
@@ -419,7 +422,7 @@ trunk's four stages and 147 ps in run record top_cts_4):
      - about 91 um
      - 2
      - about 70 ps
-   * - CH root (near the crossing)
+   * - channel roots (near the crossing)
      - about 140 um
      - 3
      - about 105 ps

@@ -297,3 +297,21 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,597
+   * - top_region_1
+     - gso_top
+     - rebuilt from synthesis with the regional clock tree (partition views from its tree stage), tree step, global route, levelling and slew and hold repair on its parasitics
+     - -95.9 (global route, SS)
+     - -10,638
+     - +4.5 (global route, FF)
+     - 0
+     - not run
+     - 5,260 (project script)
+   * - make_signoff_1
+     - gso_stream
+     - ``make signoff`` from a clean checkout: the partition from synthesis through four ECO rounds, hand-off views and its sign-off run (SIGNOFF PASS); stopped at the top's synthesis
+     - +55.9 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,510

@@ -1,7 +1,7 @@
 # Regional clock roots before the tree
 
 # Make the geometry's figures global for region_of, since hooks run inside a proc
-foreach name {west_x east_strip_x north_top south_y channel_middle} {
+foreach name {west_x east_x east_strip_x north_top north_y south_y south_top channel_middle column_channel} {
   set ::$name [set $name]
 }
 set block [ord::get_db_block]
@@ -24,7 +24,12 @@ proc region_of {x y} {
   if {$y < $::south_y} {
     return MS
   }
-  return CH
+  # Split the channels into their four arms, since one tree over both reached
+  # 88 ps of spread (run record top_region_1)
+  if {$y >= $::south_top && $y < $::north_y} {
+    return [expr {$x < $::east_x - $::column_channel / 2 ? "CW" : "CE"}]
+  }
+  return [expr {$y >= $::channel_middle ? "CN" : "CS"}]
 }
 
 # Give each load on the clock net to the region where it stands

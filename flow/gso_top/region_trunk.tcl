@@ -7,7 +7,7 @@ set ::trunk_span [expr {[info exists ::env(TOP_TRUNK_SPAN)] && $::env(TOP_TRUNK_
 # Roots: the region roots, and the clock gates that region_roots.tcl kept on
 # the clock net with a tree of their own behind them
 set roots {}
-foreach region {WN WS CH MN MS EN ES} {
+foreach region {WN WS CW CE CN CS MN MS EN ES} {
   if {[$block findInst clk_region_$region] != "NULL"} {
     lappend roots clk_region_$region
     set ::root_class(clk_region_$region) $region

@@ -26,7 +26,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-eco top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-routed-clock top-eco top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -142,6 +142,10 @@ top-eco:
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) run
 	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
+
+# Clock arrivals of the routed top on its extraction, both corners
+top-routed-clock:
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/routed_clock.tcl RUN_LOG_NAME_STEM=routed_clock run
 
 # Partition port budgets measured on the routed top, one corner a session
 # (flow/gso_top/port_budgets.tcl): maxima at SS, minima at FF

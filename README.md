@@ -25,8 +25,20 @@ mutants and hold at every corner (+1.0 ps), and leaves open setup (-102.8 ps at 
 one scan output (-3.9 ps), port skew at SS and TT (65.8 ps at SS against
 47 ps) and 10 clock pins over the slew limit. The hold buffers are 9.63%.
 Flat timing and the flat clock report still fail (skew 116.1 ps against
-100 ps). The top's release run and `make signoff` from a clean checkout were
-not run. `signoff/pending` lists every open item with its figure.
+100 ps). `signoff/pending` lists every open item with its figure.
+
+`make signoff` from a clean checkout (run record make_signoff_1, commit
+`5bc19bb`) built the partition again and gave SIGNOFF PASS (setup +55.9 ps,
+hold +5.1 ps) in 3 h 46 min. It was stopped at the top's synthesis, so the
+whole target has not yet run to its end. The top's release run was not run.
+
+The top's clock tree has a regional form (run record top_region_1, flow
+`TOP_CLOCK_TREE=regions`): a root for each floorplan region and for each
+clock gate with its own tree, fed by a placed trunk and matched once a root,
+with 68 delay buffers where the stock tree needed 1,622. On the global route
+its sinks lie between 418.6 and 506.8 ps at SS, every port register within
+27.4 ps of the mean, and hold is met. The stock tree is still the default and
+made every figure above.
 
 ## Targets and results
 
@@ -77,8 +89,12 @@ Open, each in `signoff/pending` with its figure:
   hold -25.1 ps at FF, shift hold -19.9 ps at FF), and the flat clock report
   fails on skew (116.1 ps against 100 ps); the partitions' own flops spread
   86 ps of it.
-- Not run: the top's release run (`--release`) and `make signoff` from a
-  clean checkout; no release 1.0 has been made.
+- Not run: the top's release run (`--release`) and `make signoff` to its end
+  (run record make_signoff_1 stopped after the partition's SIGNOFF PASS); no
+  release 1.0 has been made.
+- The regional tree has not been taken through an ECO round and sign-off; the
+  partition's own span (88 to 92 ps at SS) still bounds the flat skew from
+  below.
 - Passing own checks: the scan shift simulation through all 10 chains of the
   top's final netlist (run record top_eco_4, 37,141 flops) and through both
   chains of the partition's final netlist (7,556 flops), and the four-state
@@ -103,6 +119,7 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the kept rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4) |
 | `make top-budgets` | the partition's port budgets measured on the routed top, one corner a session; `scripts/budget_table.py` makes the integration notes' tables from them |
 | `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
+| `make top-place top-cts top-route TOP_CLOCK_TREE=regions` | the top with the regional clock tree of the specification's clock plan in place of the stock tree (run record top_region_1); `make top-routed-clock` reports a routed top's clock arrivals by root on its extraction |
 | `make own-checks` | hold-buffer, SLVT and utilization figures, scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
 
 Build products go to `build/`, which is not part of the repository.
