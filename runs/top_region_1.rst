@@ -131,6 +131,36 @@ them, the partitions' sinks span 446 to 534 ps at SS, and the top's 418.6 to
 region's early flops take 28 ps. Without them it would be the partition's
 88 ps. The 90 ps target still needs the partition's span lowered.
 
-Not run or not judged: the views are those of the partition's tree stage, not
-of its routed database; the flat clock report and flat timing need the routed
+Channel arms
+------------
+
+The same placement was given the tree again with the channel region split into
+its four arms (variant regions2, CW, CE, CN and CS, 5 to 42 flops each), and
+its global-route levelling and repair read the views of the partition rebuilt
+by run record make_signoff_1, whose hand-off had meanwhile ended:
+
+.. code-block:: text
+
+   post_cts: repaired region clk_region_CN     41 sinks  SS mean  463.4 ps,  458.8 to  471.4
+   post_cts: repaired region clk_region_CS     42 sinks  SS mean  462.6 ps,  458.2 to  469.0
+   post_cts: grt      slow top sinks  6730, mean  477.6 ps,  446.2 to  498.5 ps
+   post_cts: repaired slow top sinks  6730, mean  475.9 ps,  439.3 to  498.5 ps
+   post_cts: repaired slow port registers  1163,  -14.6 to  +22.6 ps about the mean
+   post_cts: repaired fast port registers  1163,  -24.2 to  +28.1 ps about the mean
+   post_cts: repaired slow partition pins 174.0 175.0 175.3 174.3 ps, sinks' mean 468.6 ps, -7.3 ps against the top sinks
+   grt_level: after hold repair: worst slack max -58.1, min -63.8, tns max -7983.6
+   cell_mix: hold buffers 5699, area 424.7 um2 (8.09% of standard-cell area, limit 10.0%)
+
+The top's own sinks now span 59 ps at SS on the global route. The rebuilt
+partition's sinks lie 276.3 to 367.9 ps behind its pins, so the partitions'
+sinks span 450.3 to 543.2 ps and the flat estimate is 543.2 - 439.3 = 104 ps:
+the top's earliest sinks lie 11 ps before the partitions' earliest. Aimed at
+the middle of the partitions' range (``TOP_REGION_TARGET`` of about 322 ps,
+design review G2) instead of their mean, the top's sinks would move about
+25 ps later and inside that range, and the flat skew would fall to the
+partition's own span and the pins' 1.3 ps. Hold repair left one port endpoint
+at -63.8 ps that it could not mend within the setup margin (RSZ-0064).
+
+Not run or not judged: the first build's views are those of the partition's
+tree stage, not of its routed database; the flat clock report and flat timing need the routed
 partition's netlist and SPEF; ``ring_clk`` was not looked at.

@@ -1,12 +1,18 @@
 # Clock arrivals of the routed top
 
+set stage [expr {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) != "" ? $::env(ROUTED_STAGE) : "6_final"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $stage.odb $stage.sdc
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_TOP_DIR)/clock_arrivals.tcl
 
-# Read the extraction and time the clock from the tree
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Read the extraction, or extract the detailed route where the final report has not yet run
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(TOP_SDC_FILE)]
 set_propagated_clock [all_clocks]

@@ -143,7 +143,8 @@ top-eco:
 	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
 
-# Clock arrivals of the routed top on its extraction, both corners
+# Clock arrivals of the routed top on its extraction, both corners; with
+# ROUTED_STAGE=5_route it extracts the detailed route itself
 top-routed-clock:
 	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/routed_clock.tcl RUN_LOG_NAME_STEM=routed_clock run
 
