@@ -299,12 +299,12 @@ the standard-cell area without macros.
      - 5,597
    * - top_region_1
      - gso_top
-     - rebuilt from synthesis with the regional clock tree (partition views from its tree stage), tree step, global route, levelling and slew and hold repair on its parasitics
-     - -95.9 (global route, SS)
-     - -10,638
-     - +4.5 (global route, FF)
+     - rebuilt from synthesis with the regional clock tree (partition views from its tree stage), tree step, global route, levelling and slew and hold repair on its parasitics, detailed route; no ECO round, final report or sign-off
+     - -95.9 (global route, SS); -154.1 routed
+     - -10,638 (global route)
+     - +4.5 (global route, FF); -157.8 routed against the routed partition's views
      - 0
-     - not run
+     - 0 (router)
      - 5,260 (project script)
    * - make_signoff_1
      - gso_stream

@@ -131,6 +131,46 @@ them, the partitions' sinks span 446 to 534 ps at SS, and the top's 418.6 to
 region's early flops take 28 ps. Without them it would be the partition's
 88 ps. The 90 ps target still needs the partition's span lowered.
 
+Detailed route
+--------------
+
+The first build (one channel region) was routed in detail at 8 threads in
+1 h 46 min, to 0 violations (13,869 and 2,041 in the first two iterations),
+and its clock was measured on its own extraction with the rebuilt partition's
+views (``make top-routed-clock ROUTED_STAGE=5_route``, both corners in one
+session, no final report and no ECO round):
+
+.. code-block:: text
+
+   post_cts: routed   slow top sinks  6730, mean  443.3 ps,  378.7 to  480.5 ps
+   post_cts: routed   slow port registers  1163,  -37.7 to  +37.1 ps about the mean
+   post_cts: routed   slow partition pins 180.1 178.0 178.2 180.3 ps, sinks' mean 473.1 ps, +29.8 ps against the top sinks
+   post_cts: routed   fast port registers  1163,  -12.1 to  +15.1 ps about the mean
+   post_cts: routed   fast partition pins 111.7 109.8 110.0 111.8 ps, sinks' mean 295.8 ps, +31.8 ps against the top sinks
+   post_cts: routed   region clk_region_CH    100 sinks  SS mean  429.6 ps,  378.7 to  460.4
+   post_cts: routed   region clk_region_WN   1705 sinks  SS mean  463.9 ps,  438.0 to  475.2
+   post_cts: routed   region clk_region_WS   1619 sinks  SS mean  472.3 ps,  442.2 to  480.5
+   (entry gates: 404.4 to 429.5 ps; EN 419.0 to 426.6; ES 405.6 to 415.9)
+   worst slack max -154.1
+   worst slack min -157.8
+   max slew: 519 pins over 320 ps, worst 468.5 ps at _10758_/Y
+
+Routed, the top's own sinks spread 101.8 ps at SS, 75 ps without the channel
+region, against 136.5 ps for the stock tree routed (run record top_route_4).
+Every port register lies within 37.7 ps of the mean at SS and 15.1 ps at FF
+(limit 47 ps), where the stock tree routed read 63.6 ps. Against the global
+route, the top's sinks came 30 ps earlier on the mean and the partition pins
+5 ps later, so the top's regions now lie 30 ps before the partitions' sinks at
+both corners, where the global route had them within 6 ps. That offset, the
+channel region's early flops and the partition's own span make a flat
+estimate of 548.2 - 378.7 = 170 ps. One shift of the top's shared chain by
+30 ps on the extraction, as the ECO round's levelling makes, would bring it to
+about 140 ps, and the channel arms (below) would remove the channel region's
+26 ps below the next earliest root (404.4 ps). Setup and
+hold were not repaired on this extraction. The hold misses come mostly
+from the views: this build was repaired against the partition's tree-stage
+views and measured against its routed ones.
+
 Channel arms
 ------------
 
@@ -161,6 +201,7 @@ design review G2) instead of their mean, the top's sinks would move about
 partition's own span and the pins' 1.3 ps. Hold repair left one port endpoint
 at -63.8 ps that it could not mend within the setup margin (RSZ-0064).
 
-Not run or not judged: the first build's views are those of the partition's
-tree stage, not of its routed database; the flat clock report and flat timing need the routed
-partition's netlist and SPEF; ``ring_clk`` was not looked at.
+Not run or not judged: the first build's repairs read the views of the
+partition's tree stage, not of its routed database; no ECO round, final
+report, GDS or sign-off run was made on the routed regional top; the flat clock
+report and flat timing were not run on it; ``ring_clk`` was not looked at.

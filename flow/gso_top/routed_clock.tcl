@@ -12,6 +12,9 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Write the extraction and read it back, since the timer does not take it otherwise
+  write_spef $::env(RESULTS_DIR)/$stage.spef
+  read_spef $::env(RESULTS_DIR)/$stage.spef
 }
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(TOP_SDC_FILE)]

@@ -35,10 +35,12 @@ whole target has not yet run to its end. The top's release run was not run.
 The top's clock tree has a regional form (run record top_region_1, flow
 `TOP_CLOCK_TREE=regions`): a root for each floorplan region and for each
 clock gate with its own tree, fed by a placed trunk and matched once a root,
-with 68 delay buffers where the stock tree needed 1,622. On the global route
-its sinks lie between 418.6 and 506.8 ps at SS, every port register within
-27.4 ps of the mean, and hold is met. The stock tree is still the default and
-made every figure above.
+with 68 delay buffers where the stock tree needed 1,622. With the channels
+split into their arms, its sinks lie between 439.3 and 498.5 ps at SS on the
+global route, and every port register within 28.1 ps of the mean. Routed in
+detail without an ECO round, the first build's own sinks spread 101.8 ps
+(136.5 ps for the stock tree routed) and its port registers lie within
+37.7 ps. The stock tree is still the default and made every figure above.
 
 ## Targets and results
 
