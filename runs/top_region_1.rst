@@ -4,7 +4,8 @@ Top region 1: the regional clock tree
 The top was built again from synthesis with the regional clock tree of the
 specification's clock plan (``make top-place top-cts top-grt top-grt-level
 TOP_CLOCK_TREE=regions TOP_VARIANT=regions``, 6 threads), on the flow of
-commit ``4b17586``. The partition's views came from its tree stage
+commit ``4b17586``; the variant with the channel arms (regions2, below) ran
+on that of ``100cb2c``. The partition's views came from its tree stage
 (``make stream-views STREAM_VIEW_STAGE=4_cts STREAM_VIEW_PROPAGATED=1``), since
 the build folder had been lost and the partition was routing again; the clock
 matching uses the routed partition's latency (294 ps at SS, 185 ps at FF, run
