@@ -181,9 +181,10 @@ mirrored (MX), so the clock pins of all four partitions face the central channel
 
 .. image:: images/gso_stream_route.png
    :width: 300
-   :alt: The routed partition after its ECO rounds (run record stream_route_3)
+   :alt: The routed partition after its ECO rounds (run record make_signoff_1)
 
-The picture shows the routed partition (run record stream_route_3): four
+The picture shows the routed partition as ``make signoff`` rebuilt it from a
+clean checkout (run record make_signoff_1, commit ``5bc19bb``): four
 columns of two register files in the south-west (MY, pins east), the lane pins
 on the west edge and the stream output on the east edge, both inside the band
 kept for the top along the north edge.

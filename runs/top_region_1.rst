@@ -206,3 +206,6 @@ Not run or not judged: the first build's repairs read the views of the
 partition's tree stage, not of its routed database; no ECO round, final
 report, GDS or sign-off run was made on the routed regional top; the flat clock
 report and flat timing were not run on it; ``ring_clk`` was not looked at.
+No layout picture of the regional top was made, since the flow draws it in the
+final report, which was not run; the README's picture is still the kept top of
+run record top_eco_4.

@@ -29,11 +29,13 @@ Flat timing and the flat clock report still fail (skew 116.1 ps against
 
 `make signoff` from a clean checkout (run record make_signoff_1, commit
 `5bc19bb`) built the partition again and gave SIGNOFF PASS (setup +55.9 ps,
-hold +5.1 ps) in 3 h 46 min. It was stopped at the top's synthesis, so the
+hold +5.1 ps) in 3 h 46 min; the specification's partition picture is from
+that run. It was stopped at the top's synthesis, so the
 whole target has not yet run to its end. The top's release run was not run.
 
 The top's clock tree has a regional form (run record top_region_1, flow
-`TOP_CLOCK_TREE=regions`): a root for each floorplan region and for each
+`TOP_CLOCK_TREE=regions`, first build on commit `4b17586`, channel arms on
+`100cb2c`): a root for each floorplan region and for each
 clock gate with its own tree, fed by a placed trunk and matched once a root,
 with 68 delay buffers where the stock tree needed 1,622. With the channels
 split into their arms, its sinks lie between 439.3 and 498.5 ps at SS on the
