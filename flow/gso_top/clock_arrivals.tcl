@@ -170,6 +170,27 @@ proc delay_branch {driver delay {input A} {output Y}} {
   puts [format "post_cts: %s delayed by %.1f ps with %d buffers" $driver [expr {[dict get [corner_arrivals $pin] slow] - $start}] $added]
 }
 
+# Where the top sinks' mean is aimed, in ps behind the partition pins, at one
+# corner (slow or fast). The partitions' sinks' mean (their latency behind the
+# pin) unless TOP_REGION_TARGET and TOP_REGION_TARGET_FAST give another, such
+# as the middle of the partitions' sink range (review G2). At stage grt,
+# TOP_GRT_ROUTED_SHIFT and TOP_GRT_ROUTED_SHIFT_FAST are added: how much
+# earlier, against the partitions' sinks, the top's sinks come once routed in
+# detail and extracted than on the global route's estimate. Run record
+# top_region_1 measured 35.7 ps at SS and 30.8 ps at FF: the regions 30 ps
+# earlier and the partition pins 5 ps later.
+proc balance_target {corner {stage routed}} {
+  set suffix [expr {$corner == "slow" ? "" : "_FAST"}]
+  set target [expr {$corner == "slow" ? $::partition_latency : $::partition_latency_fast}]
+  if {[info exists ::env(TOP_REGION_TARGET$suffix)] && $::env(TOP_REGION_TARGET$suffix) != ""} {
+    set target $::env(TOP_REGION_TARGET$suffix)
+  }
+  if {$stage == "grt" && [info exists ::env(TOP_GRT_ROUTED_SHIFT$suffix)] && $::env(TOP_GRT_ROUTED_SHIFT$suffix) != ""} {
+    set target [expr {$target + $::env(TOP_GRT_ROUTED_SHIFT$suffix)}]
+  }
+  return $target
+}
+
 # Arrivals of the top sinks, port registers, SRAM clock pins and partition
 # pins at both corners, with the partitions' latency behind their pins
 proc report_clock {stage} {

@@ -79,6 +79,19 @@ export PRE_CTS_TCL = $(FLOW_TOP_DIR)/clock_trunk.tcl
 # clock pin and matched once a region at the root (region_roots.tcl,
 # region_trunk.tcl; the specification's clock plan)
 export TOP_CLOCK_TREE ?= stock
+# Regional tree: the top sinks' mean is aimed at the middle of the partition's
+# sink range behind its pin (276.3 to 367.9 ps at SS, 176.4 to 243.6 ps at
+# FF, run record make_signoff_1; review G2), so that the flat skew is the
+# partition's own span. On the global route the aim is later by the shift
+# that run record top_region_1 measured from global route to the routed
+# extraction (35.7 ps at SS, 30.8 ps at FF); the ECO round's levelling aims at
+# the target itself on the extraction (clock_arrivals.tcl, balance_target).
+ifeq ($(TOP_CLOCK_TREE),regions)
+export TOP_REGION_TARGET ?= 322
+export TOP_REGION_TARGET_FAST ?= 210
+export TOP_GRT_ROUTED_SHIFT ?= 35
+export TOP_GRT_ROUTED_SHIFT_FAST ?= 31
+endif
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold margin as in the partition: with each corner's parasitics read on their

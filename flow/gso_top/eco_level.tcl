@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
 collect_top_sinks
 collect_leaves
 report_clock routed
+if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+  report_regions routed
+}
 
 # A delay buffer in front of a driver, whose output net drives only that driver
 proc eco_chain_buffer_of {inst_name input} {
@@ -354,8 +357,9 @@ puts [format "eco_level: %d leaves raised with %d delay buffers, %d lowered by %
 # counting a delay buffer at FF as 0.55 of its delay at SS, and about 19 ps at
 # SS for a BUFx2 before a trunk driver; the figures are those measured before
 # the edits above
-set offset_slow [expr {$planned_top_slow - $pin_slow - $::partition_latency}]
-set offset_fast [expr {$planned_top_fast - $pin_fast - $::partition_latency_fast}]
+set offset_slow [expr {$planned_top_slow - $pin_slow - [balance_target slow]}]
+set offset_fast [expr {$planned_top_fast - $pin_fast - [balance_target fast]}]
+puts [format "eco_level: top sinks aimed %.1f ps at SS and %.1f ps at FF behind the partition pins" [balance_target slow] [balance_target fast]]
 set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
 set steps [expr {$level_leaves ? int(round(abs($delay) / 19.0)) : 0}]
 puts [format "eco_level: top sinks' mean %.1f ps at SS before, %.1f ps planned; against the partitions' sinks %+.1f ps at SS and %+.1f ps at FF planned, %+.1f ps of shift wanted" \
@@ -377,6 +381,12 @@ set driver [expr {$delay > 0 ? "clk_top_root" : "clk_partition_split"}]
 if {$shifted < $steps} {
   set location [lmap c [[$block findInst $driver] getLocation] {expr {double($c) / $dbu}}]
   for {set i $shifted} {$i < $steps} {incr i} {
+    if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+      # By odb, as grt_level.tcl does, since the regions' odb edits leave
+      # insert_buffer on EST-0104
+      feed_buffer [[$block findInst $driver] findITerm A] {*}$location clk_trunk_eco_delay_$i clk_trunk_eco_delay_${i}_net $::delay_buffer
+      continue
+    }
     set net [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
     insert_buffer -net $net -load_pins [list $driver/A] -buffer_cell $::delay_buffer -location $location \
       -buffer_name clk_trunk_delay -net_name clk_trunk_delay_net

@@ -181,15 +181,17 @@ if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} 
   report_regions levelled
 }
 
-# Land the partition sinks' mean on the top sinks' mean, as the tree step does:
+# Land the top sinks' mean on the partition sinks' mean, or on the target that
+# balance_target gives (clock_arrivals.tcl), as the tree step does:
 # the delay that leaves equal and opposite offsets at SS and FF, counting a
 # delay buffer at FF as 0.55 of its delay at SS
 lassign [arrival_figures $::top_sinks slow] top_slow
 lassign [arrival_figures $::partition_pins slow] pin_slow
 lassign [arrival_figures $::top_sinks fast] top_fast
 lassign [arrival_figures $::partition_pins fast] pin_fast
-set offset_slow [expr {$top_slow - $pin_slow - $::partition_latency}]
-set offset_fast [expr {$top_fast - $pin_fast - $::partition_latency_fast}]
+set offset_slow [expr {$top_slow - $pin_slow - [balance_target slow grt]}]
+set offset_fast [expr {$top_fast - $pin_fast - [balance_target fast grt]}]
+puts [format "grt_level: top sinks aimed %.1f ps at SS and %.1f ps at FF behind the partition pins" [balance_target slow grt] [balance_target fast grt]]
 set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
 set driver [expr {$delay > 0 ? "clk_top_root" : "clk_partition_split"}]
 # A BUFx2 before the trunk's split adds about 19 ps at SS here; round down, so
