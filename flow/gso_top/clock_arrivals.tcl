@@ -289,7 +289,18 @@ proc report_regions {stage} {
 proc feed_buffer {iterm x y name output_name {master ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  # A later session (an ECO round after the global-route levelling) counts
+  # its names from 0 again: take the first free name, for the net too
+  set base $name
+  set base_output $output_name
+  for {set n 1} {[$block findInst $name] != "NULL" || [$block findNet $output_name] != "NULL"} {incr n} {
+    set name ${base}_$n
+    set output_name ${base_output}_$n
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$master == "" ? "BUFx16f_ASAP7_75t_L" : $master}]] $name]
+  if {$inst == "NULL"} {
+    utl::error FLW 51 "feed_buffer: no instance $name of $master could be made"
+  }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   set input_net [$iterm getNet]
