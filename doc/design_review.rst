@@ -7,9 +7,9 @@ recomputed, and only faults that a failing case could show were reported
 (R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Findings of the closure runs that changed the plan (C1 to C5)
-were not given a separate review: each row's failing case is the figure of the
-run that found it, and its fix is judged by the run named under Covered by.
+right after it. Findings of the closure runs (C1 to C6; C1 to C5 changed the plan, C6
+records where the flow falls short of it) were not given a separate review:
+each row's failing case is the figure of the run that found it, and its fix is judged by the run named under Covered by.
 The regional clock tree of the closure plan changed the architecture, so its
 plan (Specification, Clock plan) was reviewed before it was built, from the
 requirements and that plan alone, with cases worked against the kit's Liberty
@@ -295,6 +295,22 @@ named by its plusargs, and a sign-off check by its group.
        gives the loads a two-level tree by location (``flow/scripts/eco.tcl``,
        ECO_CHAIN_SLACK).
      - signoff slack of the top (run record top_eco_2)
+   * - C6
+     - With the regional tree the tree builder is given only the regions' root
+       nets and the gated nets (``-clk_nets``), so it builds no tree on
+       ``ring_clk``, which the clock plan gives a small tree of its own. Its
+       177 sinks hang on six buffers of the builder's net repair, the four
+       partition pins on one BUFx24 in the die's middle, and the crossings
+       from the top's ring registers and the ring scan input into the
+       partitions missed hold at FF by up to 232 ps at the tree step, until
+       hold repair delayed them (run record top_region_2).
+     - moderate
+     - None yet: ``ring_clk`` runs at 5 ns, so the hold buffers on those paths
+       cost no setup, only area. The fix is to list the ``ring_clk`` net and
+       its gated net in ``-clk_nets`` and match the partitions' ring latency
+       at the top's ring registers, as for ``core_clk``.
+     - signoff clocks of the top (ring clock slew at TT), the hold-buffer
+       area script
    * - G1
      - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
        With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin
