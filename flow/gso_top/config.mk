@@ -78,7 +78,7 @@ export PRE_CTS_TCL = $(FLOW_TOP_DIR)/clock_trunk.tcl
 # loads' centroid, one tree a region, the roots fed by a placed trunk from the
 # clock pin and matched once a region at the root (region_roots.tcl,
 # region_trunk.tcl; the specification's clock plan)
-export TOP_CLOCK_TREE ?= stock
+export TOP_CLOCK_TREE ?= regions
 # Regional tree: the top sinks' mean is aimed at the middle of the partition's
 # sink range behind its pin (276.3 to 367.9 ps at SS, 176.4 to 243.6 ps at
 # FF, run record make_signoff_1; review G2), so that the flat skew is the

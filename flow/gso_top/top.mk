@@ -10,8 +10,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it comes from the command line
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Clock tree of the top: stock or regions (config.mk and the specification's clock plan)
-TOP_CLOCK_TREE ?= stock
+# Clock tree of the top: regions (the default since run record top_region_2)
+# or stock (config.mk and the specification's clock plan)
+TOP_CLOCK_TREE ?= regions
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
@@ -128,10 +129,18 @@ TOP_ECO_4 = TOP_ECO_LEVEL=0 TOP_ECO_LONG_NET=60 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_
 # (top_eco_4). The second round with TOP_ECO_2 (run record top_eco_2) made
 # setup worse (-348.5 ps against -106.0 ps) and was not kept; its settings
 # stay here for that record.
+# With the regional tree, the kept database went through one round with the
+# defaults: the regions levelled and the trunk shifted on the extraction, then
+# slew, setup and hold repair (run record top_region_2).
+ifeq ($(TOP_CLOCK_TREE),regions)
+top-eco-rounds:
+	$(MAKE) --no-print-directory top-eco
+else
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_3)
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_4)
+endif
 
 top-eco:
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= \
