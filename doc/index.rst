@@ -17,3 +17,4 @@ floorplan and clocking.
    model
    verification
    integration
+   release

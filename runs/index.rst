@@ -290,7 +290,7 @@ the standard-cell area without macros.
      - 5,573 (project script)
    * - top_eco_4
      - gso_top
-     - fourth ECO round from top_eco_3 (no tree edit, setup and hold repair on its extraction), detailed route, GDS, full sign-off run with --record (SIGNOFF OPEN: slack, clocks, electrical); kept
+     - fourth ECO round from top_eco_3 (no tree edit, setup and hold repair on its extraction), detailed route, GDS, full sign-off run with --record (SIGNOFF OPEN: slack, clocks, electrical); kept until top_region_2, whose regional tree replaced it (the database itself was lost with the build folder)
      - -102.8 (sign-off, SS)
      - -3,111
      - passes (sign-off, SS, TT, FF)
@@ -315,3 +315,12 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,510
+   * - top_region_2
+     - gso_top
+     - regional tree aimed at the middle of the partition's range, from the placement of top_region_1's regions2: tree step, global route, levelling and repair, detailed route, final report, one ECO round, GDS, full sign-off run with --record (SIGNOFF OPEN: slack, clocks, electrical); kept
+     - -42.9 (sign-off, SS)
+     - -604
+     - -12.5 (sign-off, FF, ring_clk)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,170

@@ -11,66 +11,71 @@ declared components into 128-bit beats. The target is ASAP7 at 943 ps
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top after ECO rounds 1, 3 and 4 (run record top_eco_4, flow commit `3972d8d`): four partitions (abstracts, R0 in the
+The routed top with the regional clock tree after its ECO round (run record
+top_region_2, flow commit `ad57fcb`): four partitions (abstracts, R0 in the
 north row, MX in the south row), the order register files in the west strip's
 corners, the lanes' logic in the west strip and the output stages in the east
 strip. The partition's own picture is in the specification.
 
-**Status: not signed off.** The partition signs off: SIGNOFF PASS after three ECO rounds on its routed database (run record stream_route_3), and its release run (`signoff run signoff/gso_stream.toml --release`) gave SIGNOFF PASS on commit `b18b950`.
-The top's database is that of ECO rounds 1, 3 and 4 on the routed top (run
-records top_eco_1, top_eco_3, top_eco_4; round 2 was not kept). Its sign-off
-run (`--record`, the top's row in `runs/signoff.csv`) passes LVS, DRC, drop,
-routing, the RTL comparison, equivalence, power, gate-level simulation,
-mutants and hold at every corner (+1.0 ps), and leaves open setup (-102.8 ps at SS),
-one scan output (-3.9 ps), port skew at SS and TT (65.8 ps at SS against
-47 ps) and 10 clock pins over the slew limit. The hold buffers are 9.63%.
-Flat timing and the flat clock report still fail (skew 116.1 ps against
-100 ps). `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** Release 1.0 (`doc/release.rst`) is made from the
+best routed databases and says what is open.
 
-`make signoff` from a clean checkout (run record make_signoff_1, commit
-`5bc19bb`) built the partition again and gave SIGNOFF PASS (setup +55.9 ps,
-hold +5.1 ps) in 3 h 46 min; the specification's partition picture is from
-that run. It was stopped at the top's synthesis, so the
-whole target has not yet run to its end. The top's release run was not run.
+- The partition signs off. The partition built again from a clean checkout by
+  `make signoff` (run record make_signoff_1, commit `5bc19bb`) gave SIGNOFF
+  PASS with setup +55.9 ps and hold +5.1 ps, and its release run
+  (`signoff run signoff/gso_stream.toml --release`, commit `ad57fcb`, 21 min
+  48 s) gave SIGNOFF PASS.
+- The top does not. Its database is the regional-tree build of run record
+  top_region_2 after one ECO round. Its sign-off run (`--record`, the top's rows
+  in `runs/signoff.csv`, 38 min 44 s) passes LVS, DRC, drop (1.25% on VDD,
+  1.04% on VSS), routing, the RTL comparison, equivalence, power, gate-level
+  simulation, mutants and the port registers' skew at every corner. It leaves
+  the slack, clocks and electrical groups open:
+  - setup: -42.9 ps at SS on 54 endpoints (TNS -0.60 ns);
+  - hold: -12.5 ps at FF on four `ring_clk` endpoints;
+  - `ring_clk` has no clock tree, with 139.9 ps of clock slew at TT on one
+    gate's 18 registers (design review C6);
+  - electrical: 41 data pins over the slew limit at SS, and one port without
+    a buffer.
+- The flat clock report fails at SS: 128.3 ps of skew against 100 ps.
+  The flow's own measure of the same database puts the flat skew near
+  100 ps, and the cause of the gap has not been traced.
+- The stock tree's kept top (run record top_eco_4, SIGNOFF OPEN at -102.8 ps
+  of setup) no longer exists as a database. Its figures remain in the run
+  records.
 
-The top's clock tree has a regional form (run record top_region_1, flow
-`TOP_CLOCK_TREE=regions`, first build on commit `4b17586`, channel arms on
-`100cb2c`): a root for each floorplan region and for each
-clock gate with its own tree, fed by a placed trunk and matched once a root,
-with 68 delay buffers where the stock tree needed 1,622. With the channels
-split into their arms, its sinks lie between 439.3 and 498.5 ps at SS on the
-global route, and every port register within 28.1 ps of the mean. Routed in
-detail without an ECO round, the first build's own sinks spread 101.8 ps
-(136.5 ps for the stock tree routed) and its port registers lie within
-37.7 ps. The stock tree is still the default and made every figure above.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` or from sign-off runs, named in
 the last two columns with the commit of the RTL and flow that they ran on. The
-RTL is the same in all of them (last changed in `59f7ce0`). Runs stream_route_3
-and top_route_4 ran on the flow of commit `117a687`, with the sign-off configuration of `9da0483`.
+RTL is the same in all of them (last changed in `59f7ce0`). The partition's
+figures come from its rebuild by `make signoff` (run record make_signoff_1,
+commit `5bc19bb`) and its release run on `ad57fcb`; the top's from the
+regional-tree build of run record top_region_2, on the flow of `ad57fcb`, and
+its sign-off run with `--record`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained workload | at least 4000 beats per kcycle | 4000 | partition sign-off run (bench, through the top) | `117a687` |
-| One-beat vertex latency | at most 11 cycles | 10 | partition sign-off run | `117a687` |
-| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +66.6 ps (routed after three ECO rounds, sign-off) | stream_route_3 | `117a687` |
-| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off; -1.0 ps in stream_route_2) | stream_route_3 | `117a687` |
-| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off); 54 clock sinks and 15 data pins over in stream_route_2 | stream_route_3 | `117a687` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock passes; 10 pins over at SS, TT and FF after ECO round 4, all clock pins behind one 144 um tree net (sign-off; 44 after round 1, 670 in top_route_4) | top_eco_4 | `3972d8d` |
-| Top setup at SS | WNS at least 0 | -102.8 ps after ECO round 4 (sign-off, 123 endpoints, TNS -3.1 ns); -106.0 ps after round 1, -127.0 ps in top_route_4 | top_eco_4 | `3972d8d` |
-| Top hold at FF | WNS at least 0 | passes at SS, TT and FF after ECO round 4 (sign-off); -26.6 ps after round 1, -62.9 ps in top_route_4 | top_eco_4 | `3972d8d` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data: 557.2 ps at the top's flops, 527.8 ps at its register files, 560.2 ps at the partitions' flops (672.8 ps in top_route_3) | top_eco_4 | `3972d8d` |
-| Clock skew across the core domain, flat | at most 100 ps | 116.1 ps at SS, 102.8 ps at FF on the final data (136.5 and 128.1 ps in top_route_4, 181.4 ps in top_route_3) | top_eco_4 | `3972d8d` |
-| Port registers about the mean | within 47 ps | top 65.8 ps at SS and 51.1 ps at TT, FF passes (sign-off, 92 of 1,165 over at SS); 64.8 ps at FF after round 1, 63.6 ps at SS in top_route_4 | top_eco_4 | `3972d8d` |
-| Hold buffers | under 10% of standard-cell area | partition 2.78%, top 9.63% after ECO round 4, delay cells counted (project script); top 10.57% after round 1 | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
-| SLVT share | at most 35% of cells | partition 14.4%, top 10.8% (routed, after ECO round 4) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
-| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.2% routed without fill | stream_route_3 | `117a687` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% on VDD and 0.39% on VSS (sign-off over its M6 pins); top 1.52% on VDD and 1.10% on VSS from the declared bumps after ECO round 4 (sign-off; 4.24% and 3.00% in top_route_3) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS after ECO round 4 passes, 184,588 nets and 641,149 pins (connectivity with cells as black boxes, project script) | stream_route_3, top_eco_4 | `117a687`, `3972d8d` |
-| Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | stream_route_3, top_place_2 | `117a687`, `2117b5d` |
-| Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_route_4 | `117a687` |
+| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench (partition release run, top sign-off run) | `ad57fcb` |
+| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench | `ad57fcb` |
+| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +55.9 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
+| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
+| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | `core_clk` passes; `ring_clk` 139.9 ps at TT on one gate's 18 registers, which have no tree; data: 41 pins over at SS (worst 452.0 ps), 3 at TT and FF (sign-off; the stock tree's top_eco_4 read 10 pins) | top_region_2 | `ad57fcb` |
+| Top setup at SS | WNS at least 0 | -42.9 ps (sign-off, 54 endpoints, TNS -0.60 ns); the stock tree's top_eco_4 read -102.8 ps | top_region_2 | `ad57fcb` |
+| Top hold at FF | WNS at least 0 | -12.5 ps on four `ring_clk` endpoints, -6.4 ps at TT; `core_clk` passes (sign-off) | top_region_2 | `ad57fcb` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 554.0 ps at the top's flops, 505.2 ps at its register files, 525.7 ps at the partitions' flops | top_region_2 | `ad57fcb` |
+| Clock skew across the core domain, flat | at most 100 ps | 128.3 ps at SS, 84.2 ps at FF (flat clock report); the stock tree's top_eco_4 read 116.1 and 102.8 ps | top_region_2 | `ad57fcb` |
+| Port registers about the mean | within 47 ps | pass at SS, TT and FF (sign-off); the flow's own measure reads -11.7 to +18.6 ps at SS and -14.8 to +14.8 ps at FF (the stock tree's top_eco_4 read 65.8 ps) | top_region_2 | `ad57fcb` |
+| Hold buffers | under 10% of standard-cell area | partition 2.43%, top 6.13%, delay cells counted (project script; the stock tree's top read 9.63%) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
+| SLVT share | at most 35% of cells | partition 14.5%, top 11.2% (routed) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
+| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.0% routed without fill | make_signoff_1 | `5bc19bb` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38% on VDD and 0.33% on VSS (sign-off over its M6 pins); top 1.25% on VDD and 1.04% on VSS from the declared bumps (sign-off) | release run, top_region_2 | `ad57fcb` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; FLATLVS | release run, top_region_2 | `ad57fcb` |
+| Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | make_signoff_1, top_place_2 | `5bc19bb`, `2117b5d` |
+| Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_region_2 | `ad57fcb` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
 | Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `8898f4a` |
 
@@ -83,26 +88,38 @@ failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top after ECO rounds 1, 3 and 4 (run record top_eco_4): setup -102.8 ps at
-  SS (a rebuilt select tree whose root buffer drives 100 um, and a delay cell
-  on the same path), scan_out[6] -3.9 ps, port registers 65.8 ps from the mean
-  at SS (a tree repeater moved them twice as far as predicted), 10 clock pins
-  over the slew limit behind one long tree net. Each figure in the table
-  names its run and commit.
-- Flat timing on both levels' final data fails (func setup -81.9 ps at SS,
-  hold -25.1 ps at FF, shift hold -19.9 ps at FF), and the flat clock report
-  fails on skew (116.1 ps against 100 ps); the partitions' own flops spread
-  86 ps of it.
-- Not run: the top's release run (`--release`) and `make signoff` to its end
-  (run record make_signoff_1 stopped after the partition's SIGNOFF PASS); no
-  release 1.0 has been made.
-- The regional tree has not been taken through an ECO round and sign-off; the
-  partition's own span (88 to 92 ps at SS) still bounds the flat skew from
-  below.
-- Passing own checks: the scan shift simulation through all 10 chains of the
-  top's final netlist (run record top_eco_4, 37,141 flops) and through both
-  chains of the partition's final netlist (7,556 flops), and the four-state
-  reset simulation.
+- Top setup, -42.9 ps at SS (run record top_region_2). The worst paths run
+  from the stream ready inputs into the output stages. On each, a hold buffer
+  (HB4xp67, 124.5 ps) sits on the shared input net ahead of a 25-load clone,
+  so every load pays the hold delay that one of them needed.
+- `ring_clk` has no tree under the regional tree (design review C6). This
+  causes the clock-tree and clock-slew items and the top's four hold misses
+  (-12.5 ps at FF).
+- 41 data pins are over the slew limit at SS after the ECO round, and the
+  input `scan_in[1]` meets logic without a port buffer.
+- The flat clock report gives 128.3 ps of skew at SS (84.2 ps at FF passes).
+  It reads late arrivals: the top's flops at 519.2 to 554.0 ps and the
+  partitions' flops at 425.7 to 525.7 ps. The flow's own measure of the same
+  database reads midway arrivals: the top's sinks at 467.3 to 513.5 ps, and
+  the partitions' at their pins (151.1 to 159.6 ps) plus 276.3 to 367.9 ps,
+  about 100 ps in all. The two measures differ on the offset between the
+  top's sinks and the partitions': 45.6 ps in the flow's measure, 84.8 ps in
+  the flat report. A 5% late derate explains about 2 ps of that gap, and the
+  rest has not been traced. The partition's own span (91.6 ps) and the mismatch between the R0
+  and MX pins (8.5 ps) already take up the 100 ps, so the regional tree
+  cannot meet this limit alone.
+- Flat timing on both levels' final data fails (run record top_region_2). Func
+  setup reads -39.2 ps at SS on a lane crossing (`u_broadcast.in_marker[4]`
+  into `u_stream1`'s lane queue), and -16.0 ps on the ring scan input into
+  `u_stream1`. Hold reads -209.4 ps at SS and -167.3 ps at FF on the ring
+  output ports: their budget counts from the mean `ring_clk` arrival, which
+  in flat timing takes in the partitions' ring flops at about 460 ps, far
+  after the top's own ring registers (design review C6). The shift mode fails
+  alike. The crossings' hold passes at FF, worst +2.7 ps.
+- Not run: `make signoff` from a clean checkout to its end (run record
+  make_signoff_1 stopped after the partition). It takes about 11 hours, more
+  than one session.
+- Passing own checks: OWNPASS.
 
 ## Using the repository
 
@@ -120,10 +137,10 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database (`make stream-eco-round` for one more round), and its hand-off views (`make stream-handoff-views` without a new ECO round) |
 | `make handoff` | the hand-off views of both levels, then sign-off's macros and levels checks on them |
-| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the kept rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4) |
+| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the kept round (run record top_region_2), or with `TOP_CLOCK_TREE=stock` the stock tree's rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4) |
 | `make top-budgets` | the partition's port budgets measured on the routed top, one corner a session; `scripts/budget_table.py` makes the integration notes' tables from them |
 | `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
-| `make top-place top-cts top-route TOP_CLOCK_TREE=regions` | the top with the regional clock tree of the specification's clock plan in place of the stock tree (run record top_region_1); `make top-routed-clock` reports a routed top's clock arrivals by root on its extraction |
+| `TOP_CLOCK_TREE=stock` | the top's stock tree (the builder's tree over all top sinks, levelled by delay chains) in place of the regional tree of the specification's clock plan, the default since run record top_region_2; `make top-routed-clock` reports a routed top's clock arrivals by root on its extraction |
 | `make own-checks` | hold-buffer, SLVT and utilization figures, scan shift simulation, four-state reset simulation, flat timing, flat clock report, flat LVS |
 
 Build products go to `build/`, which is not part of the repository.
@@ -136,5 +153,6 @@ Build products go to `build/`, which is not part of the repository.
   derived sizes.
 - `doc/design_review.rst`: the review findings and the test or run covering each.
 - `doc/model.rst`, `doc/verification.rst`, `doc/integration.rst`.
+- `doc/release.rst`: release 1.0, its sign-off runs and what is open.
 - `runs/index.rst`: every flow run with its figures, and a record of each run
   that decided something.
