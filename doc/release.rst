@@ -50,12 +50,34 @@ Sign-off runs of the release
        limit at every corner, LVS and DRC pass
    * - ``gso_top``
      - ``signoff run signoff/gso_top.toml --release`` on the same database
-     - TOPRELEASE
+     - SIGNOFF FAIL (slack, clocks, electrical; 27 groups passed), 36 min 1 s
      - the same database and checks as the ``--record`` run
 
 The project's own checks on the same databases (``make own-checks``):
 
-OWNCHECKS
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - ``cell-mix``
+     - PASS: hold buffers 2.43% (partition) and 6.13% (top) of standard-cell
+       area, SLVT 14.5% and 11.2% of cells, partition utilization 56.0%
+   * - ``scan-sim``
+     - partition PASS, both chains, 7,556 flops; the top's run (10 chains) did not finish in this session,
+       so no result is claimed
+   * - ``reset-sim``
+     - PASS, no control output unknown from reset to 803.750 ns
+   * - ``flat-timing``
+     - FAIL: func setup -39.2 ps at SS, hold -209.4 ps at SS and -167.3 ps
+       at FF on the ring output ports (design review C6); crossing hold
+       passes
+   * - ``clock-report``
+     - FAIL at SS: skew 128.3 ps against 100 ps; FF passes (84.2 ps);
+       insertion at most 554.0 ps
+   * - ``flat-lvs``
+     - PASS: 178,654 nets and 629,163 pins match, 178,506 instances
 
 Open items
 ----------

@@ -455,10 +455,16 @@ domain. The partition's own sinks span 272 to 360 ps behind its pin at SS
 the flat skew is at least that 88 ps, whatever the top does; the top adds to it
 only where its own sinks leave that range. The top's regions are therefore
 aimed at a target behind the pins that the flow takes as a setting
-(``TOP_REGION_TARGET``, ``TOP_REGION_TARGET_FAST``): the partitions' sink mean
-(294 and 185 ps) by default, or the middle of their range (316 and 203 ps),
-which leaves the top's regions 44 ps at SS (34 at FF) on either side before
-they widen the flat skew. The 90 ps target of the closure plan then needs the
+(``TOP_REGION_TARGET``, ``TOP_REGION_TARGET_FAST``): the middle of the
+partitions' range by default, 322 and 210 ps behind the pins for the partition
+rebuilt by run record make_signoff_1 (276.3 to 367.9 ps at SS, 176.4 to
+243.6 ps at FF), which leaves the top's regions 46 ps at SS (34 at FF) on
+either side before they widen the flat skew. Left empty, the target is the
+partitions' sink mean. On the global route the aim is later by the shift
+expected from the global route's estimate to the routed extraction
+(``TOP_GRT_ROUTED_SHIFT``, 35 and 31 ps from run record top_region_1); run
+record top_region_2 measured 19 and 21 ps, so the ECO round's levelling aims
+again on the extraction. The 90 ps target of the closure plan then needs the
 partition's own spread lowered as well (its second item); the regional tree
 alone brings the flat skew to about 88 ps plus the pins' mismatch plus the
 part of any region's spread that leaves the partitions' range.
@@ -466,8 +472,12 @@ part of any region's spread that leaves the partitions' range.
 Judged at the tree step and at global route against: insertion at most 570 ps
 at every sink, the top's own sinks within 40 ps of their mean, every port
 register within 47 ps of the top's mean, and hold buffers under 10% of the
-cell area. The flow keeps the stock tree as its default until a regional build
-meets those at global route and has been routed in detail.
+cell area. The regional tree is the flow's default since run record
+top_region_2, whose routed build after one ECO round met the port registers'
+limit at every corner and cut the setup miss from -102.8 to -42.9 ps. Its flat
+skew of 128.3 ps at SS still fails: the partition's own span (91.1 ps flat)
+and the pins' mismatch (8.5 ps) take the whole 100 ps limit. The flow does not
+yet build the ``ring_clk`` tree that this plan gives (design review C6).
 
 Port budgets
 ------------

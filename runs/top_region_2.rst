@@ -243,6 +243,39 @@ parasitics (none partly annotated), and which nets those are has not been
 read. The flat skew of 128.3 ps is this record's figure for the target, and
 the flow's measure is only an estimate.
 
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and SPEF of both levels, one session
+a mode and corner:
+
+.. code-block:: text
+
+   Flat func slow: setup WNS -39.2 ps, TNS -76.0 ps
+   Flat func slow: worst setup path u_broadcast.in_marker[4]$_SDFF_PP0_/QN to u_stream1/u_queue[0]/in_marker_q$_DFF_P_/D
+   Flat func slow: crossing setup slack -16.0 ps, scan_in[4] to u_stream1/u_node/u_status_cdc/hold[16]$_DFF_P_/SI
+   Flat func slow: hold WNS -209.4 ps, TNS -8322.0 ps
+   Flat func fast: hold WNS -167.3 ps, TNS -9931.0 ps
+   Flat func fast: worst hold path ring_out_data[18]$_DFF_P_/QN to ring_out_data[18]
+   Flat func fast: crossing hold slack 2.7 ps, u_stream3/u_out/out_data[98]$_DFFE_PP_/QN to u_out3/stream_data[98]$_DFFE_PP_/D
+   Flat shift slow: hold WNS -209.4 ps, TNS -8067.5 ps
+
+The hold misses lie at the ring output ports. Their budget counts from the
+mean ``ring_clk`` arrival. Flat, that mean includes the partitions' 864 ring
+flops at about 460 ps, while the top's ring registers sit at 19.5 to 296.2 ps
+with no tree (design review C6). In the top's own sign-off the partitions are
+views, and those ports pass. The crossings' hold meets at FF (worst +2.7 ps).
+The stock tree's top_eco_4 read -81.9 ps of setup and -25.1 ps of hold.
+
+Budgets
+-------
+
+``make top-budgets`` on this database gives the partition's port budgets in
+the integration notes. The lanes' input maximum is 664.2 ps, against 507.5 ps
+on the stock tree's top_eco_4. The top's flops now come about 45 ps after the
+partitions' mean, which adds that much to every top-to-partition input. The
+budgets are not written into the partition's constraints.
+
 Not run or not judged
 ---------------------
 

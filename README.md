@@ -17,35 +17,6 @@ north row, MX in the south row), the order register files in the west strip's
 corners, the lanes' logic in the west strip and the output stages in the east
 strip. The partition's own picture is in the specification.
 
-**Status: not signed off.** Release 1.0 (`doc/release.rst`) is made from the
-best routed databases and says what is open.
-
-- The partition signs off. The partition built again from a clean checkout by
-  `make signoff` (run record make_signoff_1, commit `5bc19bb`) gave SIGNOFF
-  PASS with setup +55.9 ps and hold +5.1 ps, and its release run
-  (`signoff run signoff/gso_stream.toml --release`, commit `ad57fcb`, 21 min
-  48 s) gave SIGNOFF PASS.
-- The top does not. Its database is the regional-tree build of run record
-  top_region_2 after one ECO round. Its sign-off run (`--record`, the top's rows
-  in `runs/signoff.csv`, 38 min 44 s) passes LVS, DRC, drop (1.25% on VDD,
-  1.04% on VSS), routing, the RTL comparison, equivalence, power, gate-level
-  simulation, mutants and the port registers' skew at every corner. It leaves
-  the slack, clocks and electrical groups open:
-  - setup: -42.9 ps at SS on 54 endpoints (TNS -0.60 ns);
-  - hold: -12.5 ps at FF on four `ring_clk` endpoints;
-  - `ring_clk` has no clock tree, with 139.9 ps of clock slew at TT on one
-    gate's 18 registers (design review C6);
-  - electrical: 41 data pins over the slew limit at SS, and one port without
-    a buffer.
-- The flat clock report fails at SS: 128.3 ps of skew against 100 ps.
-  The flow's own measure of the same database puts the flat skew near
-  100 ps, and the cause of the gap has not been traced.
-- The stock tree's kept top (run record top_eco_4, SIGNOFF OPEN at -102.8 ps
-  of setup) no longer exists as a database. Its figures remain in the run
-  records.
-
-`signoff/pending` lists every open item with its figure.
-
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` or from sign-off runs, named in
@@ -73,11 +44,44 @@ its sign-off run with `--record`.
 | SLVT share | at most 35% of cells | partition 14.5%, top 11.2% (routed) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.0% routed without fill | make_signoff_1 | `5bc19bb` |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38% on VDD and 0.33% on VSS (sign-off over its M6 pins); top 1.25% on VDD and 1.04% on VSS from the declared bumps (sign-off) | release run, top_region_2 | `ad57fcb` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; FLATLVS | release run, top_region_2 | `ad57fcb` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 178,654 nets and 629,163 pins (connectivity with cells as black boxes, project script) | release run, top_region_2 | `ad57fcb` |
 | Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | make_signoff_1, top_place_2 | `5bc19bb`, `2117b5d` |
 | Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_region_2 | `ad57fcb` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
 | Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `8898f4a` |
+
+## Status
+
+**Status: not signed off.** Release 1.0 (`doc/release.rst`) is made from the
+best routed databases and says what is open.
+
+- The partition signs off. The partition built again from a clean checkout by
+  `make signoff` (run record make_signoff_1, commit `5bc19bb`) gave SIGNOFF
+  PASS with setup +55.9 ps and hold +5.1 ps, and its release run
+  (`signoff run signoff/gso_stream.toml --release`, commit `ad57fcb`, 21 min
+  48 s) gave SIGNOFF PASS.
+- The top does not. Its database is the regional-tree build of run record
+  top_region_2 after one ECO round. Its sign-off run (`--record`, the top's rows
+  in `runs/signoff.csv`, 38 min 44 s) passes LVS, DRC, drop (1.25% on VDD,
+  1.04% on VSS), routing, the RTL comparison, equivalence, power, gate-level
+  simulation, mutants and the port registers' skew at every corner. It leaves
+  the slack, clocks and electrical groups open:
+  - setup: -42.9 ps at SS on 54 endpoints (TNS -0.60 ns);
+  - hold: -12.5 ps at FF on four `ring_clk` endpoints;
+  - `ring_clk` has no clock tree, with 139.9 ps of clock slew at TT on one
+    gate's 18 registers (design review C6);
+  - electrical: 41 data pins over the slew limit at SS, and one port without
+    a buffer.
+  The top's release run (`signoff run signoff/gso_top.toml --release`, same
+  database, 36 min 1 s) gave SIGNOFF FAIL on the same three groups.
+- The flat clock report fails at SS: 128.3 ps of skew against 100 ps.
+  The flow's own measure of the same database puts the flat skew near
+  100 ps, and the cause of the gap has not been traced.
+- The stock tree's kept top (run record top_eco_4, SIGNOFF OPEN at -102.8 ps
+  of setup) no longer exists as a database. Its figures remain in the run
+  records.
+
+`signoff/pending` lists every open item with its figure.
 
 RTL freeze: the RTL is frozen as of commit `59f7ce0`, its last change. No run
 since then has called for an RTL change. Sign-off's comparison of the routed
@@ -119,7 +123,12 @@ Open, each in `signoff/pending` with its figure:
 - Not run: `make signoff` from a clean checkout to its end (run record
   make_signoff_1 stopped after the partition). It takes about 11 hours, more
   than one session.
-- Passing own checks: OWNPASS.
+- Passing own checks: hold-buffer area, SLVT share and utilization
+  (`cell-mix`), the scan shift simulation through both chains of the
+  partition's final netlist (7,556 flops), the four-state reset simulation,
+  and flat LVS of the merged GDS. The scan shift simulation of the
+  top's final netlist (10 chains) did not finish in this session: Icarus was
+  still shifting after an hour, and no result is claimed for it.
 
 ## Using the repository
 
