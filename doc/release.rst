@@ -65,8 +65,7 @@ The project's own checks on the same databases (``make own-checks``):
      - PASS: hold buffers 2.43% (partition) and 6.13% (top) of standard-cell
        area, SLVT 14.5% and 11.2% of cells, partition utilization 56.0%
    * - ``scan-sim``
-     - partition PASS, both chains, 7,556 flops; the top's run (10 chains) did not finish in this session,
-       so no result is claimed
+     - partition PASS, both chains, 7,556 flops; top PASS, all 10 chains, 37,141 flops
    * - ``reset-sim``
      - PASS, no control output unknown from reset to 803.750 ns
    * - ``flat-timing``

@@ -126,9 +126,9 @@ Open, each in `signoff/pending` with its figure:
 - Passing own checks: hold-buffer area, SLVT share and utilization
   (`cell-mix`), the scan shift simulation through both chains of the
   partition's final netlist (7,556 flops), the four-state reset simulation,
-  and flat LVS of the merged GDS. The scan shift simulation of the
-  top's final netlist (10 chains) did not finish in this session: Icarus was
-  still shifting after an hour, and no result is claimed for it.
+  and flat LVS of the merged GDS. The scan shift simulation
+  through all 10 chains of the top's final netlist (37,141 flops, 1 h 30 min
+  in Icarus) passes too.
 
 ## Using the repository
 
