@@ -276,6 +276,16 @@ on the stock tree's top_eco_4. The top's flops now come about 45 ps after the
 partitions' mean, which adds that much to every top-to-partition input. The
 budgets are not written into the partition's constraints.
 
+Own checks
+----------
+
+On the final databases of both levels: ``cell-mix`` passes (hold buffers
+6.13% of the top's standard-cell area, SLVT 11.2% of its cells), the scan
+shift simulation passes through all 10 chains of the top's final netlist
+(37,141 flops, about 1 h 30 min in Icarus), the four-state reset simulation
+passes, and flat LVS of the merged GDS passes (178,654 nets and 629,163
+pins).
+
 Not run or not judged
 ---------------------
 
