@@ -77,3 +77,10 @@ The whole target did not fit in one working session: the partition took
 runs that built it (run records top_route_4, top_eco_1, top_eco_3 and
 top_eco_4). ``make signoff`` has therefore not yet run to its end from a
 clean checkout.
+
+Release run
+-----------
+
+``signoff run signoff/gso_stream.toml --release`` on this partition's
+database, on commit ``ad57fcb`` (21 min 48 s): SIGNOFF PASS, 29 groups passed,
+setup +55.9 ps at SS, hold +5.1 ps at FF, drop 0.38% on VDD and 0.33% on VSS.

@@ -297,3 +297,10 @@ Not run or not judged
   flat skew at about 100 ps. Meeting the limit needs the partition's span
   lowered (the closure plan's partition tree) and the R0 and MX pins matched.
 - The ring tree (design review C6) is not built.
+
+Release run
+-----------
+
+``signoff run signoff/gso_top.toml --release`` on the same database
+(36 min 1 s): SIGNOFF FAIL, 27 groups passed, failed slack, clocks and
+electrical, the items of the ``--record`` run above.
