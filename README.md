@@ -74,7 +74,8 @@ best routed databases and says what is open.
     a buffer.
   The top's release run (`signoff run signoff/gso_top.toml --release`, same
   database, 36 min 1 s) gave SIGNOFF FAIL on the same three groups.
-- The flat clock report fails at SS: 128.3 ps of skew against 100 ps.
+- The flat clock report fails at SS: 128.3 ps of skew against 100 ps (run
+  record top_region_2, flow `ad57fcb`).
   The flow's own measure of the same database puts the flat skew near
   100 ps, and the cause of the gap has not been traced.
 - The stock tree's kept top (run record top_eco_4, SIGNOFF OPEN at -102.8 ps
@@ -92,7 +93,7 @@ failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top setup, -42.9 ps at SS (run record top_region_2). The worst paths run
+- Top setup, -42.9 ps at SS (run record top_region_2, flow `ad57fcb`). The worst paths run
   from the stream ready inputs into the output stages. On each, a hold buffer
   (HB4xp67, 124.5 ps) sits on the shared input net ahead of a 25-load clone,
   so every load pays the hold delay that one of them needed.
