@@ -7,8 +7,8 @@ recomputed, and only faults that a failing case could show were reported
 (R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Findings of the closure runs (C1 to C6; C1 to C5 changed the plan, C6
-records where the flow falls short of it) were not given a separate review:
+right after it. Findings of the closure runs (C1 to C8; C1 to C5 changed the plan, C6 to C8
+record where the flow fell short of it) were not given a separate review:
 each row's failing case is the figure of the run that found it, and its fix is judged by the run named under Covered by.
 The regional clock tree of the closure plan changed the architecture, so its
 plan (Specification, Clock plan) was reviewed before it was built, from the
@@ -305,12 +305,38 @@ named by its plusargs, and a sign-off check by its group.
        partitions missed hold at FF by up to 232 ps at the tree step, until
        hold repair delayed them (run record top_region_2).
      - moderate
-     - None yet: ``ring_clk`` runs at 5 ns, so the hold buffers on those paths
-       cost no setup, only area. The fix is to list the ``ring_clk`` net and
-       its gated net in ``-clk_nets`` and match the partitions' ring latency
-       at the top's ring registers, as for ``core_clk``.
-     - signoff clocks of the top (ring clock slew at TT), the hold-buffer
-       area script
+     - The tree step takes the partitions' ``ring_clk`` pins off the net and
+       hangs them on a trunk of their own along the central channel, puts
+       every other ``ring_clk`` load behind one root at its centroid
+       (``clk_ring_top``), and gives the tree builder that root's net and the
+       destination gate's net. The root is then delayed so that the top's
+       ring registers land on the partitions' ring flops (the pins' mean plus
+       214 ps at SS and 146 ps at FF, make_signoff_1).
+     - signoff clocks and slack of the top, flat timing's ring output ports
+       (run record top_region_3)
+   * - C7
+     - The partition's tree builder balances its branches on placement
+       estimates, which fall 33 to 122 ps short of the extraction, most on
+       the branches whose wires detour round the register files. The kept
+       partition's flops spread 84.6 ps at SS on its global route and
+       91.6 ps extracted, against the 45 ps that the flat skew leaves it (run
+       record stream_tree_1).
+     - serious
+     - ``flow/gso_stream/tree_level.tcl`` levels the built tree on the global
+       route before repair (``TREE_LEVEL``): 47.6 ps on the global route. It
+       is off by default until a partition built with it is routed and
+       signed off.
+     - the flat clock report (not yet run on a levelled partition)
+   * - C8
+     - The ECO round repaired slew before hold, and timed the nets that it
+       changed with no wire. The second regional round on top_region_2's
+       database took out 1,900 hold buffers and put in 438, and its routed
+       result read 113 slew pins at SS (818 ps worst), among them delay cells
+       that hold repair had put in front of five D pins (528 ps).
+     - moderate
+     - The round repairs slew again after hold repair (``flow/scripts/eco.tcl``),
+       and a further round on the routed result repairs on its extraction.
+     - signoff electrical of the top (run record top_region_3)
    * - G1
      - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
        With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin

@@ -324,3 +324,12 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,170
+   * - stream_tree_1
+     - gso_stream
+     - tree levelled on the global route (variant tree2) from the kept partition's placement: tree step and global route only, not routed in detail; the flow carries the levelling off by default
+     - +4.9 (global route, both corners loaded)
+     - not measured
+     - +4.4 (global route, both corners loaded)
+     - 0
+     - not run
+     - not measured

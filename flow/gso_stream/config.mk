@@ -70,6 +70,15 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Level the tree on global-route parasitics before repair (tree_level.tcl).
+# The tree builder balances on placement estimates, which missed the clock
+# wires' detours around the register files by 40 to 120 ps; the global route
+# came within 5 ps of the extraction. Levelled so, the flops' spread at SS on
+# the global route fell from 84.6 to 47.6 ps, for 20 ps more mean latency
+# (run record stream_tree_1). It stays off until a routed partition with it
+# has been signed off, since the kept partition was built without it.
+export TREE_LEVEL ?= 0
+export TREE_LEVEL_TCL = $(FLOW_DIR)/tree_level.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 

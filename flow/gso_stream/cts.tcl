@@ -1,3 +1,8 @@
+# Level the tree on the global route
+if {[info exists ::env(TREE_LEVEL)] && $::env(TREE_LEVEL)} {
+  source $::env(TREE_LEVEL_TCL)
+}
+
 # Timing repair on the built tree
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival at the registers.

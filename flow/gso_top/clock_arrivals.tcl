@@ -2,23 +2,23 @@
 # levelling on global-route parasitics (grt_level.tcl). Needs /opt/signoff/sdc.tcl.
 
 # Clock arrival of a pin at each corner in ps, midway between early and late as sign-off measures it
-proc corner_arrivals {pin} {
+proc corner_arrivals {pin {clock core_clk}} {
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $arrivals core_clk]} {
+  if {![dict exists $arrivals $clock]} {
     return {}
   }
-  return [dict map {corner time} [dict get $arrivals core_clk] {expr {$time * 1e12}}]
+  return [dict map {corner time} [dict get $arrivals $clock] {expr {$time * 1e12}}]
 }
 
 # Mean, earliest and latest arrival over a list of pins at one corner
-proc arrival_figures {pins {corner slow}} {
+proc arrival_figures {pins {corner slow} {clock core_clk}} {
   sta::worst_slack_cmd max
   set sum 0.0
   set latest -1e9
   set earliest 1e9
   set count 0
   foreach pin $pins {
-    set arrivals [corner_arrivals $pin]
+    set arrivals [corner_arrivals $pin $clock]
     if {![dict exists $arrivals $corner]} {
       continue
     }
@@ -151,23 +151,23 @@ proc chain_delay_buffers {leaf count} {
 }
 
 # Delay a branch by chaining buffers in front of its driver's input until the driver's output is later by the given amount
-proc delay_branch {driver delay {input A} {output Y}} {
+proc delay_branch {driver delay {input A} {output Y} {clock core_clk} {name clk_delay}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin $driver/$output
   sta::worst_slack_cmd max
-  set start [dict get [corner_arrivals $pin] slow]
+  set start [dict get [corner_arrivals $pin $clock] slow]
   set location [lmap c [[$block findInst $driver] getLocation] {expr {double($c) / $dbu}}]
   set added 0
-  while {[dict get [corner_arrivals $pin] slow] - $start < $delay - 6.0 && $added < 24} {
+  while {[dict get [corner_arrivals $pin $clock] slow] - $start < $delay - 6.0 && $added < 24} {
     set net [get_full_name [get_nets -of_objects [get_pins $driver/$input]]]
     insert_buffer -net $net -load_pins [list $driver/$input] -buffer_cell $::delay_buffer -location $location \
-      -buffer_name clk_delay -net_name clk_delay_net
+      -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     incr added
   }
-  puts [format "post_cts: %s delayed by %.1f ps with %d buffers" $driver [expr {[dict get [corner_arrivals $pin] slow] - $start}] $added]
+  puts [format "post_cts: %s delayed by %.1f ps with %d buffers" $driver [expr {[dict get [corner_arrivals $pin $clock] slow] - $start}] $added]
 }
 
 # Where the top sinks' mean is aimed, in ps behind the partition pins, at one
@@ -311,4 +311,44 @@ proc feed_buffer {iterm x y name output_name {master ""}} {
   [$inst findITerm Y] connect $output
   [$inst findITerm A] connect $input_net
   return [$inst findITerm A]
+}
+
+# ring_clk in region mode (design review C6): the top's ring registers hang
+# behind one root, clk_ring_top, and the partitions' ring_clk pins on a trunk
+# of their own (region_roots.tcl, region_trunk.tcl). The top's ring sinks are
+# aimed at the partitions' ring flops: the pins' mean arrival plus the ring
+# latency behind the pin (PARTITION_RING_LATENCY, _FAST).
+proc collect_ring_sinks {} {
+  set ::ring_sinks {}
+  foreach pin [all_registers -clock ring_clk -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    lappend ::ring_sinks [get_full_name $pin]
+  }
+  set ::ring_partition_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_stream* [$inst getName]]} {
+      lappend ::ring_partition_pins "[$inst getName]/ring_clk"
+    }
+  }
+}
+# The top's ring sinks' mean against the partitions' ring flops at one corner, in ps
+proc ring_offset {corner} {
+  set latency [expr {$corner == "slow" ? $::env(PARTITION_RING_LATENCY) : $::env(PARTITION_RING_LATENCY_FAST)}]
+  lassign [arrival_figures $::ring_sinks $corner ring_clk] top_mean
+  lassign [arrival_figures $::ring_partition_pins $corner ring_clk] pin_mean
+  return [expr {$top_mean - $pin_mean - $latency}]
+}
+proc report_ring {stage} {
+  if {![info exists ::ring_sinks] || ![llength $::ring_sinks]} {
+    collect_ring_sinks
+  }
+  foreach corner {slow fast} {
+    lassign [arrival_figures $::ring_sinks $corner ring_clk] mean earliest latest
+    set pins [lmap pin $::ring_partition_pins {format %.1f [dict get [corner_arrivals $pin ring_clk] $corner]}]
+    puts [format "post_cts: %-8s %-4s ring sinks %d, mean %6.1f ps, %6.1f to %6.1f ps; partition ring pins %s ps; top ring sinks %+.1f ps against the partitions' ring flops" \
+      $stage $corner [llength $::ring_sinks] $mean $earliest $latest [join $pins " "] [ring_offset $corner]]
+  }
 }

@@ -86,12 +86,24 @@ export TOP_CLOCK_TREE ?= regions
 # that run record top_region_1 measured from global route to the routed
 # extraction (35.7 ps at SS, 30.8 ps at FF); the ECO round's levelling aims at
 # the target itself on the extraction (clock_arrivals.tcl, balance_target).
+# Run record top_region_2 measured that shift again on its routed build: 19 ps
+# at SS and 21 ps at FF, against the 35 and 31 that it had aimed with, since
+# its partition pins came earlier too. The shift is not a fixed property of
+# the trunk; the later figures are the flow's now, and the ECO round's
+# levelling measures what remains on the extraction.
 ifeq ($(TOP_CLOCK_TREE),regions)
 export TOP_REGION_TARGET ?= 322
 export TOP_REGION_TARGET_FAST ?= 210
-export TOP_GRT_ROUTED_SHIFT ?= 35
-export TOP_GRT_ROUTED_SHIFT_FAST ?= 31
+export TOP_GRT_ROUTED_SHIFT ?= 19
+export TOP_GRT_ROUTED_SHIFT_FAST ?= 21
 endif
+# Partition's ring_clk flops' mean latency behind its ring_clk pin at SS and
+# FF, in ps, from the routed and extracted partition of run record
+# make_signoff_1 (make stream-clock: 213.6 and 145.9 ps). The regional tree
+# aims the top's ring registers at the partitions' ring flops with them
+# (region_trunk.tcl, design review C6).
+export PARTITION_RING_LATENCY ?= 214
+export PARTITION_RING_LATENCY_FAST ?= 146
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold margin as in the partition: with each corner's parasitics read on their

@@ -32,6 +32,9 @@ collect_leaves
 report_clock routed
 if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
   report_regions routed
+  if {[[ord::get_db_block] findInst clk_ring_top] != "NULL"} {
+    report_ring routed
+  }
 }
 
 # A delay buffer in front of a driver, whose output net drives only that driver

@@ -53,6 +53,9 @@ collect_leaves
 report_clock grt
 if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
   report_regions grt
+  if {[[ord::get_db_block] findInst clk_ring_top] != "NULL"} {
+    report_ring grt
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -267,6 +270,9 @@ check_placement -verbose
 report_clock repaired
 if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
   report_regions repaired
+  if {[[ord::get_db_block] findInst clk_ring_top] != "NULL"} {
+    report_ring repaired
+  }
 }
 report_slack_classes max
 report_slack_classes min

@@ -97,9 +97,67 @@ foreach region [lsort [array names region_loads]] {
   set ::root_class(clk_region_$region) $region
   puts [format "region_roots: %-2s %5d loads, root at (%.1f, %.1f) um" $region $count $cx $cy]
 }
+
+# ring_clk (design review C6): the partitions' ring_clk pins come off the net,
+# as their core_clk pins do in clock_trunk.tcl, and hang on a trunk of their
+# own after the tree (region_trunk.tcl). Every other load of the net goes
+# behind one root at the loads' centroid, whose tree the tree builder builds,
+# with a tree of its own behind each clock gate there that drives more than
+# one register (the status crossing's destination gate drives 18). Without
+# this the ring registers hung on repair buffers: 139.9 ps of clock slew at TT
+# behind the gate and hold misses between the ring registers (run record
+# top_region_2).
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_taken 0
+foreach iterm [$ring_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] == "ring_clk"} {
+    $iterm disconnect
+    incr ring_taken
+  }
+}
+if {$ring_taken != 4} {
+  utl::error FLW 52 "expected 4 partition ring_clk pins on [$ring_net getName], found $ring_taken"
+}
+set ring_pins {}
+set sum_x 0.0
+set sum_y 0.0
+set ring_gated_nets {}
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  lappend ring_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  set sum_x [expr {$sum_x + double($x) / $dbu}]
+  set sum_y [expr {$sum_y + double($y) / $dbu}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated != "NULL" && [llength [$gated getITerms]] > 2} {
+      lappend ring_gated_nets [$gated getName]
+    }
+  }
+}
+set ring_x [expr {$sum_x / [llength $ring_pins]}]
+set ring_y [expr {$sum_y / [llength $ring_pins]}]
+insert_buffer -net [$ring_net getName] -load_pins $ring_pins -buffer_cell $region_buffer -location [list $ring_x $ring_y] \
+  -buffer_name clk_ring_top -net_name clk_ring_top_net
+foreach iterm [$ring_net getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^clk_ring_top\d*$} [$inst getName]]} {
+    [[$inst findITerm Y] getNet] rename clk_ring_top_net
+    $inst rename clk_ring_top
+  }
+}
+if {[$block findNet clk_ring_top_net] == "NULL"} {
+  utl::error FLW 53 "ring root clk_ring_top not made"
+}
+puts [format "region_roots: ring %d loads, root at (%.1f, %.1f) um, 4 partition ring_clk pins taken off, gated nets %s" \
+  [llength $ring_pins] $ring_x $ring_y $ring_gated_nets]
+
 detailed_placement
 check_placement -verbose
 
-# Build one tree a region, each from its root
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join [concat $::clock_region_nets $gated_nets] " "]]]
+# Build one tree a region, each from its root, and the ring's
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join [concat $::clock_region_nets $gated_nets clk_ring_top_net $ring_gated_nets] " "]]]
 puts "region_roots: CTS_ARGS $::env(CTS_ARGS)"

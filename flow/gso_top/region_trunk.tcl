@@ -230,3 +230,46 @@ dict for {root need} $needs {
 global_connect
 report_clock balanced
 report_regions balanced
+
+# ring_clk (design review C6): the partitions' ring_clk pins, which
+# region_roots.tcl took off the net, hang on a trunk of their own like their
+# core_clk pins: a root at the clock pin, a repeater, a split at the crossing
+# of the channels and a tap between each column's two pins, a few rows below
+# the core_clk trunk. The top's ring root (clk_ring_top) then gets the delay
+# that brings the top's ring registers onto the partitions' ring flops, the
+# pins' mean plus PARTITION_RING_LATENCY at SS and _FAST at FF, with equal and
+# opposite offsets at the two corners as for the regions.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_stream* [$inst getName]]} {
+    [$inst findITerm ring_clk] connect $ring_net
+    lappend ring_pins "[$inst getName]/ring_clk"
+  }
+}
+estimate_parasitics -placement
+set ring_y [expr {$channel_middle - 10 * $row_height}]
+set ring_column_pins(0) [lsearch -all -inline -regexp $ring_pins {u_stream[03]/}]
+set ring_column_pins(1) [lsearch -all -inline -regexp $ring_pins {u_stream[12]/}]
+trunk_buffer [$ring_net getName] $ring_pins [expr {$core_inset + 1.0}] $ring_y clk_ring_root clk_ring_trunk
+trunk_buffer clk_ring_trunk $ring_pins [expr {$split_x / 2}] $ring_y clk_ring_repeat clk_ring_repeated
+trunk_buffer clk_ring_repeated $ring_pins $split_x $ring_y clk_ring_split clk_ring_split_net
+foreach column {0 1} {
+  trunk_buffer clk_ring_split_net $ring_column_pins($column) [expr {$column_x($column) + 1.0}] $channel_middle clk_ring_tap$column clk_ring_column$column
+}
+foreach name {clk_ring_trunk clk_ring_repeated clk_ring_split_net clk_ring_column0 clk_ring_column1} {
+  [$block findNet $name] setNonDefaultRule NULL
+}
+detailed_placement
+estimate_parasitics -placement
+collect_ring_sinks
+report_ring built
+set ring_need [expr {-([ring_offset slow] + [ring_offset fast]) / 1.55}]
+if {$ring_need > 6.0} {
+  delay_branch clk_ring_top $ring_need A Y ring_clk clk_ring_delay
+} elseif {$ring_need < -6.0} {
+  delay_branch clk_ring_split [expr {-$ring_need}] A Y ring_clk clk_ring_delay
+}
+detailed_placement
+estimate_parasitics -placement
+report_ring balanced

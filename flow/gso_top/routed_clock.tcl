@@ -35,6 +35,9 @@ collect_leaves
 report_clock routed
 if {$::env(TOP_CLOCK_TREE) == "regions"} {
   report_regions routed
+  if {[[ord::get_db_block] findInst clk_ring_top] != "NULL"} {
+    report_ring routed
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -109,6 +109,8 @@ TOP_ECO_CHAIN_SLACK ?=
 TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_HOLD_RECOVER ?=
 TOP_ECO_LEVEL ?= 1
+#   TOP_ECO_SLEW_MARGIN     slew repair's margin under the limit (percent)
+TOP_ECO_SLEW_MARGIN ?= 0
 #   TOP_ECO_LEVEL_LEAVES    0 to place only the long tree nets' repeaters, leaves and trunk left as they are
 #   TOP_ECO_LONG_CLOCK_WINDOW  a long tree net is repeated only where every leaf behind it ends this close (ps) to the port registers' mean
 #   TOP_ECO_CHAIN_LEAF_SPAN a rebuilt tree's leaf groups span at most this (um), and its upper groups three times that
@@ -129,12 +131,19 @@ TOP_ECO_4 = TOP_ECO_LEVEL=0 TOP_ECO_LONG_NET=60 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_
 # (top_eco_4). The second round with TOP_ECO_2 (run record top_eco_2) made
 # setup worse (-348.5 ps against -106.0 ps) and was not kept; its settings
 # stay here for that record.
-# With the regional tree, the kept database went through one round with the
-# defaults: the regions levelled and the trunk shifted on the extraction, then
-# slew, setup and hold repair (run record top_region_2).
+# With the regional tree, run record top_region_2's database went through one
+# round with the defaults: the regions levelled and the trunk shifted on the
+# extraction, then slew, setup and hold repair. It left setup at -41.0 ps
+# where hold buffers stood with 62 to 86 ps of hold slack (hold19153,
+# u_out3/hold16872, read on its final database), since no recovery was asked
+# for, and 41 slew pins at SS behind repeaters that the round had put in on
+# wire-load estimates. The regional round therefore takes out hold buffers
+# that leave 10 ps of hold slack, repairs slew with a 20% margin, repeats data
+# nets longer than 60 um and keeps a setup margin of 10 ps (TOP_ECO_REGIONS).
+TOP_ECO_REGIONS = TOP_ECO_HOLD_RECOVER=10 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_LONG_NET=60 TOP_ECO_SETUP_MARGIN=10
 ifeq ($(TOP_CLOCK_TREE),regions)
 top-eco-rounds:
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 else
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco
@@ -143,10 +152,10 @@ top-eco-rounds:
 endif
 
 top-eco:
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= \
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= ECO_PORT_BUFFERS=1 \
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_LEVEL_TCL=$(if $(filter 1,$(TOP_ECO_LEVEL)),$(abspath $(TOP_FLOW_DIR))/eco_level.tcl) \
 		ECO_LONG_NET=$(TOP_ECO_LONG_NET) ECO_LONG_CLOCK_NET=$(TOP_ECO_LONG_CLOCK_NET) ECO_CHAIN_SLACK=$(TOP_ECO_CHAIN_SLACK) \
-		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) \
+		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_LEVEL_LEAVES=$(TOP_ECO_LEVEL_LEAVES) ECO_LONG_CLOCK_WINDOW=$(TOP_ECO_LONG_CLOCK_WINDOW) \
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) run
 	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))

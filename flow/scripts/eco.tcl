@@ -269,6 +269,43 @@ if {[llength $recover]} {
   puts "eco: [llength $recover] hold buffers taken out"
 }
 
+# Put back the port buffers that repair took out (ECO_PORT_BUFFERS). On the
+# top of run record top_region_2, scan_in[1] reached a scan flop's SI pin with
+# no buffer between from the placement's repair on, which sign-off's
+# electrical check fails.
+if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) == 1} {
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match *clk* [$bterm getName]]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_port_buffer$restored]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block eco_port_buffer${restored}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    puts "eco: port [$bterm getName] given a buffer"
+    incr restored
+  }
+  puts "eco: $restored port buffers put back"
+}
+
 # Strengthen the drivers of the nets over the slew limit, read before any edit.
 # repair_design left nets such as an AO21x1 driving 36 um to a single load
 # (run record stream_route_3). Each such driver is sized up one step in its
@@ -595,7 +632,13 @@ if {$chain_slack ne ""} {
   puts "eco: $rebuilt buffer chains rebuilt as trees"
 }
 
-repair_design -verbose
+# ECO_SLEW_MARGIN (percent) repairs slew with that margin under the limit.
+# The nets that the round changes are timed on wire-load estimates here, and
+# routed and extracted only afterwards: run record top_region_2's round left
+# 41 pins over the limit at SS, most of them behind repeaters that it had put
+# in itself (worst 452 ps at wire19012/A).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -verbose
 # Setup repair with every move, buffer removal and pin swaps included: the
 # nets whose pins they change are found by their pin lists after the edits.
 # The routed top of run record top_route_4 missed setup by 127 ps behind
@@ -613,6 +656,13 @@ eco_report "after setup repair"
 # (HB4xp67, 150 ps at SS) went in at u_order.write_pointer[0], whose other
 # loads missed setup by 106.5 ps once routed and extracted
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Repair slew again behind the new hold buffers. Their delay cells drive
+# several loads with slow edges: after the second regional round on run record
+# top_region_2's database, hold19230 (HB, five D pins) read 528 ps of slew
+# once routed, and repair_design had run before it was put in.
+repair_design -slew_margin $slew_margin -verbose
+eco_report "after hold repair and slew repair"
 
 # Mend what hold repair leaves (RSZ-0064) with a delay cell in front of each
 # missing endpoint, as the first round left scan_in[0] to a scan input at -0.9 ps
