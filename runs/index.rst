@@ -333,3 +333,21 @@ the standard-cell area without macros.
      - 0
      - not run
      - not measured
+   * - top_region_3 (regions4)
+     - gso_top
+     - ring_clk tree (review C6) from the regions3 placement: tree step, global route, levelling and repair, detailed route, final report; its ECO round was stopped in the detailed route; no sign-off
+     - -102.5 (flow's final report); -72.1 (global route)
+     - not recorded
+     - 254 endpoints (flow's final report)
+     - 0
+     - 0 (router)
+     - not measured
+   * - top_region_3 (eco3)
+     - gso_top
+     - second and third regional ECO rounds on top_region_2's database (eco2, eco3), detailed route, final report; no sign-off
+     - +0.8 (flow's final report)
+     - 0
+     - passes (flow's final report)
+     - 0
+     - 0 (router)
+     - not measured

@@ -82,6 +82,20 @@ best routed databases and says what is open.
   of setup) no longer exists as a database. Its figures remain in the run
   records.
 
+Later work, not signed off and not yet the kept top (flow `b4c2127`):
+
+- The flow now builds the `ring_clk` tree (design review C6). A build with it
+  (run record top_region_3, variant regions4) was routed with 0 violations,
+  its ring sinks spanning 24 ps at SS on the tree step, but its ECO round was
+  stopped before its end and it has no sign-off run.
+- Two further ECO rounds on the kept database (top_region_3, eco2 and eco3)
+  brought the flow's final report to +0.8 ps of setup, no hold misses and
+  66 slew pins, with hold buffers at 3.79% of the cell area. That database
+  still has no `ring_clk` tree and has not been signed off.
+- Levelling the partition's tree on the global route cut its spread there
+  from 84.6 to 47.6 ps at SS (run record stream_tree_1). It is off by default
+  until a partition built with it is routed and signed off.
+
 `signoff/pending` lists every open item with its figure.
 
 RTL freeze: the RTL is frozen as of commit `59f7ce0`, its last change. No run
@@ -97,9 +111,10 @@ Open, each in `signoff/pending` with its figure:
   from the stream ready inputs into the output stages. On each, a hold buffer
   (HB4xp67, 124.5 ps) sits on the shared input net ahead of a 25-load clone,
   so every load pays the hold delay that one of them needed.
-- `ring_clk` has no tree under the regional tree (design review C6). This
-  causes the clock-tree and clock-slew items and the top's four hold misses
-  (-12.5 ps at FF).
+- The kept top's `ring_clk` has no tree (design review C6). This causes the
+  clock-tree and clock-slew items and the top's four hold misses (-12.5 ps at
+  FF). The flow builds the tree since `b4c2127`, but no top built with it has
+  been signed off (run record top_region_3).
 - 41 data pins are over the slew limit at SS after the ECO round, and the
   input `scan_in[1]` meets logic without a port buffer.
 - The flat clock report gives 128.3 ps of skew at SS (84.2 ps at FF passes).
