@@ -81,15 +81,16 @@ stream-eco-round:
 	$(STREAM_FLOW) do-6_report do-gds
 
 # Detailed route of an ECO round, up to four attempts: after each DRT-1231 the
-# nets of the cell whose pin had no access point are routed again
+# nets of the cell whose pin had no access point are routed again. The pins go
+# through a file, because flop names carry a dollar sign that make would expand.
 define eco_route_attempts
-	@pins=""; for attempt in 1 2 3 4; do \
+	@pins=$(2)/6_eco_route_pins.txt; : > $$pins; for attempt in 1 2 3 4; do \
 		if $(1) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
-			ECO_REROUTE_PINS="$$pins"; then exit 0; fi; \
+			ECO_REROUTE_PINS_FILE=$(abspath $(2))/6_eco_route_pins.txt; then exit 0; fi; \
 		found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/6_eco_route_$$attempt.log); \
 		if [ -z "$$found" ]; then echo "eco-route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
 		echo "eco-route: attempt $$attempt found no access point on $$found"; \
-		pins="$$pins $$found"; \
+		echo "$$found" >> $$pins; \
 	done; exit 1
 endef
 

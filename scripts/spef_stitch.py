@@ -76,11 +76,25 @@ def local_name(name, prefix):
     return prefix + "/" + re.sub(r"(?<!\\)/", r"\\/", name)
 
 
-def node_name(token, prefix):
+def node_name(token, prefix, renamed=None):
     if ":" in token:
         owner, _, pin = token.rpartition(":")
+        if renamed and owner in renamed and pin.isdigit():
+            target, base = renamed[owner]
+            return f"{target}:{base + int(pin)}"
         return f"{local_name(owner, prefix)}:{pin}"
     return f"{prefix}:{token}"
+
+
+def node_ids(net, owner):
+    # Numbered internal nodes of one net as they appear in its caps and resistors
+    ids = [0]
+    for entry in net["cap"] + net["res"]:
+        for token in entry[:-1]:
+            name, _, pin = token.rpartition(":")
+            if name == owner and pin.isdigit():
+                ids.append(int(pin))
+    return ids
 
 
 def main():
@@ -109,27 +123,50 @@ def main():
             if entry[0] == "*I" and entry[1].split(":")[0] in arguments.instances:
                 owner_of[entry[1].replace("\\", "")] = net
 
+    # Top net of each partition net that reaches a port
+    def targets_of(instance, net):
+        port_pins = [entry[1] for entry in net["conn"] if entry[0] == "*P"]
+        keys = [f"{instance}:{pin}".replace("\\", "") for pin in port_pins]
+        targets = {id(owner_of[key]): owner_of[key] for key in keys if key in owner_of}
+        if len(targets) > 1:
+            fail(f"{instance}/{net['name']} reaches {len(targets)} top nets")
+        return next(iter(targets.values()), None)
+
+    # Number the internal nodes of a joined partition net as nodes of its top
+    # net, after the top's own. Nodes named after the partition's net inside
+    # the top net's section lost their coupling caps in the timer (28 to 33 ps
+    # early at the partitions' flops on the clock's root nets).
+    next_id = {}
+    renamed = {}
+    for instance in arguments.instances:
+        renamed[instance] = {}
+        for net in partition_nets:
+            target = targets_of(instance, net)
+            if target is None:
+                continue
+            if id(target) not in next_id:
+                next_id[id(target)] = max(node_ids(target, target["name"])) + 1
+            renamed[instance][net["name"]] = (target["name"], next_id[id(target)])
+            next_id[id(target)] += max(node_ids(net, net["name"])) + 1
+
     # Join each partition net that reaches a port to the top net at that pin
     joined = 0
     separate = []
     for instance in arguments.instances:
+        names = renamed[instance]
         for net in partition_nets:
-            port_pins = [entry[1] for entry in net["conn"] if entry[0] == "*P"]
-            keys = [f"{instance}:{pin}".replace("\\", "") for pin in port_pins]
-            targets = {id(owner_of[key]): owner_of[key] for key in keys if key in owner_of}
-            if len(targets) > 1:
-                fail(f"{instance}/{net['name']} reaches {len(targets)} top nets")
+            target = targets_of(instance, net)
             conn = []
             for entry in net["conn"]:
                 if entry[0] == "*P":
-                    if not targets:
+                    if target is None:
                         conn.append(["*I", f"{instance}:{entry[1]}"] + entry[2:])
                 else:
-                    conn.append([entry[0], node_name(entry[1], instance)] + entry[2:])
-            cap = [[node_name(token, instance) for token in entry[:-1]] + [entry[-1]] for entry in net["cap"]]
-            res = [[node_name(entry[0], instance), node_name(entry[1], instance), entry[2]] for entry in net["res"]]
-            if targets:
-                target = next(iter(targets.values()))
+                    conn.append([entry[0], node_name(entry[1], instance, names)] + entry[2:])
+            cap = [[node_name(token, instance, names) for token in entry[:-1]] + [entry[-1]] for entry in net["cap"]]
+            res = [[node_name(entry[0], instance, names), node_name(entry[1], instance, names), entry[2]]
+                   for entry in net["res"]]
+            if target is not None:
                 target["conn"] += conn
                 target["cap"] += cap
                 target["res"] += res

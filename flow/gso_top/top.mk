@@ -27,7 +27,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-routed-clock top-eco top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-routed-clock top-eco top-eco-route top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -158,6 +158,10 @@ top-eco:
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_LEVEL_LEAVES=$(TOP_ECO_LEVEL_LEAVES) ECO_LONG_CLOCK_WINDOW=$(TOP_ECO_LONG_CLOCK_WINDOW) \
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) run
+	$(MAKE) --no-print-directory top-eco-route
+
+# Detailed route, report and GDS of the round that top-eco saved
+top-eco-route:
 	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
 

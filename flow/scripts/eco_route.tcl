@@ -1,14 +1,24 @@
 # ECO round: detailed route, fill and write-out
 #
-# Reads the round saved by eco.tcl. Pins named in ECO_REROUTE_PINS, which an
-# earlier attempt found without an access point (DRT-1231), have their nets'
-# wires destroyed and routed again from new guides.
+# Reads the round saved by eco.tcl. Pins listed one a line in
+# ECO_REROUTE_PINS_FILE, which an earlier attempt found without an access
+# point (DRT-1231), have their nets' wires destroyed and routed again from new
+# guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_grt.odb 6_eco_grt.sdc
 set block [ord::get_db_block]
 
-set pins [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : ""}]
+set pins {}
+if {[info exists ::env(ECO_REROUTE_PINS_FILE)] && [file exists $::env(ECO_REROUTE_PINS_FILE)]} {
+  set handle [open $::env(ECO_REROUTE_PINS_FILE)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      lappend pins [string trim $line]
+    }
+  }
+  close $handle
+}
 if {[llength $pins]} {
   global_route -start_incremental
   foreach pin $pins {
