@@ -75,6 +75,7 @@ stream-eco: stream-final
 
 # The round alone, on the routed partition as it stands
 stream-eco-round:
+	rm -f $(STREAM_LOGS)/6_eco_route_pins.txt
 	$(STREAM_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)" \
 		ECO_CLOCK_SLEW=$(STREAM_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(STREAM_ECO_CLOCK_SPAN)
 	$(MAKE) --no-print-directory stream-eco-route
@@ -83,8 +84,10 @@ stream-eco-round:
 # Detailed route of an ECO round, up to four attempts: after each DRT-1231 the
 # nets of the cell whose pin had no access point are routed again. The pins go
 # through a file, because flop names carry a dollar sign that make would expand.
+# The round's ECO script starts the file afresh, so that a route on its own
+# resumes with the pins already found.
 define eco_route_attempts
-	@pins=$(2)/6_eco_route_pins.txt; : > $$pins; for attempt in 1 2 3 4; do \
+	@pins=$(2)/6_eco_route_pins.txt; touch $$pins; for attempt in 1 2 3 4; do \
 		if $(1) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt \
 			ECO_REROUTE_PINS_FILE=$(abspath $(2))/6_eco_route_pins.txt; then exit 0; fi; \
 		found=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2)/6_eco_route_$$attempt.log); \

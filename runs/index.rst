@@ -351,3 +351,12 @@ the standard-cell area without macros.
      - 0
      - 0 (router)
      - not measured
+   * - stream_tree_2
+     - gso_stream
+     - the levelled variant tree3 of stream_tree_1 routed in detail and extracted, final report and clock report; no sign-off; the levelling did not survive (94.0 ps of flop spread at SS)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 (router)
+     - not measured

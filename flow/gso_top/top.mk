@@ -152,6 +152,7 @@ top-eco-rounds:
 endif
 
 top-eco:
+	rm -f $(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT)/6_eco_route_pins.txt
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= ECO_PORT_BUFFERS=1 \
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_LEVEL_TCL=$(if $(filter 1,$(TOP_ECO_LEVEL)),$(abspath $(TOP_FLOW_DIR))/eco_level.tcl) \
 		ECO_LONG_NET=$(TOP_ECO_LONG_NET) ECO_LONG_CLOCK_NET=$(TOP_ECO_LONG_CLOCK_NET) ECO_CHAIN_SLACK=$(TOP_ECO_CHAIN_SLACK) \

@@ -22,9 +22,12 @@ if {[info exists ::env(ECO_REROUTE_PINS_FILE)] && [file exists $::env(ECO_REROUT
 if {[llength $pins]} {
   global_route -start_incremental
   foreach pin $pins {
-    set pin [string map {\\ ""} $pin]
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
     if {$inst == "NULL"} {
       utl::error FLW 32 "ECO pin $pin: instance not found"
     }
