@@ -7,8 +7,8 @@ recomputed, and only faults that a failing case could show were reported
 (R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Findings of the closure runs (C1 to C8; C1 to C5 changed the plan, C6 to C8
-record where the flow fell short of it) were not given a separate review:
+right after it. Findings of the closure runs (C1 to C10; C1 to C5 changed the plan, C6 to C10
+record where the flow or a project check fell short of it) were not given a separate review:
 each row's failing case is the figure of the run that found it, and its fix is judged by the run named under Covered by.
 The regional clock tree of the closure plan changed the architecture, so its
 plan (Specification, Clock plan) was reviewed before it was built, from the
@@ -337,6 +337,34 @@ named by its plusargs, and a sign-off check by its group.
      - The round repairs slew again after hold repair (``flow/scripts/eco.tcl``),
        and a further round on the routed result repairs on its extraction.
      - signoff electrical of the top (run record top_region_3)
+   * - C9
+     - The levelling of C7 held only on the one global route that it was
+       judged on. The partition built with it (variant tree3) read 32.4 ps of
+       flop spread at SS on the tree step's route, 80.2 ps on the flow's
+       global route and 94.0 ps extracted, since the tree nets beside the
+       register files take another route on each global route (7.1 um on
+       average, 54 um on ``clknet_3_1_0_core_clk_regs``), and the clock port
+       net moved off M2 and M3 (run record stream_tree_2).
+     - serious
+     - None yet. The tree's nets must be routed first and held, or kept out
+       of the signal congestion round the register files by a layer range and
+       a non-default rule, and the levelling judged on those routes.
+       ``TREE_LEVEL`` stays off.
+     - the flat clock report, once a partition with held clock routes is built
+   * - C10
+     - The flat SPEF that the flat checks build named the nodes of a
+       partition net joined to a top net after the partition's net, inside
+       the top net's section. The timer kept their ground caps and dropped
+       their coupling caps, so the clock root nets ``clk_column0`` and
+       ``clk_column1`` lost about 30 fF each, and the flat clock report put
+       the partitions' flops 33.8 ps early at SS. On top_region_2's database
+       the report read 128.3 ps of skew at SS, and reads 110.2 ps with the
+       fix (run record top_region_4).
+     - serious
+     - ``scripts/spef_stitch.py`` numbers those nodes as nodes of the top
+       net, after the top's own. This also moves every joined boundary net
+       in flat timing.
+     - the flat clock report and flat timing (run record top_region_4)
    * - G1
      - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
        With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin

@@ -142,8 +142,8 @@ the placed top exist, and the measured values will replace them here.
      - 494.9 ps at SS, 45.6 ps after the partitions' sink mean and 17.6 ps
        after the aim; 291.2 ps at FF, 8.2 ps after their mean (the flow's own
        measure, run record top_region_2). The flat clock report puts the top's
-       flops 84.8 ps after the partitions' mean at SS, and that gap is not
-       traced (run record top_region_2)
+       flops 51.0 ps after the partitions' mean at SS on late arrivals, 41.6 ps
+       on midway ones (run record top_region_4)
 
 Measured on the routed regional top after its ECO round (run record
 top_region_2; ``make top-budgets``, one OpenROAD session a corner: maxima at SS,
@@ -446,12 +446,13 @@ takes it from the output maxima.
 Each instance's worst slack through each interface group's pins in flat
 timing (``make -f scripts/checks.mk flat-timing``, func mode, the final
 netlists and SPEF of the partition of run record make_signoff_1 and of the
-regional top of run record top_region_2), copied from its output. Hold meets
-at every group and instance at FF, R0 and MX alike. Setup misses on
-``u_stream1``'s lanes (-39.2 ps, ``u_broadcast.in_marker[4]`` into its lane
-queue), and on the scan group of ``u_stream1`` (-16.0 ps) and ``u_stream2``
-(-5.0 ps), the ring scan inputs into their status crossings; every other
-group meets setup at each instance.
+regional top of run record top_region_2, flat SPEF as corrected in run record
+top_region_4), copied from its output. Hold meets at every group and
+instance at FF, R0 and MX alike. Setup misses on ``u_stream1``'s lanes
+(-17.3 ps, ``u_broadcast.in_marker[4]`` into its lane queue), and on the
+scan group of ``u_stream1`` (-27.1 ps) and ``u_stream2`` (-13.4 ps), the ring
+scan inputs into their status crossings. Every other group meets setup at
+each instance.
 
 .. list-table::
    :header-rows: 1
@@ -462,125 +463,126 @@ group meets setup at each instance.
      - hold at FF (ps)
    * - ``u_stream0``
      - lanes
-     - 263.2
-     - 55.9
+     - 270.7
+     - 36.7
    * - ``u_stream0``
      - credits
-     - 579.0
-     - 35.8
+     - 542.5
+     - 59.9
    * - ``u_stream0``
      - order
-     - 425.8
-     - 16.5
+     - 419.7
+     - 42.1
    * - ``u_stream0``
      - config_ready
-     - 534.7
-     - 95.1
+     - 505.7
+     - 113.6
    * - ``u_stream0``
      - stream_output
-     - 208.1
-     - 5.2
+     - 180.8
+     - 23.0
    * - ``u_stream0``
      - ring
-     - 4297.7
-     - 67.3
+     - 4319.5
+     - 33.2
    * - ``u_stream0``
      - scan
-     - 84.4
-     - 76.7
+     - 69.5
+     - 84.5
    * - ``u_stream1``
      - lanes
-     - -39.2
-     - 75.1
+     - -17.3
+     - 56.3
    * - ``u_stream1``
      - credits
-     - 393.2
-     - 113.7
+     - 360.2
+     - 138.5
    * - ``u_stream1``
      - order
-     - 60.7
-     - 169.6
+     - 71.3
+     - 169.4
    * - ``u_stream1``
      - config_ready
-     - 444.2
-     - 153.7
+     - 415.1
+     - 172.4
    * - ``u_stream1``
      - stream_output
-     - 329.6
-     - 32.9
+     - 293.9
+     - 53.6
    * - ``u_stream1``
      - ring
-     - 4353.2
-     - 108.0
+     - 4347.3
+     - 103.2
    * - ``u_stream1``
      - scan
-     - -16.0
-     - 151.6
+     - -27.1
+     - 152.1
    * - ``u_stream2``
      - lanes
-     - 40.7
-     - 75.3
+     - 24.8
+     - 56.0
    * - ``u_stream2``
      - credits
-     - 419.3
-     - 77.2
+     - 391.5
+     - 108.4
    * - ``u_stream2``
      - order
-     - 47.0
-     - 130.6
+     - 32.0
+     - 155.9
    * - ``u_stream2``
      - config_ready
-     - 471.9
-     - 135.7
+     - 442.7
+     - 154.4
    * - ``u_stream2``
      - stream_output
-     - 351.3
-     - 36.0
+     - 315.5
+     - 54.8
    * - ``u_stream2``
      - ring
-     - 4162.4
-     - 103.5
+     - 4152.4
+     - 102.6
    * - ``u_stream2``
      - scan
-     - -5.0
-     - 135.9
+     - -13.4
+     - 133.9
    * - ``u_stream3``
      - lanes
-     - 319.6
-     - 58.2
+     - 313.7
+     - 39.3
    * - ``u_stream3``
      - credits
-     - 513.7
-     - 30.5
+     - 484.4
+     - 60.8
    * - ``u_stream3``
      - order
-     - 422.6
-     - 56.1
+     - 416.5
+     - 82.2
    * - ``u_stream3``
      - config_ready
-     - 522.7
-     - 92.0
+     - 493.7
+     - 110.5
    * - ``u_stream3``
      - stream_output
-     - 220.1
-     - 2.7
+     - 192.4
+     - 20.7
    * - ``u_stream3``
      - ring
-     - 4162.4
-     - 103.5
+     - 4152.4
+     - 102.6
    * - ``u_stream3``
      - scan
-     - 121.4
-     - 63.0
+     - 111.7
+     - 63.7
 
 Flat clock report
 -----------------
 
 ``make -f scripts/checks.mk clock-report`` times both levels flat with their
 extracted parasitics, one session a corner, and reads the late arrival at each
-clock pin. Figures from run record top_region_2 (the final databases of the
-regional top after its ECO round and of the partition of run record
-make_signoff_1), ``core_clk`` rising edge, in ps:
+clock pin. Figures from run record top_region_4 (the final databases of the
+regional top of run record top_region_2 after its ECO round and of the
+partition of run record make_signoff_1, with the corrected flat SPEF),
+``core_clk`` rising edge, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -605,43 +607,44 @@ make_signoff_1), ``core_clk`` rising edge, in ps:
      - 0.8
    * - ``u_stream0`` flops
      - 7,340
-     - 434.5 / 455.3 / 525.6
-     - 91.1
-     - 270.7 / 286.8 / 342.1
-     - 71.4
+     - 466.6 / 489.0 / 564.2
+     - 97.6
+     - 299.0 / 311.7 / 370.8
+     - 71.8
    * - ``u_stream1`` flops
      - 7,340
-     - 425.7 / 446.5 / 516.9
-     - 91.1
-     - 263.3 / 279.4 / 334.6
-     - 71.4
+     - 457.9 / 480.4 / 555.5
+     - 97.6
+     - 291.6 / 304.3 / 363.4
+     - 71.8
    * - ``u_stream2`` flops
      - 7,340
-     - 425.8 / 446.6 / 517.0
-     - 91.1
-     - 263.4 / 279.5 / 334.7
-     - 71.4
+     - 458.1 / 480.6 / 555.7
+     - 97.6
+     - 291.8 / 304.5 / 363.6
+     - 71.8
    * - ``u_stream3`` flops
      - 7,340
-     - 434.6 / 455.4 / 525.7
-     - 91.1
-     - 270.8 / 287.0 / 342.2
-     - 71.4
+     - 466.8 / 489.3 / 564.4
+     - 97.6
+     - 299.2 / 311.9 / 371.0
+     - 71.8
    * - each partition's register files
      - 16
-     - 439.7 to 529.4
+     - 478.3 to 568.1
      - 80.9
-     - 268.9 to 332.9
+     - 297.7 to 361.7
      - 56.5
 
 Every sink is within the 595 ps insertion limit. The skew across the core
-domain is 128.3 ps at SS, over the 100 ps limit, and 84.2 ps at FF. The stock
-tree's top (run record top_eco_4) read 116.1 and 102.8 ps. The partitions' own
-flops spread 91.1 ps at SS. The R0 instances (``u_stream0``, ``u_stream3``)
-come 8.8 ps after the MX ones, and the top's flops lie at the partitions'
-late end. ``ring_clk`` reaches the top's 195 ring sinks between 19.5 and
-296.2 ps at SS, since the regional tree builds no ring tree (design review C6).
-The partitions' 216 ring flops each lie between 457.9 and 469.1 ps.
+domain is 110.2 ps at SS, over the 100 ps limit, and 83.3 ps at FF. Before the
+flat SPEF was corrected (design review C10) the report read 128.3 and
+84.2 ps. The partitions' own flops spread 97.6 ps at SS. The R0 instances
+(``u_stream0``, ``u_stream3``) come 8.7 ps after the MX ones, and the top's
+flops lie 51.0 ps after the partitions' mean. ``ring_clk`` reaches the
+top's 195 ring sinks between 19.5 and 296.2 ps at SS, since this top has no
+ring tree (design review C6). The partitions' 216 ring flops lie between
+499.6 and 513.0 ps.
 
 The partition's timing views assume these budgets. If you re-route a partition,
 take its latency from the new routed and extracted views, and rebalance the top's

@@ -475,9 +475,11 @@ register within 47 ps of the top's mean, and hold buffers under 10% of the
 cell area. The regional tree is the flow's default since run record
 top_region_2, whose routed build after one ECO round met the port registers'
 limit at every corner and cut the setup miss from -102.8 to -42.9 ps. Its flat
-skew of 128.3 ps at SS still fails: the partition's own span (91.1 ps flat)
-and the pins' mismatch (8.5 ps) take the whole 100 ps limit. The flow does not
-yet build the ``ring_clk`` tree that this plan gives (design review C6).
+skew of 110.2 ps at SS still fails (run record top_region_4): the partition's
+own span (97.6 ps flat) and the pins' mismatch (8.7 ps) take the whole 100 ps
+limit. The flow builds the ``ring_clk`` tree that this plan gives since
+commit ``b4c2127`` (design review C6), and no top built with it has been
+signed off yet.
 
 Port budgets
 ------------

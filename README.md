@@ -37,8 +37,8 @@ its sign-off run with `--record`.
 | Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | `core_clk` passes; `ring_clk` 139.9 ps at TT on one gate's 18 registers, which have no tree; data: 41 pins over at SS (worst 452.0 ps), 3 at TT and FF (sign-off; the stock tree's top_eco_4 read 10 pins) | top_region_2 | `ad57fcb` |
 | Top setup at SS | WNS at least 0 | -42.9 ps (sign-off, 54 endpoints, TNS -0.60 ns); the stock tree's top_eco_4 read -102.8 ps | top_region_2 | `ad57fcb` |
 | Top hold at FF | WNS at least 0 | -12.5 ps on four `ring_clk` endpoints, -6.4 ps at TT; `core_clk` passes (sign-off) | top_region_2 | `ad57fcb` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 554.0 ps at the top's flops, 505.2 ps at its register files, 525.7 ps at the partitions' flops | top_region_2 | `ad57fcb` |
-| Clock skew across the core domain, flat | at most 100 ps | 128.3 ps at SS, 84.2 ps at FF (flat clock report); the stock tree's top_eco_4 read 116.1 and 102.8 ps | top_region_2 | `ad57fcb` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 554.0 ps at the top's flops, 505.2 ps at its register files, 564.4 ps at the partitions' flops and 568.1 ps at their register files (flat clock report with the corrected flat SPEF, design review C10) | top_region_2, top_region_4 | `ad57fcb`, `b26bd8a` |
+| Clock skew across the core domain, flat | at most 100 ps | 110.2 ps at SS, 83.3 ps at FF (flat clock report with the corrected flat SPEF; 128.3 and 84.2 ps before it, design review C10) | top_region_2, top_region_4 | `ad57fcb`, `b26bd8a` |
 | Port registers about the mean | within 47 ps | pass at SS, TT and FF (sign-off); the flow's own measure reads -11.7 to +18.6 ps at SS and -14.8 to +14.8 ps at FF (the stock tree's top_eco_4 read 65.8 ps) | top_region_2 | `ad57fcb` |
 | Hold buffers | under 10% of standard-cell area | partition 2.43%, top 6.13%, delay cells counted (project script; the stock tree's top read 9.63%) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
 | SLVT share | at most 35% of cells | partition 14.5%, top 11.2% (routed) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
@@ -74,10 +74,10 @@ best routed databases and says what is open.
     a buffer.
   The top's release run (`signoff run signoff/gso_top.toml --release`, same
   database, 36 min 1 s) gave SIGNOFF FAIL on the same three groups.
-- The flat clock report fails at SS: 128.3 ps of skew against 100 ps (run
-  record top_region_2, flow `ad57fcb`).
-  The flow's own measure of the same database puts the flat skew near
-  100 ps, and the cause of the gap has not been traced.
+- The flat clock report fails at SS: 110.2 ps of skew against 100 ps on the
+  same database (run record top_region_4, commit `b26bd8a`). The 128.3 ps
+  that it read before came from the flat SPEF, which lost the coupling caps
+  of the partitions' clock root nets (design review C10).
 - The stock tree's kept top (run record top_eco_4, SIGNOFF OPEN at -102.8 ps
   of setup) no longer exists as a database. Its figures remain in the run
   records.
@@ -86,15 +86,20 @@ Later work, not signed off and not yet the kept top (flow `b4c2127`):
 
 - The flow now builds the `ring_clk` tree (design review C6). A build with it
   (run record top_region_3, variant regions4) was routed with 0 violations,
-  its ring sinks spanning 24 ps at SS on the tree step, but its ECO round was
-  stopped before its end and it has no sign-off run.
+  its ring sinks spanning 24 ps at SS on the tree step. Its ECO round (run
+  record top_region_4) gave -1.7 ps of setup and +4.2 ps of hold on the
+  round's own estimate, but its detailed route had not ended when this
+  commit was made, and it has no sign-off run.
 - Two further ECO rounds on the kept database (top_region_3, eco2 and eco3)
   brought the flow's final report to +0.8 ps of setup, no hold misses and
   66 slew pins, with hold buffers at 3.79% of the cell area. That database
   still has no `ring_clk` tree and has not been signed off.
 - Levelling the partition's tree on the global route cut its spread there
-  from 84.6 to 47.6 ps at SS (run record stream_tree_1). It is off by default
-  until a partition built with it is routed and signed off.
+  from 84.6 to 47.6 ps at SS (run record stream_tree_1), but a levelled
+  partition routed and extracted spread 94.0 ps, no better than the kept
+  one (run record stream_tree_2, design review C9): the tree's nets beside
+  the register files take another route on each global route. The levelling
+  stays off.
 
 `signoff/pending` lists every open item with its figure.
 
@@ -117,25 +122,24 @@ Open, each in `signoff/pending` with its figure:
   been signed off (run record top_region_3).
 - 41 data pins are over the slew limit at SS after the ECO round, and the
   input `scan_in[1]` meets logic without a port buffer.
-- The flat clock report gives 128.3 ps of skew at SS (84.2 ps at FF passes).
-  It reads late arrivals: the top's flops at 519.2 to 554.0 ps and the
-  partitions' flops at 425.7 to 525.7 ps. The flow's own measure of the same
-  database reads midway arrivals: the top's sinks at 467.3 to 513.5 ps, and
-  the partitions' at their pins (151.1 to 159.6 ps) plus 276.3 to 367.9 ps,
-  about 100 ps in all. The two measures differ on the offset between the
-  top's sinks and the partitions': 45.6 ps in the flow's measure, 84.8 ps in
-  the flat report. A 5% late derate explains about 2 ps of that gap, and the
-  rest has not been traced. The partition's own span (91.6 ps) and the mismatch between the R0
-  and MX pins (8.5 ps) already take up the 100 ps, so the regional tree
-  cannot meet this limit alone.
-- Flat timing on both levels' final data fails (run record top_region_2). Func
-  setup reads -39.2 ps at SS on a lane crossing (`u_broadcast.in_marker[4]`
-  into `u_stream1`'s lane queue), and -16.0 ps on the ring scan input into
-  `u_stream1`. Hold reads -209.4 ps at SS and -167.3 ps at FF on the ring
-  output ports: their budget counts from the mean `ring_clk` arrival, which
-  in flat timing takes in the partitions' ring flops at about 460 ps, far
-  after the top's own ring registers (design review C6). The shift mode fails
-  alike. The crossings' hold passes at FF, worst +2.7 ps.
+- The flat clock report gives 110.2 ps of skew at SS (83.3 ps at FF passes;
+  run record top_region_4, commit `b26bd8a`). It reads late arrivals: the
+  top's flops at 519.2 to 554.0 ps, the partitions' flops at 457.9 to
+  564.4 ps and their register files up to 568.1 ps. The partitions' own
+  span (about 97.6 ps flat) takes nearly the whole limit, so the top's tree
+  cannot meet it alone. The gap against the flow's own measure is traced:
+  the flat SPEF lost coupling caps on the clock root nets (33.8 ps, now
+  fixed), the report takes late arrivals where the flow takes midway ones
+  (9.4 ps), and the flow's partition latency is 3.0 ps short.
+- Flat timing on both levels' final data fails (run record top_region_4,
+  commit `b26bd8a`, on top_region_2's database). Func setup reads -27.1 ps at
+  SS on the ring scan input into `u_stream1` (`scan_in[4]`), and -17.3 ps on
+  a lane crossing (`u_broadcast.in_marker[4]` into `u_stream1`'s lane queue).
+  Hold reads -247.4 ps at SS and -198.4 ps at FF on the ring output ports:
+  their budget counts from the mean `ring_clk` arrival, which in flat timing
+  takes in the partitions' ring flops at about 500 ps, far after the top's
+  own ring registers (design review C6). The shift mode fails alike. The
+  crossings' hold passes, worst +20.7 ps at FF.
 - Not run: `make signoff` from a clean checkout to its end (run record
   make_signoff_1 stopped after the partition). It takes about 11 hours, more
   than one session.
