@@ -360,3 +360,21 @@ the standard-cell area without macros.
      - 0
      - 0 (router)
      - not measured
+   * - top_region_4 (regions4)
+     - gso_top
+     - ECO round on the ring_clk tree build of top_region_3: ECO script (7,848 nets rerouted), detailed route stopped twice on DRT-1231, third attempt not ended; no final report, no sign-off
+     - -1.7 (the round's estimate)
+     - -4.5 (the round's estimate)
+     - +4.2 (the round's estimate)
+     - not recorded
+     - 1,399 after two iterations (router, stopped)
+     - not measured
+   * - top_region_4 (flat checks)
+     - gso_top
+     - flat clock report and flat timing of top_region_2's database on the corrected flat SPEF (design review C10)
+     - -27.1 (flat, SS)
+     - -76.5
+     - -247.4 (flat, SS, ring output ports)
+     - 0
+     - not run
+     - not measured

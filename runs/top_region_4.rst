@@ -36,6 +36,18 @@ have routed that cell's nets again named no cell, because make expanded the
 retry finds the cell by its database name (``Makefile``,
 ``flow/scripts/eco_route.tcl``).
 
+The route was then run again with that cell's nets routed anew (``make
+top-eco-route TOP_VARIANT=regions4``, 13 threads). It reached 1,399
+violations after two iterations in 55 minutes and stopped on DRT-1231 again
+in the third, at ``u_out3/g_entry\[2\].stored\[100\]$_DFF_P_/SI``. The next
+attempt, with both cells' nets routed anew, started at 19:26 and was still in
+its first iterations when this record was written. Each attempt repeats the
+whole route, about an hour, before it reaches the pin that stops it, so the
+round has no final database, no final report and no sign-off run yet. A
+round of this size needs the pins without access point found before the
+route (by the router's pin-access pass, ``pin_access``, on the saved round),
+not one a try.
+
 The flat SPEF's clock roots (design review C10)
 -----------------------------------------------
 

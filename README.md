@@ -88,7 +88,8 @@ Later work, not signed off and not yet the kept top (flow `b4c2127`):
   (run record top_region_3, variant regions4) was routed with 0 violations,
   its ring sinks spanning 24 ps at SS on the tree step. Its ECO round (run
   record top_region_4) gave -1.7 ps of setup and +4.2 ps of hold on the
-  round's own estimate, but its detailed route had not ended when this
+  round's own estimate, but its detailed route stopped twice on a pin
+  without access point (DRT-1231), a third attempt had not ended when this
   commit was made, and it has no sign-off run.
 - Two further ECO rounds on the kept database (top_region_3, eco2 and eco3)
   brought the flow's final report to +0.8 ps of setup, no hold misses and
