@@ -87,7 +87,7 @@ Later work, not signed off and not yet the kept top (flow `b4c2127`):
 - The flow now builds the `ring_clk` tree (design review C6). A build with it
   (run record top_region_3, variant regions4) was routed with 0 violations,
   its ring sinks spanning 24 ps at SS on the tree step. Its ECO round (run
-  record top_region_4) gave -1.7 ps of setup and +4.2 ps of hold on the
+  record top_region_4, flow `4d9cf86`) gave -1.7 ps of setup and +4.2 ps of hold on the
   round's own estimate, but its detailed route stopped twice on a pin
   without access point (DRT-1231), a third attempt had not ended when this
   commit was made, and it has no sign-off run.
@@ -96,9 +96,9 @@ Later work, not signed off and not yet the kept top (flow `b4c2127`):
   66 slew pins, with hold buffers at 3.79% of the cell area. That database
   still has no `ring_clk` tree and has not been signed off.
 - Levelling the partition's tree on the global route cut its spread there
-  from 84.6 to 47.6 ps at SS (run record stream_tree_1), but a levelled
+  from 84.6 to 47.6 ps at SS (run record stream_tree_1, flow `b4c2127`), but a levelled
   partition routed and extracted spread 94.0 ps, no better than the kept
-  one (run record stream_tree_2, design review C9): the tree's nets beside
+  one (run record stream_tree_2, flow `b4c2127`, design review C9): the tree's nets beside
   the register files take another route on each global route. The levelling
   stays off.
 
