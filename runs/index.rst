@@ -378,3 +378,12 @@ the standard-cell area without macros.
      - 0
      - not run
      - not measured
+   * - top_region_5 (regions4)
+     - gso_top
+     - the regions4 ECO round of top_region_4 routed from the guides of every net, final report; its repeaters sat up to 54 um off their planned points, so the round was not kept; the round now judges itself on its global route
+     - -1205.8 (flow's final report); -1411.3 (the round on its global route)
+     - -149,239
+     - -25.3 (flow's final report, FF)
+     - not recorded
+     - 0 (router)
+     - not measured

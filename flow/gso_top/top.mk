@@ -27,7 +27,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-routed-clock top-eco top-eco-route top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-routed-clock top-eco top-eco-script top-eco-judge top-eco-route top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -140,7 +140,13 @@ TOP_ECO_4 = TOP_ECO_LEVEL=0 TOP_ECO_LONG_NET=60 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_
 # wire-load estimates. The regional round therefore takes out hold buffers
 # that leave 10 ps of hold slack, repairs slew with a 20% margin, repeats data
 # nets longer than 60 um and keeps a setup margin of 10 ps (TOP_ECO_REGIONS).
-TOP_ECO_REGIONS = TOP_ECO_HOLD_RECOVER=10 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_LONG_NET=60 TOP_ECO_SETUP_MARGIN=10
+# Its repeaters stand on clear sites along the path (run record top_region_5),
+# and the round stops ahead of the detailed route when its global route reads
+# setup below TOP_ECO_GRT_MIN_SETUP ps.
+TOP_ECO_REGIONS = TOP_ECO_HOLD_RECOVER=10 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_LONG_NET=60 TOP_ECO_SETUP_MARGIN=10 \
+	TOP_ECO_REPEATER_SITES=1 TOP_ECO_GRT_MIN_SETUP=-30
+TOP_ECO_REPEATER_SITES ?= 0
+TOP_ECO_GRT_MIN_SETUP ?=
 ifeq ($(TOP_CLOCK_TREE),regions)
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
@@ -151,19 +157,31 @@ top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_4)
 endif
 
-top-eco:
+top-eco: top-eco-script
+	$(MAKE) --no-print-directory top-eco-route
+
+# The round's edits and global route, saved for the detailed route
+top-eco-script:
 	rm -f $(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT)/6_eco_route_pins.txt
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= ECO_PORT_BUFFERS=1 \
+		ECO_REPEATER_SITES=$(TOP_ECO_REPEATER_SITES) ECO_GRT_MIN_SETUP=$(TOP_ECO_GRT_MIN_SETUP) \
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_LEVEL_TCL=$(if $(filter 1,$(TOP_ECO_LEVEL)),$(abspath $(TOP_FLOW_DIR))/eco_level.tcl) \
 		ECO_LONG_NET=$(TOP_ECO_LONG_NET) ECO_LONG_CLOCK_NET=$(TOP_ECO_LONG_CLOCK_NET) ECO_CHAIN_SLACK=$(TOP_ECO_CHAIN_SLACK) \
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_LEVEL_LEAVES=$(TOP_ECO_LEVEL_LEAVES) ECO_LONG_CLOCK_WINDOW=$(TOP_ECO_LONG_CLOCK_WINDOW) \
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) run
-	$(MAKE) --no-print-directory top-eco-route
 
-# Detailed route, report and GDS of the round that top-eco saved
+# A saved round's timing and slew on the parasitics of its global route
+top-eco-judge:
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=6_eco_judge run
+
+# Detailed route, report and GDS of the round that top-eco saved. With
+# TOP_ECO_ROUTE_FRESH=1 the round's route starts from the guides of every net
+# rather than from the routed wires (flow/scripts/eco_route.tcl); the kept
+# top of run record top_region_2 was routed with 0, keeping the wires.
+TOP_ECO_ROUTE_FRESH ?= 1
 top-eco-route:
-	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
+	$(call eco_route_attempts,$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) ECO_ROUTE_FRESH=$(TOP_ECO_ROUTE_FRESH),$(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT))
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
 
 # Clock arrivals of the routed top on its extraction, both corners; with

@@ -399,12 +399,75 @@ foreach line [split $slew_report "\n"] {
     dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] [get_property $driver lib_pin_name]
   }
 }
+# With ECO_REPEATER_SITES=1 a repeater goes on one of the two L-shaped paths
+# from the driver to its loads, as near halfway as it can stand clear of the
+# partitions and register files; otherwise at the plain midpoint. The round of
+# run record top_region_5 put its repeaters at the midpoint, most of them
+# inside a partition, from where legalization took them up to 54 um aside,
+# and their nets read -1411 ps on the global route against -1.7 ps on
+# wire-load models.
+set clear_sites [expr {[info exists ::env(ECO_REPEATER_SITES)] && $::env(ECO_REPEATER_SITES) == 1}]
+set keepout_margin [expr {round(2.0 * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $keepout_margin}] [expr {[$box yMin] - $keepout_margin}] \
+      [expr {[$box xMax] + $keepout_margin}] [expr {[$box yMax] + $keepout_margin}]]
+  }
+}
+proc repeater_site {from to keepouts} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {!$::clear_sites} {
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  set width [expr {abs($x1 - $x0)}]
+  set height [expr {abs($y1 - $y0)}]
+  set length [expr {$width + $height}]
+  set x_step [expr {$x1 >= $x0 ? 1 : -1}]
+  set y_step [expr {$y1 >= $y0 ? 1 : -1}]
+  foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+    set run [expr {$fraction * $length}]
+    foreach first {x y} {
+      if {$first eq "x"} {
+        set along [expr {min($run, $width)}]
+        set x [expr {$x0 + $x_step * $along}]
+        set y [expr {$y0 + $y_step * ($run - $along)}]
+      } else {
+        set along [expr {min($run, $height)}]
+        set x [expr {$x0 + $x_step * ($run - $along)}]
+        set y [expr {$y0 + $y_step * $along}]
+      }
+      set clear 1
+      foreach box $keepouts {
+        lassign $box kx0 ky0 kx1 ky1
+        if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y]
+      }
+    }
+  }
+  return ""
+}
+
 set repeaters 0
+set repeaters_skipped 0
 dict for {net_name plan} $long_nets {
   lassign $plan driver_xy far
   set x [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]]) / double([llength $far])}]
   set y [expr {([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]]) / double([llength $far])}]
-  set location [list [expr {([lindex $driver_xy 0] + $x) / 2.0 / $dbu}] [expr {([lindex $driver_xy 1] + $y) / 2.0 / $dbu}]]
+  set site [repeater_site $driver_xy [list $x $y] $keepouts]
+  if {$site eq ""} {
+    puts "eco: slew, net $net_name: no clear site for a repeater"
+    incr repeaters_skipped
+    continue
+  }
+  set location [list [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]]
   # Tree nets get the tree's buffer, data nets a strong repeater
   set clock_net [expr {[string match clknet* $net_name] || [[$block findNet $net_name] getSigType] eq "CLOCK"}]
   set cell [expr {$clock_net ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_R"}]
@@ -414,7 +477,7 @@ dict for {net_name plan} $long_nets {
     -buffer_name eco_repeater -net_name eco_repeater_net
   incr repeaters
 }
-puts "eco: $repeaters long nets given a repeater"
+puts "eco: $repeaters long nets given a repeater, $repeaters_skipped without a clear site"
 set sized 0
 set split 0
 dict for {driver_name driver_pin} $slow_drivers {
@@ -441,7 +504,12 @@ dict for {driver_name driver_pin} $slow_drivers {
   }
   lassign [$inst getLocation] driver_x driver_y
   set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {($driver_x + $x / [llength $loads]) / 2 / $dbu}] [expr {($driver_y + $y / [llength $loads]) / 2 / $dbu}]]
+  set site [repeater_site [list $driver_x $driver_y] [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] $keepouts]
+  if {$site eq ""} {
+    puts "eco: slew, $net_name from $driver_name: no clear site for a buffer"
+    continue
+  }
+  set location [list [expr {[lindex $site 0] / double($dbu)}] [expr {[lindex $site 1] / double($dbu)}]]
   puts "eco: slew, $net_name from $driver_name buffered at $location"
   insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_R -location $location \
     -buffer_name eco_slew -net_name eco_slew_net
@@ -781,6 +849,19 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
 global_route -end_incremental
 eco_report "after repair, extracted parasitics and wire-load models for the changed nets"
 
+# Judge the round on its global route
+estimate_parasitics -global_routing
+eco_report "on global-route parasitics"
+set grt_setup [worst_slack -max]
+
 # Save the round before detailed routing, which eco_route.tcl runs
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
+
+# Stop ahead of the detailed route when the global route reads far worse than
+# the wire-load models did
+if {[info exists ::env(ECO_GRT_MIN_SETUP)] && $::env(ECO_GRT_MIN_SETUP) ne ""} {
+  if {$grt_setup < $::env(ECO_GRT_MIN_SETUP)} {
+    utl::error FLW 34 [format "ECO round: setup %.1f ps on the global route, below %s ps" $grt_setup $::env(ECO_GRT_MIN_SETUP)]
+  }
+}

@@ -1,0 +1,120 @@
+Top region 5: the regions4 ECO round routed from its guides
+============================================================
+
+This record finishes the detailed route of the ECO round on the ``ring_clk``
+tree build (variant regions4, run record top_region_4), finds that the round
+itself was wrong by more than a nanosecond, and changes the round so that it
+is judged on its global route before any detailed route.
+
+The route from the guides
+-------------------------
+
+Three earlier attempts kept the wires of the nets that the round had not
+changed. Each re-routed nearly every worker anyway and stopped on DRT-1231 in
+its third iteration, at a pin of a cell that had neither moved nor changed
+(233 cells moved in the round, all with their nets' wires destroyed). With
+``ECO_ROUTE_FRESH=1`` (``flow/scripts/eco_route.tcl``, the default of
+``make top-eco-route``) the wires of every signal net are taken out and the
+whole top is routed from the round's guides, which the round keeps for every
+net (32,578 signal nets, none without guides).
+
+.. code-block:: text
+
+   eco_route: wires of 24464 nets taken out, every signal net routed from its guides
+   [INFO DRT-0199]   Number of violations = 17728.
+   [INFO DRT-0199]   Number of violations = 1980.
+   [INFO DRT-0199]   Number of violations = 1116.
+   [INFO DRT-0199]   Number of violations = 51.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 13:35:22, elapsed time = 01:17:50, memory = 17039.73 (MB), peak = 21367.20 (MB)
+
+.. list-table:: Detailed route of regions4, 12 threads
+   :header-rows: 1
+
+   * - Route
+     - Violations after iterations 0, 1, 2
+     - Result
+   * - first route of the build (run record top_region_3)
+     - 13,044, 1,955, 1,027
+     - 0 violations in 1 h 07 min
+   * - ECO round, unchanged nets' wires kept (three attempts)
+     - 34,096, 1,402, stopped
+     - DRT-1231 in the third iteration each time
+   * - ECO round, every net from its guides
+     - 17,728, 1,980, 1,116
+     - 0 violations in 1 h 18 min
+
+The round's result
+------------------
+
+The routed round is far worse than the round's own estimate. Its final
+report (``6_finish.rpt``, flow as of this record) reads:
+
+.. code-block:: text
+
+   tns max -149238.70
+   wns max -1205.80
+   eco_repeater19795/A                   320.00 2824.96 -2504.96 (VIOLATED)
+   u_broadcast.in_data[1131]$_DFF_P_/D   320.00 2711.13 -2391.13 (VIOLATED)
+
+with 574 slew pins, 44 capacitance pins and hold at -25.3 ps at FF. The worst
+path runs from ``u_broadcast.in_data[868]`` through ``eco_repeater19423`` to
+``u_stream1/in2_data[100]``. The round planned that repeater at (84.8, 278.9)
+um, halfway between driver and load and inside ``u_stream0``. Legalization
+put it at (87.2, 314.8) in the north margin, and the net to it carries
+106.4 fF and 682 ps of wire delay. 518 of the round's 527 long-net repeaters
+were planned inside a partition, and legalization moved them 33.6 um on
+average (up to 53.6 um, 362 of them by more than 30 um). The round estimates
+the nets it changes on wire-load models, which cannot see any of this, so it
+read -1.7 ps of setup.
+
+The same round read on its global route (``make top-eco-judge``,
+``flow/scripts/eco_judge.tcl``) shows the damage before any detailed route:
+
+.. list-table:: The regions4 round, SS setup and FF hold
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - extraction, wire-load models for changed nets (the round's estimate)
+     - -1.7
+     - -0.0045
+     - +4.2
+   * - global route of the round (``make top-eco-judge``)
+     - -1411.3
+     - -143.8
+     - -30.9
+   * - detailed route and extraction (final report)
+     - -1205.8
+     - -149.2
+     - -25.3
+
+The routed round was not kept. The sign-off run that started on a copy of
+it was stopped before its end and recorded nothing. The kept top stays that
+of run record top_region_2.
+
+Fix
+---
+
+- A repeater now goes on one of the two L-shaped paths from its driver to
+  its loads, as near halfway as it can stand 2 um clear of every partition
+  and register file (``ECO_REPEATER_SITES=1``, ``flow/scripts/eco.tcl``). The
+  slew buffers that the round puts ahead of far loads take the same rule.
+- The round estimates every net on its global route after the incremental
+  global route, reports the result, saves the round, and stops ahead of the
+  detailed route when setup reads below ``ECO_GRT_MIN_SETUP`` (-30 ps for
+  the regional round, ``TOP_ECO_REGIONS`` in ``flow/gso_top/top.mk``).
+- ``make top-eco-script`` runs the round's edits and global route alone, so
+  that the round is judged before the hour-long detailed route.
+
+Not checked
+-----------
+
+- The pins that stopped the kept-wire attempts were not traced inside the
+  router. The fresh route passed them, which is what the flow now relies on.
+- The repeater of each net was matched to its planned point by creation
+  order, which the round's log follows. The largest displacement found this
+  way equals the legalizer's own maximum (53.6 um).
