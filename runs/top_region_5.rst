@@ -110,8 +110,54 @@ Fix
 - ``make top-eco-script`` runs the round's edits and global route alone, so
   that the round is judged before the hour-long detailed route.
 
+The round again, with clear sites
+---------------------------------
+
+The pre-ECO database of regions4 was written again from its routed
+``5_route.odb`` (``do-6_1_fill do-6_report``, setup -103.5 ps in the final
+report, as before), and ``make top-eco-rounds TOP_VARIANT=regions4`` ran the
+round with the fix. Its edits and global route took 6 minutes, against 76
+for the first round.
+
+.. code-block:: text
+
+   eco: 797 hold buffers taken out
+   eco: 34 long nets given a repeater, 493 without a clear site
+   eco: wires of 7377 nets on 1467 new or resized cells and their neighbours destroyed
+   eco: after repair, extracted parasitics and wire-load models for the changed nets
+   worst slack max -1.7
+   worst slack min 4.2
+   eco: on global-route parasitics
+   worst slack max -19.1
+   worst slack min -29.1
+   tns max -52.8
+
+Most long nets run from the west strip over a whole partition to a pin of
+the east column, so the only clear sites on their path are in the strip
+itself or in the 12 um channel, well away from halfway, and the rule leaves
+them without a repeater. On its global route the round reads 265 slew pins,
+most behind the tree step's ``wire`` buffers and the round's hold buffers, up
+to 1030 ps (``wire18563/A``). The routed pre-ECO database had 609 slew pins,
+up to 480 ps.
+
+A second repair on the global route's parasitics (``ECO_GRT_REPAIR=1``)
+stopped at once:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_16720_/Y' and net '_08417_' at grid (13395, 159315): found route to 1 pins, expected 2
+   eco: repair on the global route stopped: RSZ-0074
+
+The round keeps what it had and went on to its detailed route from the
+guides, since its setup on the global route (-19.1 ps) is above the -30 ps
+floor.
+
 Not checked
 -----------
+
+- Why the incremental global route left ``_08417_`` with a route to one of
+  its two pins. A full global route ahead of the second repair (about 17
+  minutes on this top) was not tried.
 
 - The pins that stopped the kept-wire attempts were not traced inside the
   router. The fresh route passed them, which is what the flow now relies on.

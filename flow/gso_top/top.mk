@@ -140,12 +140,13 @@ TOP_ECO_4 = TOP_ECO_LEVEL=0 TOP_ECO_LONG_NET=60 TOP_ECO_CHAIN_SLACK=-10 TOP_ECO_
 # wire-load estimates. The regional round therefore takes out hold buffers
 # that leave 10 ps of hold slack, repairs slew with a 20% margin, repeats data
 # nets longer than 60 um and keeps a setup margin of 10 ps (TOP_ECO_REGIONS).
-# Its repeaters stand on clear sites along the path (run record top_region_5),
-# and the round stops ahead of the detailed route when its global route reads
-# setup below TOP_ECO_GRT_MIN_SETUP ps.
+# Its repeaters stand on clear sites along the path, it repairs once more on
+# its global route (run record top_region_5), and it stops ahead of the
+# detailed route when its global route reads setup below TOP_ECO_GRT_MIN_SETUP ps.
 TOP_ECO_REGIONS = TOP_ECO_HOLD_RECOVER=10 TOP_ECO_SLEW_MARGIN=20 TOP_ECO_LONG_NET=60 TOP_ECO_SETUP_MARGIN=10 \
-	TOP_ECO_REPEATER_SITES=1 TOP_ECO_GRT_MIN_SETUP=-30
+	TOP_ECO_REPEATER_SITES=1 TOP_ECO_GRT_REPAIR=1 TOP_ECO_GRT_MIN_SETUP=-30
 TOP_ECO_REPEATER_SITES ?= 0
+TOP_ECO_GRT_REPAIR ?= 0
 TOP_ECO_GRT_MIN_SETUP ?=
 ifeq ($(TOP_CLOCK_TREE),regions)
 top-eco-rounds:
@@ -164,7 +165,7 @@ top-eco: top-eco-script
 top-eco-script:
 	rm -f $(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT)/6_eco_route_pins.txt
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= ECO_PORT_BUFFERS=1 \
-		ECO_REPEATER_SITES=$(TOP_ECO_REPEATER_SITES) ECO_GRT_MIN_SETUP=$(TOP_ECO_GRT_MIN_SETUP) \
+		ECO_REPEATER_SITES=$(TOP_ECO_REPEATER_SITES) ECO_GRT_REPAIR=$(TOP_ECO_GRT_REPAIR) ECO_GRT_MIN_SETUP=$(TOP_ECO_GRT_MIN_SETUP) \
 		ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(TOP_ECO_CLOCK_SPAN) ECO_LEVEL_TCL=$(if $(filter 1,$(TOP_ECO_LEVEL)),$(abspath $(TOP_FLOW_DIR))/eco_level.tcl) \
 		ECO_LONG_NET=$(TOP_ECO_LONG_NET) ECO_LONG_CLOCK_NET=$(TOP_ECO_LONG_CLOCK_NET) ECO_CHAIN_SLACK=$(TOP_ECO_CHAIN_SLACK) \
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \

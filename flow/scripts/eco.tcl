@@ -228,6 +228,13 @@ set net_pins [snapshot_net_pins]
 # The kit's delay cells for hold, as in the tree's repair
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# With ECO_GRT_REPAIR=1 the round routes with the level's own layers and
+# adjustments, as its global route had them (on the regions4 round of run
+# record top_region_5 this changed none of the round's figures)
+if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR) == 1} {
+  source $::env(FASTROUTE_TCL)
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -852,6 +859,31 @@ eco_report "after repair, extracted parasitics and wire-load models for the chan
 # Judge the round on its global route
 estimate_parasitics -global_routing
 eco_report "on global-route parasitics"
+
+# With ECO_GRT_REPAIR=1, repair slew, setup and hold once more on the global
+# route's parasitics and route the nets that this changes. The regions4 round
+# with repeaters on clear sites read -1.7 ps of setup on wire-load models but
+# -19.1 ps, -29.1 ps of hold and 265 slew pins up to 1030 ps on its global
+# route (run record top_region_5).
+if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR) == 1} {
+  global_route -start_incremental
+  # A net whose global route misses a pin stops the repair (RSZ-0074); what
+  # was repaired up to there is kept
+  if {[catch {
+    repair_design -slew_margin $slew_margin -verbose
+    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_skips -verbose} message]} {
+      puts "eco: setup repair on the global route stopped: $message"
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_design -slew_margin $slew_margin -verbose
+  } message]} {
+    puts "eco: repair on the global route stopped: $message"
+  }
+  legalize_and_release $masters $net_pins
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  eco_report "after repair on global-route parasitics"
+}
 set grt_setup [worst_slack -max]
 
 # Save the round before detailed routing, which eco_route.tcl runs
