@@ -10,13 +10,15 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # which has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Partition build folder: base is the kept partition, other names hold trial builds
+STREAM_VARIANT ?= base
 STREAM_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/gso_stream/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	DESIGN_CONFIG=$(CURDIR)/flow/gso_stream/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(STREAM_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(if $(STREAM_RTL),VERILOG_FILES="$(STREAM_RTL)")
-STREAM_RESULTS = $(BUILD)/results/asap7/gso_stream/base
+STREAM_RESULTS = $(BUILD)/results/asap7/gso_stream/$(STREAM_VARIANT)
 # Placed database that the floorplan check reads; CI gives the globally placed one
 FLOORPLAN_PLACED ?= $(STREAM_RESULTS)/3_place.odb
-STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/base
+STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/$(STREAM_VARIANT)
 
 include flow/gso_top/top.mk
 
@@ -108,11 +110,13 @@ stream-eco-route:
 # partition routes.
 STREAM_CLOCK_STAGE ?= 6_final
 STREAM_CLOCK_SPEF ?= $(CURDIR)/$(STREAM_RESULTS)/6_final.spef
+# A trial build's report carries its variant's name, so that the kept partition's hand-off is left alone
+STREAM_CLOCK_NAME = gso_stream$(if $(filter-out base,$(STREAM_VARIANT)),_$(STREAM_VARIANT))_clock
 stream-clock:
 	for corner in slow fast; do \
 		$(STREAM_FLOW) run RUN_SCRIPT=flow/gso_stream/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(STREAM_CLOCK_STAGE)_$$corner CORNERS=$$corner \
 			CLOCK_DB=$(CURDIR)/$(STREAM_RESULTS)/$(STREAM_CLOCK_STAGE).odb CLOCK_SPEF=$(STREAM_CLOCK_SPEF) \
-			CLOCK_REPORT=$(CURDIR)/$(BUILD)/reports/gso_stream_clock_$(STREAM_CLOCK_STAGE)_$$corner.txt TIMING_VIEW=1 || exit 1; \
+			CLOCK_REPORT=$(CURDIR)/$(BUILD)/reports/$(STREAM_CLOCK_NAME)_$(STREAM_CLOCK_STAGE)_$$corner.txt TIMING_VIEW=1 || exit 1; \
 	done
 
 # Static drop estimate of a partition stage at TT, activity 0.2, register files at 2.5 mW

@@ -387,3 +387,12 @@ the standard-cell area without macros.
      - not recorded
      - 0 (router)
      - not measured
+   * - stream_tree_3 (lvl1)
+     - gso_stream
+     - the kept partition's tree levelled on its extraction inside an ECO round (flow/gso_stream/eco_level.tcl), detailed route, clock report; flop spread at SS 99.1 ps against 91.6, hold failed at FF; not kept
+     - +32.3 (flow's constraints, extraction, SS)
+     - not recorded
+     - -22.1 (flow's constraints, extraction, FF)
+     - not recorded
+     - 0 (router)
+     - not measured
