@@ -99,8 +99,10 @@ changed nets the round found 191 hold misses and put in 192 hold buffers,
 and destroyed the wires of 1,195 nets on 240 new or resized cells and their
 neighbours. Its detailed route left 3,289 violations after the first
 iteration (lvl1: 784), then 582, 434 and 311 after the next three. The
-route was still running when this record was written, so lvl2 has no
-extracted figures yet.
+route was stopped there, in its fourth iteration, so lvl2 has no extracted
+figures. Its later mean alone rules it out: the partitions' flops already
+reach 564.4 ps in the flat clock report, and 53 ps more would pass the
+595 ps insertion limit unless the top's trunk gave the same back.
 
 .. list-table:: Kept partition and the two rounds; latency behind the clock pin from ``make stream-clock`` (ps); timing with the flow's constraints, both corners, on the extraction
    :header-rows: 1
@@ -153,7 +155,7 @@ files' from 75.9 to 30.2 ps at SS, but the flops' spread at SS rose from
 Not run
 -------
 
-- lvl2's detailed route had not ended, so its extraction, clock report,
+- lvl2's detailed route was stopped, so its extraction, clock report,
   timing and cell mix are not measured. Its plan raises the mean by about
   53 ps at SS, which the top would have to take up.
 - No sign-off run of either variant, and no flat clock report or flat timing
