@@ -7,7 +7,7 @@ recomputed, and only faults that a failing case could show were reported
 (R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Findings of the closure runs (C1 to C10; C1 to C5 changed the plan, C6 to C10
+right after it. Findings of the closure runs (C1 to C12; C1 to C5 changed the plan, C6 to C12
 record where the flow or a project check fell short of it) were not given a separate review:
 each row's failing case is the figure of the run that found it, and its fix is judged by the run named under Covered by.
 The regional clock tree of the closure plan changed the architecture, so its
@@ -365,6 +365,33 @@ named by its plusargs, and a sign-off check by its group.
        net, after the top's own. This also moves every joined boundary net
        in flat timing.
      - the flat clock report and flat timing (run record top_region_4)
+   * - C11
+     - The ECO round placed each long-net repeater halfway between driver
+       and loads and timed the changed nets on wire-load models. On regions4,
+       518 of its 527 repeaters fell inside a partition and legalization moved
+       them 33.6 um on average. The round read -1.7 ps of setup, its global
+       route -1411.3 ps and the routed result -1205.8 ps, with slews to
+       2.8 ns (run record top_region_5).
+     - serious
+     - Repeaters go on a clear site along the path or not at all, and the
+       round is judged on its global route and stops ahead of the detailed
+       route below -30 ps (``flow/scripts/eco.tcl``, ``TOP_ECO_REGIONS``).
+       The repair on the global route that should follow stopped on
+       RSZ-0074 and is open.
+     - the regions4 round on its global route (run record top_region_5)
+   * - C12
+     - Levelling the routed partition's tree by moving slot buffers up one
+       level hung each moved BUFx8 on its slot gate's short output net, so
+       slot 3's leaves came 57 to 67 ps later where the plan had them 30 ps
+       earlier. The flops spread 99.1 ps at SS against 91.6 ps, and hold at
+       FF failed at -22.1 ps (run record stream_tree_3). With delay buffers
+       alone the late branches set the top of the window and the mean rises
+       53 ps, past what the 595 ps insertion limit leaves.
+     - serious
+     - Moves are off (``ECO_LEVEL_MOVE_SPAN``). The late branches (lane 0's
+       slot trees, ``u_queue[3]/u_lo``) must come earlier at their cause
+       before any levelling can hold the mean. Open.
+     - the partition's clock report (run record stream_tree_3)
    * - G1
      - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
        With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin
