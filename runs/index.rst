@@ -317,7 +317,7 @@ the standard-cell area without macros.
      - 5,510
    * - top_region_2
      - gso_top
-     - regional tree aimed at the middle of the partition's range, from the placement of top_region_1's regions2: tree step, global route, levelling and repair, detailed route, final report, one ECO round, GDS, full sign-off run with --record (SIGNOFF OPEN: slack, clocks, electrical); kept
+     - regional tree aimed at the middle of the partition's range, from the placement of top_region_1's regions2: tree step, global route, levelling and repair, detailed route, final report, one ECO round, GDS, full sign-off run with --record (SIGNOFF OPEN: slack, clocks, electrical); kept until top_region_5, whose ring_clk tree replaced it
      - -42.9 (sign-off, SS)
      - -604
      - -12.5 (sign-off, FF, ring_clk)
@@ -396,3 +396,12 @@ the standard-cell area without macros.
      - not recorded
      - 0 (router)
      - not measured
+   * - top_region_5 (regions4, repeaters on clear sites)
+     - gso_top
+     - the regions4 round again with repeaters on clear sites (34 of 527), judged on its global route (-19.1), second repair stopped on RSZ-0074, routed from the guides, final report, GDS, full sign-off run with --record (SIGNOFF OPEN after the clocks row went: slack, electrical); kept
+     - -50.3 (sign-off, SS)
+     - -469
+     - -6.5 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5,178

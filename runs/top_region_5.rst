@@ -93,8 +93,7 @@ The same round read on its global route (``make top-eco-judge``,
      - -25.3
 
 The routed round was not kept. The sign-off run that started on a copy of
-it was stopped before its end and recorded nothing. The kept top stays that
-of run record top_region_2.
+it was stopped before its end and recorded nothing.
 
 Fix
 ---
@@ -152,12 +151,87 @@ The round keeps what it had and went on to its detailed route from the
 guides, since its setup on the global route (-19.1 ps) is above the -30 ps
 floor.
 
+The routed round and its sign-off
+---------------------------------
+
+The detailed route from the guides ended with 0 violations in 1 h 05 min
+(12,134, 1,723 and 997 violations after the first three iterations, no
+DRT-1231), and the final report read -50.3 ps of setup, +0.9 ps of hold at FF
+and 294 slew pins. The result replaced top_region_2's database in ``base``
+(which stays in the build folder as ``region2_kept``) and was signed off with
+``signoff run signoff/gso_top.toml --record`` (27 min 51 s):
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 126 s
+           fail slew/func/SS: 294 pins over; worst _16182_/B 1.039 ns (at most 0.32), wire19450/A 0.9845 ns (at most 0.32)
+           fail capacitance/func/SS: 15 pins over; worst wire19414/Y 47.87 fF (at most 23.04), hold19847/Y 41.34 fF (at most 23.04)
+   OPEN  slack        31 of 36 items passed, 134 s
+           fail setup/func/SS: -0.050257 ns (at least 0), u_order.reserve_valid$_SDFF_PP0_/QN to u_order.slot_lane[2]$_DFFE_PP_/D; 22 of 16532 endpoints miss, by 0.4691 ns in all
+           fail hold/func/FF: -0.006514 ns (at least 0), stream1_ready to u_out1/stream_data[125]$_DFFE_PP_/D; 36 of 16527 endpoints miss, by 0.08586 ns in all
+   FAIL  clocks       16 of 17 items passed, 512 s
+           fail pending/*: nothing fails under the pending row gso_top:clocks: remove the row
+   SIGNOFF FAIL gso_top (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every clock check passes with the ``ring_clk`` tree, so the pending row for
+the clocks group was taken out, and the three groups were run again with
+``--only`` on the same database.
+
+.. list-table:: Kept top before and after, sign-off and the project's own checks
+   :header-rows: 1
+
+   * - Figure
+     - top_region_2 (no ``ring_clk`` tree)
+     - top_region_5 (regions4 after its round)
+   * - setup at SS (sign-off)
+     - -42.9 ps, 54 endpoints, TNS -0.60 ns
+     - -50.3 ps, 22 endpoints, TNS -0.47 ns
+   * - hold at FF (sign-off)
+     - -12.5 ps on ``ring_clk``
+     - -6.5 ps, 36 endpoints (-0.2 ps at TT on one)
+   * - clocks group
+     - open (``ring_clk`` without a tree)
+     - passes
+   * - slew pins at SS, capacitance pins
+     - 41, 0
+     - 294, 15
+   * - static drop, VDD and VSS
+     - 1.25%, 1.04%
+     - 1.29%, 1.04%
+   * - hold buffers (``cell-mix``)
+     - 6.13%
+     - 5.92%
+   * - flat clock skew at SS and FF (``clock-report``)
+     - 110.2 ps, 83.3 ps
+     - 101.8 ps, 90.9 ps
+   * - latest sink, flat, SS
+     - 568.1 ps
+     - 569.0 ps
+   * - flat setup at SS, func (``flat-timing``)
+     - -27.1 ps
+     - -50.3 ps (inside the top); -32.6 ps across a boundary
+   * - flat hold, func, SS and FF
+     - -247.4 ps, -198.4 ps (ring output ports)
+     - -8.7 ps, -9.4 ps
+
+The setup misses are inside the top, led by ``u_order.reserve_valid``, and
+the slew pins sit behind the tree step's ``wire`` buffers, the round's hold
+buffers and the long nets from the west strip to the east column that the
+round left without a repeater. Both need the repair on global-route
+parasitics that stopped on RSZ-0074. The flat clock skew misses by 1.8 ps,
+nearly all of it the partitions' own 97.6 ps span.
+
 Not checked
 -----------
 
-- Why the incremental global route left ``_08417_`` with a route to one of
-  its two pins. A full global route ahead of the second repair (about 17
-  minutes on this top) was not tried.
+- The scan shift simulation through the top's 10 chains and flat LVS of the
+  merged GDS were not run on this database (both passed on top_region_2's).
+
+- Why the repair found a route to only one pin of ``_08417_``. That net
+  joins three cells in two neighbouring rows (``_16720_/Y``, ``_16722_/A2``,
+  ``_16723_/B``, all within 0.6 um), and its saved guides are three boxes on
+  M1 and M2 in two adjacent routing cells. A full global route ahead of the
+  second repair (about 17 minutes on this top) was not tried.
 
 - The pins that stopped the kept-wire attempts were not traced inside the
   router. The fresh route passed them, which is what the flow now relies on.

@@ -11,8 +11,8 @@ declared components into 128-bit beats. The target is ASAP7 at 943 ps
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top with the regional clock tree after its ECO round (run record
-top_region_2, flow commit `ad57fcb`): four partitions (abstracts, R0 in the
+The routed top with the regional clock tree and its `ring_clk` tree after its
+ECO round (run record top_region_5, flow commit `7730ce5`): four partitions (abstracts, R0 in the
 north row, MX in the south row), the order register files in the west strip's
 corners, the lanes' logic in the west strip and the output stages in the east
 strip. The partition's own picture is in the specification.
@@ -24,8 +24,9 @@ the last two columns with the commit of the RTL and flow that they ran on. The
 RTL is the same in all of them (last changed in `59f7ce0`). The partition's
 figures come from its rebuild by `make signoff` (run record make_signoff_1,
 commit `5bc19bb`) and its release run on `ad57fcb`; the top's from the
-regional-tree build of run record top_region_2, on the flow of `ad57fcb`, and
-its sign-off run with `--record`.
+`ring_clk` tree build (variant regions4, run records top_region_3 to
+top_region_5) after its ECO round, on the flow of `7730ce5`, and its sign-off
+run with `--record`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -34,19 +35,19 @@ its sign-off run with `--record`.
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +55.9 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
 | Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | `core_clk` passes; `ring_clk` 139.9 ps at TT on one gate's 18 registers, which have no tree; data: 41 pins over at SS (worst 452.0 ps), 3 at TT and FF (sign-off; the stock tree's top_eco_4 read 10 pins) | top_region_2 | `ad57fcb` |
-| Top setup at SS | WNS at least 0 | -42.9 ps (sign-off, 54 endpoints, TNS -0.60 ns); the stock tree's top_eco_4 read -102.8 ps | top_region_2 | `ad57fcb` |
-| Top hold at FF | WNS at least 0 | -12.5 ps on four `ring_clk` endpoints, -6.4 ps at TT; `core_clk` passes (sign-off) | top_region_2 | `ad57fcb` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 554.0 ps at the top's flops, 505.2 ps at its register files, 564.4 ps at the partitions' flops and 568.1 ps at their register files (flat clock report with the corrected flat SPEF, design review C10) | top_region_2, top_region_4 | `ad57fcb`, `b26bd8a` |
-| Clock skew across the core domain, flat | at most 100 ps | 110.2 ps at SS, 83.3 ps at FF (flat clock report with the corrected flat SPEF; 128.3 and 84.2 ps before it, design review C10) | top_region_2, top_region_4 | `ad57fcb`, `b26bd8a` |
-| Port registers about the mean | within 47 ps | pass at SS, TT and FF (sign-off); the flow's own measure reads -11.7 to +18.6 ps at SS and -14.8 to +14.8 ps at FF (the stock tree's top_eco_4 read 65.8 ps) | top_region_2 | `ad57fcb` |
-| Hold buffers | under 10% of standard-cell area | partition 2.43%, top 6.13%, delay cells counted (project script; the stock tree's top read 9.63%) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
-| SLVT share | at most 35% of cells | partition 14.5%, top 11.2% (routed) | make_signoff_1, top_region_2 | `5bc19bb`, `ad57fcb` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes for `core_clk` and `ring_clk` (sign-off); data: 294 pins over at SS (worst 1039 ps), 79 at TT, 23 at FF, and 15 pins over the capacitance limit (sign-off; top_region_2 read 41 pins at SS) | top_region_5 | `7730ce5` |
+| Top setup at SS | WNS at least 0 | -50.3 ps (sign-off, 22 endpoints, TNS -0.47 ns); top_region_2 read -42.9 ps on 54 endpoints | top_region_5 | `7730ce5` |
+| Top hold at FF | WNS at least 0 | -6.5 ps on 36 endpoints, -0.2 ps at TT on one (sign-off); top_region_2 read -12.5 ps on `ring_clk` | top_region_5 | `7730ce5` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 548.4 ps at the top's flops, 492.1 ps at its register files, 565.3 ps at the partitions' flops and 569.0 ps at their register files (flat clock report) | top_region_5 | `7730ce5` |
+| Clock skew across the core domain, flat | at most 100 ps | 101.8 ps at SS, 90.9 ps at FF (flat clock report; top_region_2 read 110.2 and 83.3 ps) | top_region_5 | `7730ce5` |
+| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 21.1 ps (sign-off) | top_region_5 | `7730ce5` |
+| Hold buffers | under 10% of standard-cell area | partition 2.43%, top 5.92%, delay cells counted (project script) | make_signoff_1, top_region_5 | `5bc19bb`, `7730ce5` |
+| SLVT share | at most 35% of cells | partition 14.5%, top 11.5% (routed) | make_signoff_1, top_region_5 | `5bc19bb`, `7730ce5` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.0% routed without fill | make_signoff_1 | `5bc19bb` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38% on VDD and 0.33% on VSS (sign-off over its M6 pins); top 1.25% on VDD and 1.04% on VSS from the declared bumps (sign-off) | release run, top_region_2 | `ad57fcb` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 178,654 nets and 629,163 pins (connectivity with cells as black boxes, project script) | release run, top_region_2 | `ad57fcb` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38% on VDD and 0.33% on VSS (sign-off over its M6 pins); top 1.29% on VDD and 1.04% on VSS from the declared bumps (sign-off) | release run, top_region_5 | `ad57fcb`, `7730ce5` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS (connectivity with cells as black boxes, project script) passed on top_region_2's GDS, 178,654 nets and 629,163 pins, and was not run on top_region_5's | release run, top_region_5, top_region_2 | `ad57fcb`, `7730ce5` |
 | Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | make_signoff_1, top_place_2 | `5bc19bb`, `2117b5d` |
-| Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_region_2 | `ad57fcb` |
+| Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_region_5 | `7730ce5` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
 | Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `8898f4a` |
 
@@ -60,47 +61,50 @@ best routed databases and says what is open.
   PASS with setup +55.9 ps and hold +5.1 ps, and its release run
   (`signoff run signoff/gso_stream.toml --release`, commit `ad57fcb`, 21 min
   48 s) gave SIGNOFF PASS.
-- The top does not. Its database is the regional-tree build of run record
-  top_region_2 after one ECO round. Its sign-off run (`--record`, the top's rows
-  in `runs/signoff.csv`, 38 min 44 s) passes LVS, DRC, drop (1.25% on VDD,
+- The top does not. Its database is the `ring_clk` tree build (variant
+  regions4, run records top_region_3 and top_region_4) after its ECO round,
+  routed from the guides of every net (run record top_region_5, flow
+  `7730ce5`). Its sign-off run (`--record`, the top's rows in
+  `runs/signoff.csv`, 27 min 51 s) passes LVS, DRC, drop (1.29% on VDD,
   1.04% on VSS), routing, the RTL comparison, equivalence, power, gate-level
-  simulation, mutants and the port registers' skew at every corner. It leaves
-  the slack, clocks and electrical groups open:
-  - setup: -42.9 ps at SS on 54 endpoints (TNS -0.60 ns);
-  - hold: -12.5 ps at FF on four `ring_clk` endpoints;
-  - `ring_clk` has no clock tree, with 139.9 ps of clock slew at TT on one
-    gate's 18 registers (design review C6);
-  - electrical: 41 data pins over the slew limit at SS, and one port without
-    a buffer.
-  The top's release run (`signoff run signoff/gso_top.toml --release`, same
-  database, 36 min 1 s) gave SIGNOFF FAIL on the same three groups.
-- The flat clock report fails at SS: 110.2 ps of skew against 100 ps on the
-  same database (run record top_region_4, commit `b26bd8a`). The 128.3 ps
-  that it read before came from the flat SPEF, which lost the coupling caps
-  of the partitions' clock root nets (design review C10).
-- The stock tree's kept top (run record top_eco_4, SIGNOFF OPEN at -102.8 ps
-  of setup) no longer exists as a database. Its figures remain in the run
-  records.
+  simulation, mutants and every clock check, `ring_clk` included, with the
+  port registers within 21.1 ps of the mean. It leaves two groups open:
+  - slack: setup -50.3 ps at SS on 22 endpoints (TNS -0.47 ns), inside the
+    top; hold -6.5 ps at FF on 36 endpoints;
+  - electrical: 294 data pins over the slew limit at SS and 15 over the
+    capacitance limit, behind buffers on long nets that the ECO round could
+    not repair on its global route (design review C11).
+  That run also failed the clocks group, only because `signoff/pending`
+  still listed it; the row is gone.
+- The kept top before it (run record top_region_2, no `ring_clk` tree) read
+  -42.9 ps of setup, -12.5 ps of hold on `ring_clk` and 41 slew pins, with
+  the clocks group open. Its database is kept beside the new one in the
+  build folder; its release run (`--release`, flow `ad57fcb`) gave SIGNOFF
+  FAIL on slack, clocks and electrical.
+- The flat clock report fails at SS by 1.8 ps: 101.8 ps of skew against
+  100 ps (90.9 ps at FF passes), on the final data of both levels (run
+  record top_region_5). The top's flops span 511.0 to 548.4 ps, but the
+  partitions' own span (467.2 to 565.3 ps, 97.6 ps) takes nearly the whole
+  limit.
+- Flat timing fails (run record top_region_5): func setup -50.3 ps at SS
+  inside the top and -32.6 ps on the ring scan input into `u_stream1`
+  (`scan_in[4]`); hold -8.7 ps at SS and -9.4 ps at FF; crossing hold
+  -0.4 ps. The ring output ports, at -247.4 ps of hold on the top without a
+  `ring_clk` tree, now pass.
 
-Later work, not signed off and not yet the kept top (flow `b4c2127`):
+Later work, not signed off:
 
-- The flow now builds the `ring_clk` tree (design review C6). A build with it
-  (run record top_region_3, variant regions4) was routed with 0 violations,
-  its ring sinks spanning 24 ps at SS on the tree step. Its ECO round (run
-  record top_region_4, flow `4d9cf86`) gave -1.7 ps of setup and +4.2 ps of hold on the
-  round's own estimate, but its detailed route stopped twice on a pin
-  without access point (DRT-1231), a third attempt had not ended when this
-  commit was made, and it has no sign-off run.
-- Two further ECO rounds on the kept database (top_region_3, eco2 and eco3)
-  brought the flow's final report to +0.8 ps of setup, no hold misses and
-  66 slew pins, with hold buffers at 3.79% of the cell area. That database
-  still has no `ring_clk` tree and has not been signed off.
-- Levelling the partition's tree on the global route cut its spread there
-  from 84.6 to 47.6 ps at SS (run record stream_tree_1, flow `b4c2127`), but a levelled
-  partition routed and extracted spread 94.0 ps, no better than the kept
-  one (run record stream_tree_2, flow `b4c2127`, design review C9): the tree's nets beside
-  the register files take another route on each global route. The levelling
-  stays off.
+- Levelling the partition's tree did not hold. Levelled on the global route
+  (run record stream_tree_1, flow `b4c2127`) it spread 94.0 ps once routed
+  (run record stream_tree_2, design review C9), and levelled on its own
+  extraction in an ECO round it spread 99.1 ps and failed hold at FF
+  (run record stream_tree_3, design review C12). With delay buffers alone
+  the late branches raise the mean by 53 ps. The late branches (lane 0's
+  slot trees, `u_queue[3]/u_lo`) must come earlier at their cause first.
+- Two further ECO rounds on top_region_2's database (top_region_3, eco2 and
+  eco3) brought the flow's final report to +0.8 ps of setup, no hold misses
+  and 66 slew pins. That database has no `ring_clk` tree and has not been
+  signed off.
 
 `signoff/pending` lists every open item with its figure.
 
@@ -113,43 +117,25 @@ failing test. CI judges coverage from the freeze on.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top setup, -42.9 ps at SS (run record top_region_2, flow `ad57fcb`). The worst paths run
-  from the stream ready inputs into the output stages. On each, a hold buffer
-  (HB4xp67, 124.5 ps) sits on the shared input net ahead of a 25-load clone,
-  so every load pays the hold delay that one of them needed.
-- The kept top's `ring_clk` has no tree (design review C6). This causes the
-  clock-tree and clock-slew items and the top's four hold misses (-12.5 ps at
-  FF). The flow builds the tree since `b4c2127`, but no top built with it has
-  been signed off (run record top_region_3).
-- 41 data pins are over the slew limit at SS after the ECO round, and the
-  input `scan_in[1]` meets logic without a port buffer.
-- The flat clock report gives 110.2 ps of skew at SS (83.3 ps at FF passes;
-  run record top_region_4, commit `b26bd8a`). It reads late arrivals: the
-  top's flops at 519.2 to 554.0 ps, the partitions' flops at 457.9 to
-  564.4 ps and their register files up to 568.1 ps. The partitions' own
-  span (about 97.6 ps flat) takes nearly the whole limit, so the top's tree
-  cannot meet it alone. The gap against the flow's own measure is traced:
-  the flat SPEF lost coupling caps on the clock root nets (33.8 ps, now
-  fixed), the report takes late arrivals where the flow takes midway ones
-  (9.4 ps), and the flow's partition latency is 3.0 ps short.
-- Flat timing on both levels' final data fails (run record top_region_4,
-  commit `b26bd8a`, on top_region_2's database). Func setup reads -27.1 ps at
-  SS on the ring scan input into `u_stream1` (`scan_in[4]`), and -17.3 ps on
-  a lane crossing (`u_broadcast.in_marker[4]` into `u_stream1`'s lane queue).
-  Hold reads -247.4 ps at SS and -198.4 ps at FF on the ring output ports:
-  their budget counts from the mean `ring_clk` arrival, which in flat timing
-  takes in the partitions' ring flops at about 500 ps, far after the top's
-  own ring registers (design review C6). The shift mode fails alike. The
-  crossings' hold passes, worst +20.7 ps at FF.
+- Top setup, -50.3 ps at SS, and hold, -6.5 ps at FF (run record
+  top_region_5). The ECO round's second repair on global-route parasitics
+  stopped on RSZ-0074 at its first net, so the round's figures on wire-load
+  models (-1.7 ps, +4.2 ps) were never corrected on real routes.
+- 294 data pins over the slew limit and 15 over the capacitance limit at SS.
+- The flat clock report's skew, 101.8 ps at SS. The partitions' own span
+  must come down; the top's tree cannot meet the limit alone.
+- Flat timing on both levels' final data.
 - Not run: `make signoff` from a clean checkout to its end (run record
   make_signoff_1 stopped after the partition). It takes about 11 hours, more
   than one session.
-- Passing own checks: hold-buffer area, SLVT share and utilization
-  (`cell-mix`), the scan shift simulation through both chains of the
-  partition's final netlist (7,556 flops), the four-state reset simulation,
-  and flat LVS of the merged GDS. The scan shift simulation
-  through all 10 chains of the top's final netlist (37,141 flops, 1 h 30 min
-  in Icarus) passes too.
+- Not run on top_region_5's database: the scan shift simulation through the
+  top's 10 chains (1 h 30 min in Icarus) and flat LVS of its merged GDS.
+  Both passed on top_region_2's. The top's netlist changed only by the ECO
+  round's buffers and sizing.
+- Passing own checks on the final data: hold-buffer area, SLVT share and
+  utilization (`cell-mix`), the scan shift simulation through both chains of
+  the partition's final netlist (7,556 flops) and the four-state reset
+  simulation.
 
 ## Using the repository
 
@@ -167,7 +153,7 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database (`make stream-eco-round` for one more round), and its hand-off views (`make stream-handoff-views` without a new ECO round) |
 | `make handoff` | the hand-off views of both levels, then sign-off's macros and levels checks on them |
-| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the kept round (run record top_region_2), or with `TOP_CLOCK_TREE=stock` the stock tree's rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4) |
+| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the kept round (run record top_region_5), or with `TOP_CLOCK_TREE=stock` the stock tree's rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4). `make top-eco-script` runs the round's edits and global route alone and stops when setup on its global route reads below the floor; `make top-eco-judge` reads a saved round on its global route; `make top-eco-route` routes it from the guides of every net |
 | `make top-budgets` | the partition's port budgets measured on the routed top, one corner a session; `scripts/budget_table.py` makes the integration notes' tables from them |
 | `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
 | `TOP_CLOCK_TREE=stock` | the top's stock tree (the builder's tree over all top sinks, levelled by delay chains) in place of the regional tree of the specification's clock plan, the default since run record top_region_2; `make top-routed-clock` reports a routed top's clock arrivals by root on its extraction |
