@@ -175,7 +175,13 @@ and 294 slew pins. The result replaced top_region_2's database in ``base``
 
 Every clock check passes with the ``ring_clk`` tree, so the pending row for
 the clocks group was taken out, and the three groups were run again with
-``--only`` on the same database.
+``--only`` on the same database:
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 119 s
+   OPEN  slack        31 of 36 items passed, 120 s
+   PASS  clocks       16 of 16 items passed, 519 s
 
 .. list-table:: Kept top before and after, sign-off and the project's own checks
    :header-rows: 1

@@ -75,7 +75,9 @@ best routed databases and says what is open.
     capacitance limit, behind buffers on long nets that the ECO round could
     not repair on its global route (design review C11).
   That run also failed the clocks group, only because `signoff/pending`
-  still listed it; the row is gone.
+  still listed it. With the row gone, `signoff run signoff/gso_top.toml
+  --only slack,clocks,electrical` on the same database passes clocks (16 of
+  16 items) and leaves slack and electrical open.
 - The kept top before it (run record top_region_2, no `ring_clk` tree) read
   -42.9 ps of setup, -12.5 ps of hold on `ring_clk` and 41 slew pins, with
   the clocks group open. Its database is kept beside the new one in the
