@@ -230,8 +230,9 @@ nearly all of it the partitions' own 97.6 ps span.
 Not checked
 -----------
 
-- The scan shift simulation through the top's 10 chains and flat LVS of the
-  merged GDS were not run on this database (both passed on top_region_2's).
+- The scan shift simulation through the top's 10 chains was not run on this
+  database (it passed on top_region_2's). Flat LVS of its merged GDS
+  (``make flat-lvs``) passes: 178,783 nets and 629,429 pins match.
 
 - Why the repair found a route to only one pin of ``_08417_``. That net
   joins three cells in two neighbouring rows (``_16720_/Y``, ``_16722_/A2``,

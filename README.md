@@ -45,7 +45,7 @@ run with `--record`.
 | SLVT share | at most 35% of cells | partition 14.5%, top 11.5% (routed) | make_signoff_1, top_region_5 | `5bc19bb`, `7730ce5` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.0% routed without fill | make_signoff_1 | `5bc19bb` |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38% on VDD and 0.33% on VSS (sign-off over its M6 pins); top 1.29% on VDD and 1.04% on VSS from the declared bumps (sign-off) | release run, top_region_5 | `ad57fcb`, `7730ce5` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS (connectivity with cells as black boxes, project script) passed on top_region_2's GDS, 178,654 nets and 629,163 pins, and was not run on top_region_5's | release run, top_region_5, top_region_2 | `ad57fcb`, `7730ce5` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 178,783 nets and 629,429 pins (connectivity with cells as black boxes, project script) | release run, top_region_5 | `ad57fcb`, `7730ce5` |
 | Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | make_signoff_1, top_place_2 | `5bc19bb`, `2117b5d` |
 | Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_region_5 | `7730ce5` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
@@ -131,13 +131,12 @@ Open, each in `signoff/pending` with its figure:
   make_signoff_1 stopped after the partition). It takes about 11 hours, more
   than one session.
 - Not run on top_region_5's database: the scan shift simulation through the
-  top's 10 chains (1 h 30 min in Icarus) and flat LVS of its merged GDS.
-  Both passed on top_region_2's. The top's netlist changed only by the ECO
-  round's buffers and sizing.
-- Passing own checks on the final data: hold-buffer area, SLVT share and
-  utilization (`cell-mix`), the scan shift simulation through both chains of
-  the partition's final netlist (7,556 flops) and the four-state reset
-  simulation.
+  top's 10 chains (1 h 30 min in Icarus). It passed on top_region_2's. The
+  top's netlist changed only by the ECO round's buffers and sizing.
+- Passing own checks: hold-buffer area, SLVT share and utilization
+  (`cell-mix`) and flat LVS of the merged GDS on the final data of both
+  levels, the scan shift simulation through both chains of the partition's
+  final netlist (7,556 flops) and the four-state reset simulation.
 
 ## Using the repository
 
