@@ -30,8 +30,8 @@ run with `--record`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench (partition release run, top sign-off run) | `ad57fcb` |
-| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench | `ad57fcb` |
+| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench (partition release run; top sign-off run of top_region_5) | `ad57fcb`, `7730ce5` |
+| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench (partition release run; top sign-off run of top_region_5) | `ad57fcb`, `7730ce5` |
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +55.9 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
 | Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
