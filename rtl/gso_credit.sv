@@ -14,7 +14,7 @@ module gso_credit (
   import gso_pkg::*;
 
   localparam logic [7:0] BEAT_START = 8'(QUEUE_BEATS);
-  localparam logic [4:0] BOUNDARY_START = 5'(BOUNDARY_DEPTH);
+  localparam logic [6:0] BOUNDARY_START = 7'(BOUNDARY_DEPTH);
   localparam logic [7:0] RESERVE_BEATS = 8'(MAX_PRIMITIVE_BEATS);
 
   logic [STREAMS-1:0][LANES-1:0] beat_return_held;
@@ -42,7 +42,7 @@ module gso_credit (
     for (genvar p = 0; p < STREAMS; p++) begin : g_stream
 
       logic [7:0] beats;
-      logic [4:0] boundaries;
+      logic [6:0] boundaries;
       logic [7:0] returned;
       logic [7:0] reserved;
 
@@ -56,12 +56,12 @@ module gso_credit (
           boundaries <= BOUNDARY_START;
         end else begin
           beats <= beats + returned - reserved + {7'b0, beat_return_held[p][l]};
-          boundaries <= boundaries - {4'b0, pending} + {4'b0, boundary_return_held[p][l]};
+          boundaries <= boundaries - {6'b0, pending} + {6'b0, boundary_return_held[p][l]};
         end
       end
 
-      assign room[p] = pending ? (beats >= 2 * RESERVE_BEATS && boundaries >= 5'd2)
-                               : (beats >= RESERVE_BEATS && boundaries >= 5'd1);
+      assign room[p] = pending ? (beats >= 2 * RESERVE_BEATS && boundaries >= 7'd2)
+                               : (beats >= RESERVE_BEATS && boundaries >= 7'd1);
 
     end
 

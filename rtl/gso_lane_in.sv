@@ -81,9 +81,11 @@ module gso_lane_in (
     end
   end
 
-  // Drive the ready from the early reset, so that it is low in every cycle of reset
+  // Hold the ready low through both reset stages. A reset of one cycle leaves the
+  // early stage before the state is cleared, and the state before the reset must
+  // not decide the first ready after it.
   always_ff @(posedge core_clk) begin
-    if (core_reset_early) begin
+    if (core_reset_early || core_reset) begin
       lane_ready <= 1'b0;
     end else if (take) begin
       lane_ready <= ~end_pin | start_after_end;

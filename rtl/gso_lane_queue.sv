@@ -24,6 +24,8 @@ module gso_lane_queue (
   localparam int SLOTS = 4;
   localparam int BOUNDARY_DEPTH = gso_pkg::BOUNDARY_DEPTH;
 
+  logic         reset_held;
+  logic         capture_blocked;
   logic         in_valid_q;
   logic         in_marker_q;
   logic         in_cut_q;
@@ -87,8 +89,14 @@ module gso_lane_queue (
     in_data_q <= in_data;
   end
 
-  assign beat = in_valid_q & ~reset;
-  assign marker = in_marker_q & ~reset;
+  // Ignore the capture of the reset's last edge too, since the top's credits no longer count it
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+  end
+
+  assign capture_blocked = reset | reset_held;
+  assign beat = in_valid_q & ~capture_blocked;
+  assign marker = in_marker_q & ~capture_blocked;
   assign primitive_end = marker | (beat & in_eop_q);
 
   // Track the beat within the vertex

@@ -29,6 +29,7 @@ module gso_merge (
 
   localparam int ORDER_BUFFER_DEPTH = gso_pkg::ORDER_BUFFER_DEPTH;
 
+  logic                          reset_held;
   logic                          order_valid_q;
   logic [1:0]                    order_lane_q;
   logic                          order_push;
@@ -76,7 +77,12 @@ module gso_merge (
     order_lane_q <= order_lane;
   end
 
-  assign order_push = order_valid_q & ~reset;
+  // Ignore the capture of the reset's last edge too, since the top's order credits no longer count it
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+  end
+
+  assign order_push = order_valid_q & ~reset & ~reset_held;
 
   // Order buffer, head in entry 0
   assign order_shifted = order_pop ? (order_used >> 1) : order_used;

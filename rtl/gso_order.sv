@@ -56,11 +56,14 @@ module gso_order (
     end
   end
 
-  // Lower the ready while both entries are held. It leaves reset one cycle ahead
-  // of the buffer, because its first possible transfer comes a cycle later.
+  // Lower the ready while both entries are held. It rises on the edge that clears
+  // the buffer, because its first possible transfer comes a cycle later, and a
+  // reset of one cycle must not leave it computed from the held entries.
   always_ff @(posedge core_clk) begin
     if (core_reset_early) begin
       order_ready <= 1'b0;
+    end else if (core_reset) begin
+      order_ready <= 1'b1;
     end else begin
       case (held)
         2'd0: order_ready <= 1'b1;

@@ -17,6 +17,7 @@ module gso_out (
 
   localparam logic [2:0] CREDITS = 3'(gso_pkg::OUTPUT_STAGE_DEPTH);
 
+  logic       reset_held;
   logic       out_ready_q;
   logic       credit_return;
   logic [2:0] credit;
@@ -28,7 +29,12 @@ module gso_out (
     out_ready_q <= out_ready;
   end
 
-  assign credit_return = out_ready_q & ~reset;
+  // Ignore the capture of the reset's last edge too, since its credit was returned by the reset
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+  end
+
+  assign credit_return = out_ready_q & ~reset & ~reset_held;
 
   // Send while the top's output stage has room
   assign out_take = gather_valid & credit_available;

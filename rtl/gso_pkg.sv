@@ -8,7 +8,7 @@ package gso_pkg;
   localparam int MAX_PRIMITIVE_BEATS = 36;
   localparam int ORDER_DEPTH = 256;
   localparam int QUEUE_BEATS = 128;
-  localparam int BOUNDARY_DEPTH = 16;
+  localparam int BOUNDARY_DEPTH = 64;
   localparam int ORDER_BUFFER_DEPTH = 8;
   localparam int OUTPUT_STAGE_DEPTH = 6;
 

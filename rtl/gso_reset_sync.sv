@@ -50,9 +50,10 @@ module gso_reset_sync (
 
   end
 
-  // Delay the ring reset to the partitions' own
+  // Delay the ring reset to the partitions' own, and keep it high from the first
+  // cycle of reset, so that a reset of one cycle leaves no gap between the two
   always_ff @(posedge ring_clk) begin
-    ring_reset_late <= ~stream_ring_copy[0];
+    ring_reset_late <= ~stream_ring_copy[0] | ~ring_released;
   end
 
   assign ring_reset = ~ring_released;

@@ -132,9 +132,13 @@ module gso_stream #(
   assign core_reset = ~core_rst_n_q;
   assign ring_reset = ~ring_rst_n_q;
 
-  // Register the ring input
+  // Register the ring input, and drop a word that arrives in reset
   always_ff @(posedge ring_clk) begin
-    ring_in_valid_q <= ring_in_valid;
+    if (ring_reset) begin
+      ring_in_valid_q <= 1'b0;
+    end else begin
+      ring_in_valid_q <= ring_in_valid;
+    end
     ring_in_data_q <= ring_in_data;
   end
 
@@ -173,7 +177,9 @@ module gso_stream #(
     end
   end
 
-  assign apply = config_pending & (idle_cycles == APPLY_IDLE_CYCLES);
+  // Apply only while the partition is idle in this cycle too, because a beat in a lane's
+  // input register is already tracked with the value that it finds there
+  assign apply = config_pending & (idle_cycles == APPLY_IDLE_CYCLES) & partition_idle;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -88,9 +88,10 @@ module gso_stream_out (
     end
   end
 
-  // Drive the valid from the early reset, so that it is low in every cycle of reset
+  // Hold the valid low through both reset stages, so that a reset of one cycle
+  // cannot send a beat from before it
   always_ff @(posedge core_clk) begin
-    if (core_reset_early) begin
+    if (core_reset_early || core_reset) begin
       stream_valid <= 1'b0;
     end else begin
       stream_valid <= (stream_valid & ~pop) | ~fill_empty | in_valid;
