@@ -15,21 +15,65 @@ synth = "build/flow/results/asap7/gso_stream/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/gso_stream/base/$layout.odb"
 gds = "build/flow/results/asap7/gso_stream/base/6_final.gds"
 
-# Port budget of the partition, one for all four placements (estimates until the
-# top is placed; the SDC gives the derivation). Scan ports also carry the top's
-# scan budget of the mode.
+# Port budget of the partition, one for all four placements and one for each
+# interface group, as the partition's constraints derive it (routed top's worst
+# instance, 10 ps of margin). Scan ports carry the top's scan budget of the mode.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["in*_valid", "in*_marker", "in*_cut", "in*_eop", "in*_data*"]
+input_ns = [0.010, 0.676]
+
+[[timing.port]]
+name = ["credit*", "boundary_credit*"]
+output_ns = [0.005, 0.745]
+
+[[timing.port]]
+name = ["order_valid", "order_lane*", "order_ready"]
+input_ns = [0.025, 0.390]
+output_ns = [-0.003, 0.329]
+
+[[timing.port]]
+name = ["config_ready"]
+output_ns = [0.044, 0.308]
+
+[[timing.port]]
+name = ["out_ready", "out_valid", "out_data*", "out_keep*", "out_eop"]
+input_ns = [0.051, 0.289]
+output_ns = [-0.010, 0.811]
+
+[[timing.port]]
+name = ["core_rst_n"]
+input_ns = [0.041, 0.275]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data*", "ring_rst_n", "ring_out_valid", "ring_out_data*"]
+input_ns = [0.178, 0.665]
+output_ns = [-0.162, 0.208]
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
 modes = ["func"]
-input_ns = [0.005, 0.640]
-output_ns = [-0.030, 0.600]
+input_ns = [0.024, 0.735]
+output_ns = [0.048, 0.655]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in[0]", "scan_out[0]"]
 modes = ["shift"]
-input_ns = [0.005, 4.170]
-output_ns = [-0.030, 4.130]
+input_ns = [0.024, 4.265]
+output_ns = [0.048, 4.185]
 
+[[timing.port]]
+name = ["scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.180, 0.909]
+output_ns = [-0.094, 0.412]
+
+[[timing.port]]
+name = ["scan_in[1]", "scan_out[1]"]
+modes = ["shift"]
+input_ns = [0.180, 4.439]
+output_ns = [-0.094, 3.942]
+
+# Test controls, held by case analysis in both modes, at the floorplan's estimate
 [[timing.port]]
 name = ["*"]
 input_ns = [0.005, 0.170]

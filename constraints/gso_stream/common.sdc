@@ -29,49 +29,49 @@ if {!$timing_view} {
 set_load 5 [all_outputs]
 
 # Port budget
-# These are estimates from the floorplan until the top is placed. Maximum input:
-# a top flop's clock-to-output at SS (50) and buffered wire across a west
-# partition to the east column (120). Maximum output: the same wire (100) and
-# the top flop's setup (30). Minimum input: clock-to-output at FF (25) less 20
-# of hold margin. Minimum output: the top flop's hold (10) and 20 of margin.
-set input_max 170
-set input_min 5
-set output_max 130
-set output_min -30
-
-# Scan ports pass through the top to its own pins, so they also carry the top's
-# scan budget of the mode.
-set scan_outside [dict get {func 470 shift 4000} $mode]
-
+# One budget for all four placements, per interface group: the worst of the four
+# instances on the routed top (Integration notes, Port budgets), with 10 ps of
+# margin, maxima at SS and minima at FF, in ps after the mean clock arrival at
+# the partition's registers. Inputs give the data's arrival at the pins, outputs
+# the time that the top needs after them.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set ring_reference [at_mean_arrival ring_clk]
 
-# Lanes, order, output stage and core reset
-set core_inputs [get_ports {in*_valid in*_marker in*_cut in*_eop in*_data[*] order_valid order_lane[*] out_ready core_rst_n scan_en test_mode}]
-set core_outputs [get_ports {credit[*] boundary_credit[*] order_ready out_valid out_data[*] out_keep[*] out_eop config_ready}]
-set_input_delay {*}$core_reference -max $input_max $core_inputs
-set_input_delay {*}$core_reference -min $input_min $core_inputs
-set_output_delay {*}$core_reference -max $output_max $core_outputs
-set_output_delay {*}$core_reference -min $output_min $core_outputs
+proc set_port_budget {reference ports input_min input_max output_min output_max} {
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  if {$input_max ne ""} {
+    set_input_delay {*}$reference -max $input_max $inputs
+    set_input_delay {*}$reference -min $input_min $inputs
+  }
+  if {$output_max ne ""} {
+    set_output_delay {*}$reference -max $output_max $outputs
+    set_output_delay {*}$reference -min $output_min $outputs
+  }
+}
+
+# Lanes, credits, order, configuration ready, output stage and core reset
+set_port_budget $core_reference {in*_valid in*_marker in*_cut in*_eop in*_data[*]} 10 676 "" ""
+set_port_budget $core_reference {credit[*] boundary_credit[*]} "" "" 5 745
+set_port_budget $core_reference {order_valid order_lane[*] order_ready} 25 390 -3 329
+set_port_budget $core_reference {config_ready} "" "" 44 308
+set_port_budget $core_reference {out_ready out_valid out_data[*] out_keep[*] out_eop} 51 289 -10 811
+set_port_budget $core_reference {core_rst_n} 41 275 "" ""
+
+# Test controls, which sign-off's modes hold by case analysis; the flow leaves
+# them free, at the floorplan's estimate
+set_port_budget $core_reference {scan_en test_mode} 5 170 "" ""
 
 # Register ring and ring reset
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring_reference -max $input_max $ring_inputs
-set_input_delay {*}$ring_reference -min $input_min $ring_inputs
-set_output_delay {*}$ring_reference -max $output_max $ring_outputs
-set_output_delay {*}$ring_reference -min $output_min $ring_outputs
+set_port_budget $ring_reference {ring_in_valid ring_in_data[*] ring_rst_n ring_out_valid ring_out_data[*]} 178 665 -162 208
 
 # Scan chains
-set_input_delay {*}$core_reference -max [expr {$scan_outside + $input_max}] [get_ports {scan_in[0]}]
-set_input_delay {*}$core_reference -min $input_min [get_ports {scan_in[0]}]
-set_output_delay {*}$core_reference -max [expr {$scan_outside + $output_max}] [get_ports {scan_out[0]}]
-set_output_delay {*}$core_reference -min $output_min [get_ports {scan_out[0]}]
-set_input_delay {*}$ring_reference -max [expr {$scan_outside + $input_max}] [get_ports {scan_in[1]}]
-set_input_delay {*}$ring_reference -min $input_min [get_ports {scan_in[1]}]
-set_output_delay {*}$ring_reference -max [expr {$scan_outside + $output_max}] [get_ports {scan_out[1]}]
-set_output_delay {*}$ring_reference -min $output_min [get_ports {scan_out[1]}]
+# The budgets hold the top's scan budget of 470 ps at its pins in functional
+# mode. Scan shift moves that to 4000 ps and keeps the rest.
+set scan_shift [dict get {func 0 shift 3530} $mode]
+set_port_budget $core_reference {scan_in[0] scan_out[0]} 24 [expr {735 + $scan_shift}] 48 [expr {655 + $scan_shift}]
+set_port_budget $ring_reference {scan_in[1] scan_out[1]} 180 [expr {909 + $scan_shift}] -94 [expr {412 + $scan_shift}]
 
 # Crossings between core_clk and ring_clk
 # Bound every path between the two domains by one core period and drop its hold
