@@ -36,6 +36,7 @@ set ::partition_latency $::env(PARTITION_CLOCK_LATENCY)
 set ::partition_latency_fast $::env(PARTITION_CLOCK_LATENCY_FAST)
 set ::delay_buffer BUFx2_ASAP7_75t_L
 set repairs [expr {[info exists ::env(TOP_GRT_REPAIR)] ? $::env(TOP_GRT_REPAIR) : "design setup hold"}]
+set level_tree [expr {![info exists ::env(TOP_GRT_LEVEL)] || $::env(TOP_GRT_LEVEL)}]
 
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(TOP_SDC_FILE)]
@@ -107,118 +108,122 @@ proc remove_chain_buffer {inst} {
   odb::dbNet_destroy $out_net
 }
 
-set values [lsort -real [dict values $means]]
-set target [lindex $values [expr {[llength $values] / 2}]]
-puts [format "grt_level: leaves' means %.1f to %.1f ps at SS, median %.1f ps is the target" \
-  [lindex $values 0] [lindex $values end] $target]
+# Level in the first session only. The repair session reads the levelled tree,
+# since an edit by odb there leaves repair_design on EST-0104.
+if {$level_tree} {
+  set values [lsort -real [dict values $means]]
+  set target [lindex $values [expr {[llength $values] / 2}]]
+  puts [format "grt_level: leaves' means %.1f to %.1f ps at SS, median %.1f ps is the target" \
+    [lindex $values 0] [lindex $values end] $target]
 
-# A BUFx2 in front of a leaf adds about 23 ps at SS, each further one about 17.5
-# The detailed placer's grid must be up before insert_buffer legalizes a new
-# buffer: in a fresh session it stopped on a division by zero (SIGFPE in
-# Opendp::pointOffMacro). The placement is legal, so nothing moves here, but
-# the estimate is made again after it, because insert_buffer stops on any
-# parasitics that an edit left stale (EST-0104).
-detailed_placement
-estimate_parasitics -global_routing
-global_route -start_incremental
-set raised 0
-set added 0
-dict for {leaf mean} $means {
-  if {[leaf_input $leaf] != "" && $mean < $target - 8.0} {
-    set count [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
-    chain_delay_buffers $leaf $count
-    incr raised
-    incr added $count
-  }
-}
-
-# Take delay buffers out of late leaves after every insertion, since the
-# removal edits the database behind the estimator's back
-set lowered 0
-set removed 0
-dict for {leaf mean} $means {
-  if {[leaf_input $leaf] != "" && $mean > $target + 12.0} {
-    set count [expr {int(floor(($mean - $target - 3.0) / 17.5))}]
-    set taken 0
-    while {$taken < $count} {
-      set buffer [chain_buffer_of $leaf]
-      if {$buffer == ""} {
-        break
-      }
-      remove_chain_buffer $buffer
-      incr taken
-    }
-    if {$taken} {
-      incr lowered
-      incr removed $taken
-    }
-  }
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_level.rpt
-estimate_parasitics -global_routing
-collect_leaves
-set means [leaf_means]
-set values [lsort -real [dict values $means]]
-puts [format "grt_level: %d leaves raised with %d delay buffers, %d lowered by %d; leaves' means now %.1f to %.1f ps at SS" \
-  $raised $added $lowered $removed [lindex $values 0] [lindex $values end]]
-
-# Top up the leaves still early by more than 9 ps
-global_route -start_incremental
-set topped 0
-dict for {leaf mean} $means {
-  if {$mean < $target - 9.0 && [leaf_input $leaf] != ""} {
-    chain_delay_buffers $leaf [expr {max(1, int(round(($target - $mean) / 17.5)))}]
-    incr topped
-  }
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_level.rpt
-estimate_parasitics -global_routing
-collect_leaves
-set means [leaf_means]
-set values [lsort -real [dict values $means]]
-puts [format "grt_level: %d leaves topped up; leaves' means now %.1f to %.1f ps at SS" $topped [lindex $values 0] [lindex $values end]]
-report_clock levelled
-if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
-  report_regions levelled
-}
-
-# Land the top sinks' mean on the partition sinks' mean, or on the target that
-# balance_target gives (clock_arrivals.tcl), as the tree step does:
-# the delay that leaves equal and opposite offsets at SS and FF, counting a
-# delay buffer at FF as 0.55 of its delay at SS
-lassign [arrival_figures $::top_sinks slow] top_slow
-lassign [arrival_figures $::partition_pins slow] pin_slow
-lassign [arrival_figures $::top_sinks fast] top_fast
-lassign [arrival_figures $::partition_pins fast] pin_fast
-set offset_slow [expr {$top_slow - $pin_slow - [balance_target slow grt]}]
-set offset_fast [expr {$top_fast - $pin_fast - [balance_target fast grt]}]
-puts [format "grt_level: top sinks aimed %.1f ps at SS and %.1f ps at FF behind the partition pins" [balance_target slow grt] [balance_target fast grt]]
-set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
-set driver [expr {$delay > 0 ? "clk_top_root" : "clk_partition_split"}]
-# A BUFx2 before the trunk's split adds about 19 ps at SS here; round down, so
-# that the partitions' flops never end up later than the top's at SS, where
-# the partitions' outputs and scan outputs have the least room
-set count [expr {int(floor(abs($delay) / 19.0))}]
-puts [format "grt_level: top sinks against partition sinks %+.1f ps at SS, %+.1f ps at FF: %d delay buffers before %s" \
-  $offset_slow $offset_fast $count $driver]
-if {$count > 0} {
+  # A BUFx2 in front of a leaf adds about 23 ps at SS, each further one about 17.5
+  # The detailed placer's grid must be up before insert_buffer legalizes a new
+  # buffer: in a fresh session it stopped on a division by zero (SIGFPE in
+  # Opendp::pointOffMacro). The placement is legal, so nothing moves here, but
+  # the estimate is made again after it, because insert_buffer stops on any
+  # parasitics that an edit left stale (EST-0104).
+  detailed_placement
+  estimate_parasitics -global_routing
   global_route -start_incremental
-  set location [lmap c [[$block findInst $driver] getLocation] {expr {double($c) / $dbu}}]
-  for {set i 0} {$i < $count} {incr i} {
-    if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
-      # Insert by odb, since the regions' edits leave insert_buffer on EST-0104
-      feed_buffer [[$block findInst $driver] findITerm A] {*}$location clk_trunk_delay_$i clk_trunk_delay_${i}_net $::delay_buffer
-      continue
+  set raised 0
+  set added 0
+  dict for {leaf mean} $means {
+    if {[leaf_input $leaf] != "" && $mean < $target - 8.0} {
+      set count [expr {max(1, int(ceil(($target - $mean - 11.5) / 17.5)))}]
+      chain_delay_buffers $leaf $count
+      incr raised
+      incr added $count
     }
-    set net [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
-    insert_buffer -net $net -load_pins [list $driver/A] -buffer_cell $::delay_buffer -location $location \
-      -buffer_name clk_trunk_delay -net_name clk_trunk_delay_net
+  }
+
+  # Take delay buffers out of late leaves after every insertion, since the
+  # removal edits the database behind the estimator's back
+  set lowered 0
+  set removed 0
+  dict for {leaf mean} $means {
+    if {[leaf_input $leaf] != "" && $mean > $target + 12.0} {
+      set count [expr {int(floor(($mean - $target - 3.0) / 17.5))}]
+      set taken 0
+      while {$taken < $count} {
+        set buffer [chain_buffer_of $leaf]
+        if {$buffer == ""} {
+          break
+        }
+        remove_chain_buffer $buffer
+        incr taken
+      }
+      if {$taken} {
+        incr lowered
+        incr removed $taken
+      }
+    }
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_level.rpt
   estimate_parasitics -global_routing
+  collect_leaves
+  set means [leaf_means]
+  set values [lsort -real [dict values $means]]
+  puts [format "grt_level: %d leaves raised with %d delay buffers, %d lowered by %d; leaves' means now %.1f to %.1f ps at SS" \
+    $raised $added $lowered $removed [lindex $values 0] [lindex $values end]]
+
+  # Top up the leaves still early by more than 9 ps
+  global_route -start_incremental
+  set topped 0
+  dict for {leaf mean} $means {
+    if {$mean < $target - 9.0 && [leaf_input $leaf] != ""} {
+      chain_delay_buffers $leaf [expr {max(1, int(round(($target - $mean) / 17.5)))}]
+      incr topped
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_level.rpt
+  estimate_parasitics -global_routing
+  collect_leaves
+  set means [leaf_means]
+  set values [lsort -real [dict values $means]]
+  puts [format "grt_level: %d leaves topped up; leaves' means now %.1f to %.1f ps at SS" $topped [lindex $values 0] [lindex $values end]]
+  report_clock levelled
+  if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+    report_regions levelled
+  }
+
+  # Land the top sinks' mean on the partition sinks' mean, or on the target that
+  # balance_target gives (clock_arrivals.tcl), as the tree step does:
+  # the delay that leaves equal and opposite offsets at SS and FF, counting a
+  # delay buffer at FF as 0.55 of its delay at SS
+  lassign [arrival_figures $::top_sinks slow] top_slow
+  lassign [arrival_figures $::partition_pins slow] pin_slow
+  lassign [arrival_figures $::top_sinks fast] top_fast
+  lassign [arrival_figures $::partition_pins fast] pin_fast
+  set offset_slow [expr {$top_slow - $pin_slow - [balance_target slow grt]}]
+  set offset_fast [expr {$top_fast - $pin_fast - [balance_target fast grt]}]
+  puts [format "grt_level: top sinks aimed %.1f ps at SS and %.1f ps at FF behind the partition pins" [balance_target slow grt] [balance_target fast grt]]
+  set delay [expr {-($offset_slow + $offset_fast) / 1.55}]
+  set driver [expr {$delay > 0 ? "clk_top_root" : "clk_partition_split"}]
+  # A BUFx2 before the trunk's split adds about 19 ps at SS here; round down, so
+  # that the partitions' flops never end up later than the top's at SS, where
+  # the partitions' outputs and scan outputs have the least room
+  set count [expr {int(floor(abs($delay) / 19.0))}]
+  puts [format "grt_level: top sinks against partition sinks %+.1f ps at SS, %+.1f ps at FF: %d delay buffers before %s" \
+    $offset_slow $offset_fast $count $driver]
+  if {$count > 0} {
+    global_route -start_incremental
+    set location [lmap c [[$block findInst $driver] getLocation] {expr {double($c) / $dbu}}]
+    for {set i 0} {$i < $count} {incr i} {
+      if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {
+        # Insert by odb, since the regions' edits leave insert_buffer on EST-0104
+        feed_buffer [[$block findInst $driver] findITerm A] {*}$location clk_trunk_delay_$i clk_trunk_delay_${i}_net $::delay_buffer
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects [get_pins $driver/A]]]
+      insert_buffer -net $net -load_pins [list $driver/A] -buffer_cell $::delay_buffer -location $location \
+        -buffer_name clk_trunk_delay -net_name clk_trunk_delay_net
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_level.rpt
+    estimate_parasitics -global_routing
+  }
 }
 report_clock balanced
 if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} {

@@ -67,7 +67,7 @@ ifeq ($(TOP_CLOCK_TREE),regions)
 	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_level TOP_GRT_REPAIR=none run
 	cp $(TOP_RESULTS)/5_1_grt_tree.odb $(TOP_RESULTS)/5_1_grt_flow.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_tree.odb
-	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_repair TOP_GRT_REPAIR="design hold" run
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_repair TOP_GRT_REPAIR="design hold" TOP_GRT_LEVEL=0 run
 else
 	$(TOP_ORFS) RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR))/grt_level.tcl RUN_LOG_NAME_STEM=5_1_grt_level run
 endif
