@@ -72,179 +72,202 @@ reason = "held from request to acknowledge, captured only after the synchronized
 [power]
 # Bump feed points on the M9 straps, written by flow/gso_top/signoff_power.py from the placed grid
 sources.VDD = [
-  ["M9", 36.080, 23.080],
-  ["M9", 30.080, 23.080],
-  ["M9", 24.080, 23.080],
-  ["M9", 36.080, 93.080],
-  ["M9", 30.080, 93.080],
-  ["M9", 24.080, 93.080],
-  ["M9", 36.080, 163.080],
-  ["M9", 30.080, 163.080],
-  ["M9", 24.080, 163.080],
-  ["M9", 36.080, 233.080],
-  ["M9", 30.080, 233.080],
-  ["M9", 24.080, 233.080],
-  ["M9", 36.080, 303.080],
-  ["M9", 30.080, 303.080],
-  ["M9", 24.080, 303.080],
-  ["M9", 66.080, 58.080],
-  ["M9", 60.080, 58.080],
-  ["M9", 66.080, 128.080],
-  ["M9", 60.080, 128.080],
-  ["M9", 66.080, 198.080],
-  ["M9", 60.080, 198.080],
-  ["M9", 66.080, 268.080],
-  ["M9", 60.080, 268.080],
-  ["M9", 102.080, 23.080],
-  ["M9", 96.080, 23.080],
-  ["M9", 102.080, 93.080],
-  ["M9", 96.080, 93.080],
-  ["M9", 102.080, 163.080],
-  ["M9", 96.080, 163.080],
-  ["M9", 102.080, 233.080],
-  ["M9", 96.080, 233.080],
-  ["M9", 102.080, 303.080],
-  ["M9", 96.080, 303.080],
-  ["M9", 138.080, 58.080],
-  ["M9", 132.080, 58.080],
-  ["M9", 126.080, 58.080],
-  ["M9", 138.080, 128.080],
-  ["M9", 132.080, 128.080],
-  ["M9", 126.080, 128.080],
-  ["M9", 138.080, 198.080],
-  ["M9", 132.080, 198.080],
-  ["M9", 126.080, 198.080],
-  ["M9", 138.080, 268.080],
-  ["M9", 132.080, 268.080],
-  ["M9", 126.080, 268.080],
-  ["M9", 174.080, 23.080],
-  ["M9", 168.080, 23.080],
-  ["M9", 162.080, 23.080],
-  ["M9", 174.080, 93.080],
-  ["M9", 168.080, 93.080],
-  ["M9", 162.080, 93.080],
-  ["M9", 174.080, 163.080],
-  ["M9", 168.080, 163.080],
-  ["M9", 162.080, 163.080],
-  ["M9", 174.080, 233.080],
-  ["M9", 168.080, 233.080],
-  ["M9", 162.080, 233.080],
-  ["M9", 174.080, 303.080],
-  ["M9", 168.080, 303.080],
-  ["M9", 162.080, 303.080],
-  ["M9", 210.080, 58.080],
-  ["M9", 204.080, 58.080],
-  ["M9", 198.080, 58.080],
-  ["M9", 210.080, 128.080],
-  ["M9", 204.080, 128.080],
-  ["M9", 198.080, 128.080],
-  ["M9", 210.080, 198.080],
-  ["M9", 204.080, 198.080],
-  ["M9", 198.080, 198.080],
-  ["M9", 210.080, 268.080],
-  ["M9", 204.080, 268.080],
-  ["M9", 198.080, 268.080],
-  ["M9", 246.080, 23.080],
-  ["M9", 240.080, 23.080],
-  ["M9", 234.080, 23.080],
-  ["M9", 246.080, 93.080],
-  ["M9", 240.080, 93.080],
-  ["M9", 234.080, 93.080],
-  ["M9", 246.080, 163.080],
-  ["M9", 240.080, 163.080],
-  ["M9", 234.080, 163.080],
-  ["M9", 246.080, 233.080],
-  ["M9", 240.080, 233.080],
-  ["M9", 234.080, 233.080],
-  ["M9", 246.080, 303.080],
-  ["M9", 240.080, 303.080],
-  ["M9", 234.080, 303.080],
+  ["M9", 24.080, 32.800],
+  ["M9", 18.080, 32.800],
+  ["M9", 12.080, 32.800],
+  ["M9", 24.080, 102.800],
+  ["M9", 18.080, 102.800],
+  ["M9", 12.080, 102.800],
+  ["M9", 24.080, 172.800],
+  ["M9", 18.080, 172.800],
+  ["M9", 12.080, 172.800],
+  ["M9", 24.080, 242.800],
+  ["M9", 18.080, 242.800],
+  ["M9", 12.080, 242.800],
+  ["M9", 24.080, 312.800],
+  ["M9", 18.080, 312.800],
+  ["M9", 12.080, 312.800],
+  ["M9", 60.080, 67.800],
+  ["M9", 54.080, 67.800],
+  ["M9", 48.080, 67.800],
+  ["M9", 60.080, 137.800],
+  ["M9", 54.080, 137.800],
+  ["M9", 48.080, 137.800],
+  ["M9", 60.080, 207.800],
+  ["M9", 54.080, 207.800],
+  ["M9", 48.080, 207.800],
+  ["M9", 60.080, 277.800],
+  ["M9", 54.080, 277.800],
+  ["M9", 48.080, 277.800],
+  ["M9", 90.080, 32.800],
+  ["M9", 84.080, 32.800],
+  ["M9", 90.080, 102.800],
+  ["M9", 84.080, 102.800],
+  ["M9", 90.080, 172.800],
+  ["M9", 84.080, 172.800],
+  ["M9", 90.080, 242.800],
+  ["M9", 84.080, 242.800],
+  ["M9", 90.080, 312.800],
+  ["M9", 84.080, 312.800],
+  ["M9", 126.080, 67.800],
+  ["M9", 120.080, 67.800],
+  ["M9", 126.080, 137.800],
+  ["M9", 120.080, 137.800],
+  ["M9", 126.080, 207.800],
+  ["M9", 120.080, 207.800],
+  ["M9", 126.080, 277.800],
+  ["M9", 120.080, 277.800],
+  ["M9", 162.080, 32.800],
+  ["M9", 156.080, 32.800],
+  ["M9", 150.080, 32.800],
+  ["M9", 162.080, 102.800],
+  ["M9", 156.080, 102.800],
+  ["M9", 150.080, 102.800],
+  ["M9", 162.080, 172.800],
+  ["M9", 156.080, 172.800],
+  ["M9", 150.080, 172.800],
+  ["M9", 162.080, 242.800],
+  ["M9", 156.080, 242.800],
+  ["M9", 150.080, 242.800],
+  ["M9", 162.080, 312.800],
+  ["M9", 156.080, 312.800],
+  ["M9", 150.080, 312.800],
+  ["M9", 198.080, 67.800],
+  ["M9", 192.080, 67.800],
+  ["M9", 186.080, 67.800],
+  ["M9", 198.080, 137.800],
+  ["M9", 192.080, 137.800],
+  ["M9", 186.080, 137.800],
+  ["M9", 198.080, 207.800],
+  ["M9", 192.080, 207.800],
+  ["M9", 186.080, 207.800],
+  ["M9", 198.080, 277.800],
+  ["M9", 192.080, 277.800],
+  ["M9", 186.080, 277.800],
+  ["M9", 234.080, 32.800],
+  ["M9", 228.080, 32.800],
+  ["M9", 222.080, 32.800],
+  ["M9", 234.080, 102.800],
+  ["M9", 228.080, 102.800],
+  ["M9", 222.080, 102.800],
+  ["M9", 234.080, 172.800],
+  ["M9", 228.080, 172.800],
+  ["M9", 222.080, 172.800],
+  ["M9", 234.080, 242.800],
+  ["M9", 228.080, 242.800],
+  ["M9", 222.080, 242.800],
+  ["M9", 234.080, 312.800],
+  ["M9", 228.080, 312.800],
+  ["M9", 222.080, 312.800],
+  ["M9", 270.080, 67.800],
+  ["M9", 264.080, 67.800],
+  ["M9", 258.080, 67.800],
+  ["M9", 270.080, 137.800],
+  ["M9", 264.080, 137.800],
+  ["M9", 258.080, 137.800],
+  ["M9", 270.080, 207.800],
+  ["M9", 264.080, 207.800],
+  ["M9", 258.080, 207.800],
+  ["M9", 270.080, 277.800],
+  ["M9", 264.080, 277.800],
+  ["M9", 258.080, 277.800],
 ]
 sources.VSS = [
-  ["M9", 33.080, 58.080],
-  ["M9", 27.080, 58.080],
-  ["M9", 21.080, 58.080],
-  ["M9", 33.080, 128.080],
-  ["M9", 27.080, 128.080],
-  ["M9", 21.080, 128.080],
-  ["M9", 33.080, 198.080],
-  ["M9", 27.080, 198.080],
-  ["M9", 21.080, 198.080],
-  ["M9", 33.080, 268.080],
-  ["M9", 27.080, 268.080],
-  ["M9", 21.080, 268.080],
-  ["M9", 69.080, 23.080],
-  ["M9", 63.080, 23.080],
-  ["M9", 57.080, 23.080],
-  ["M9", 69.080, 93.080],
-  ["M9", 63.080, 93.080],
-  ["M9", 57.080, 93.080],
-  ["M9", 69.080, 163.080],
-  ["M9", 63.080, 163.080],
-  ["M9", 57.080, 163.080],
-  ["M9", 69.080, 233.080],
-  ["M9", 63.080, 233.080],
-  ["M9", 57.080, 233.080],
-  ["M9", 69.080, 303.080],
-  ["M9", 63.080, 303.080],
-  ["M9", 57.080, 303.080],
-  ["M9", 105.080, 58.080],
-  ["M9", 99.080, 58.080],
-  ["M9", 93.080, 58.080],
-  ["M9", 105.080, 128.080],
-  ["M9", 99.080, 128.080],
-  ["M9", 93.080, 128.080],
-  ["M9", 105.080, 198.080],
-  ["M9", 99.080, 198.080],
-  ["M9", 93.080, 198.080],
-  ["M9", 105.080, 268.080],
-  ["M9", 99.080, 268.080],
-  ["M9", 93.080, 268.080],
-  ["M9", 141.080, 23.080],
-  ["M9", 135.080, 23.080],
-  ["M9", 129.080, 23.080],
-  ["M9", 141.080, 93.080],
-  ["M9", 135.080, 93.080],
-  ["M9", 129.080, 93.080],
-  ["M9", 141.080, 163.080],
-  ["M9", 135.080, 163.080],
-  ["M9", 129.080, 163.080],
-  ["M9", 141.080, 233.080],
-  ["M9", 135.080, 233.080],
-  ["M9", 129.080, 233.080],
-  ["M9", 141.080, 303.080],
-  ["M9", 135.080, 303.080],
-  ["M9", 129.080, 303.080],
-  ["M9", 171.080, 58.080],
-  ["M9", 165.080, 58.080],
-  ["M9", 171.080, 128.080],
-  ["M9", 165.080, 128.080],
-  ["M9", 171.080, 198.080],
-  ["M9", 165.080, 198.080],
-  ["M9", 171.080, 268.080],
-  ["M9", 165.080, 268.080],
-  ["M9", 207.080, 23.080],
-  ["M9", 201.080, 23.080],
-  ["M9", 207.080, 93.080],
-  ["M9", 201.080, 93.080],
-  ["M9", 207.080, 163.080],
-  ["M9", 201.080, 163.080],
-  ["M9", 207.080, 233.080],
-  ["M9", 201.080, 233.080],
-  ["M9", 207.080, 303.080],
-  ["M9", 201.080, 303.080],
-  ["M9", 243.080, 58.080],
-  ["M9", 237.080, 58.080],
-  ["M9", 231.080, 58.080],
-  ["M9", 243.080, 128.080],
-  ["M9", 237.080, 128.080],
-  ["M9", 231.080, 128.080],
-  ["M9", 243.080, 198.080],
-  ["M9", 237.080, 198.080],
-  ["M9", 231.080, 198.080],
-  ["M9", 243.080, 268.080],
-  ["M9", 237.080, 268.080],
-  ["M9", 231.080, 268.080],
+  ["M9", 21.080, 67.800],
+  ["M9", 15.080, 67.800],
+  ["M9", 21.080, 137.800],
+  ["M9", 15.080, 137.800],
+  ["M9", 21.080, 207.800],
+  ["M9", 15.080, 207.800],
+  ["M9", 21.080, 277.800],
+  ["M9", 15.080, 277.800],
+  ["M9", 57.080, 32.800],
+  ["M9", 51.080, 32.800],
+  ["M9", 45.080, 32.800],
+  ["M9", 57.080, 102.800],
+  ["M9", 51.080, 102.800],
+  ["M9", 45.080, 102.800],
+  ["M9", 57.080, 172.800],
+  ["M9", 51.080, 172.800],
+  ["M9", 45.080, 172.800],
+  ["M9", 57.080, 242.800],
+  ["M9", 51.080, 242.800],
+  ["M9", 45.080, 242.800],
+  ["M9", 57.080, 312.800],
+  ["M9", 51.080, 312.800],
+  ["M9", 45.080, 312.800],
+  ["M9", 93.080, 67.800],
+  ["M9", 87.080, 67.800],
+  ["M9", 81.080, 67.800],
+  ["M9", 93.080, 137.800],
+  ["M9", 87.080, 137.800],
+  ["M9", 81.080, 137.800],
+  ["M9", 93.080, 207.800],
+  ["M9", 87.080, 207.800],
+  ["M9", 81.080, 207.800],
+  ["M9", 93.080, 277.800],
+  ["M9", 87.080, 277.800],
+  ["M9", 81.080, 277.800],
+  ["M9", 129.080, 32.800],
+  ["M9", 123.080, 32.800],
+  ["M9", 117.080, 32.800],
+  ["M9", 129.080, 102.800],
+  ["M9", 123.080, 102.800],
+  ["M9", 117.080, 102.800],
+  ["M9", 129.080, 172.800],
+  ["M9", 123.080, 172.800],
+  ["M9", 117.080, 172.800],
+  ["M9", 129.080, 242.800],
+  ["M9", 123.080, 242.800],
+  ["M9", 117.080, 242.800],
+  ["M9", 129.080, 312.800],
+  ["M9", 123.080, 312.800],
+  ["M9", 117.080, 312.800],
+  ["M9", 165.080, 67.800],
+  ["M9", 159.080, 67.800],
+  ["M9", 153.080, 67.800],
+  ["M9", 165.080, 137.800],
+  ["M9", 159.080, 137.800],
+  ["M9", 153.080, 137.800],
+  ["M9", 165.080, 207.800],
+  ["M9", 159.080, 207.800],
+  ["M9", 153.080, 207.800],
+  ["M9", 165.080, 277.800],
+  ["M9", 159.080, 277.800],
+  ["M9", 153.080, 277.800],
+  ["M9", 195.080, 32.800],
+  ["M9", 189.080, 32.800],
+  ["M9", 195.080, 102.800],
+  ["M9", 189.080, 102.800],
+  ["M9", 195.080, 172.800],
+  ["M9", 189.080, 172.800],
+  ["M9", 195.080, 242.800],
+  ["M9", 189.080, 242.800],
+  ["M9", 195.080, 312.800],
+  ["M9", 189.080, 312.800],
+  ["M9", 231.080, 67.800],
+  ["M9", 225.080, 67.800],
+  ["M9", 231.080, 137.800],
+  ["M9", 225.080, 137.800],
+  ["M9", 231.080, 207.800],
+  ["M9", 225.080, 207.800],
+  ["M9", 231.080, 277.800],
+  ["M9", 225.080, 277.800],
+  ["M9", 267.080, 32.800],
+  ["M9", 261.080, 32.800],
+  ["M9", 255.080, 32.800],
+  ["M9", 267.080, 102.800],
+  ["M9", 261.080, 102.800],
+  ["M9", 255.080, 102.800],
+  ["M9", 267.080, 172.800],
+  ["M9", 261.080, 172.800],
+  ["M9", 255.080, 172.800],
+  ["M9", 267.080, 242.800],
+  ["M9", 261.080, 242.800],
+  ["M9", 255.080, 242.800],
+  ["M9", 267.080, 312.800],
+  ["M9", 261.080, 312.800],
+  ["M9", 255.080, 312.800],
 ]
 macro_mw.fakeregfile_64x64 = 1.2
 # Each partition at the power of its own sign-off run on the routed partition
