@@ -15,6 +15,11 @@ plan (Specification, Clock plan) was reviewed before it was built, from the
 requirements and that plan alone, with cases worked against the kit's Liberty
 at SS, TT and FF (G1 to G8). The review worked no case for ``ring_clk`` and
 computed no hold-buffer area, since the plan gave no figure for either.
+Defects found in the laid-out design (D1 to D6) were each mended at their cause
+with a bench test that fails on the design before the mend. The mends changed
+the plan in four places (``BOUNDARY_DEPTH``, the reset stages at the boundaries,
+the apply rule of ``CONFIG`` and the partition's port budgets), and that change
+was reviewed from the requirements and the two specifications alone (H1 to H4).
 Each fix below is written into Interface or
 Specification, and into the flow where it concerns the layout. A bench run is
 named by its plusargs, and a sign-off check by its group.
@@ -117,7 +122,7 @@ named by its plusargs, and a sign-off check by its group.
      - The latency comes from the routed and extracted partition. Views are
        written one corner per session from an SDC without ``set_driving_cell``,
        the top's branches are rebalanced after each partition re-route, and the
-       crossings keep 40 ps of hold margin until the final views.
+       crossings keep 20 ps of hold margin (Specification, Port budgets).
      - flat timing script and flat clock report after each partition change,
        timing
    * - R12
@@ -486,7 +491,7 @@ named by its plusargs, and a sign-off check by its group.
        copy on a leaf 25 ps early (the 40 ps window at SS, scaled by 0.63) launches
        at 241 ps, and an input register at the partition's late end captures at
        331 ps. The 90 ps of skew plus 8 ps of uncertainty must then be covered by
-       hold delay on every lane bit into that partition, far beyond the 40 ps hold
+       hold delay on every lane bit into that partition, far beyond the 20 ps hold
        margin that the plan keeps on the crossings.
      - moderate
      - None yet: the crossings' hold is left to repair and is judged in flat
@@ -509,3 +514,98 @@ named by its plusargs, and a sign-off check by its group.
        region's root fell in the row channel at (123.9, 162.9) um in the first
        build; a root inside a partition is not yet moved.
      - the tree step's region report (root positions and arrivals)
+   * - D1
+     - A core reset pulse that one rising edge samples gives a one-cycle
+       internal reset. ``laneN_ready``, ``streamK_valid`` and ``order_ready`` were
+       held low by the early reset stage alone, so their first value after it came
+       from the state before the reset. Lane 0 then took the rest of a primitive as
+       a new one without a reservation, a stream sent a beat from before the reset,
+       and ``order_ready`` stayed low past the fifth edge. A transfer captured on
+       the partition's last reset edge was acted on after it, so partition 0 never
+       emptied and no configuration applied again.
+     - serious
+     - The three outputs are held through both reset stages, ``order_ready`` is
+       released on the edge that clears the order buffer, and the partition's
+       boundary capture registers are ignored for one cycle after its reset too.
+     - ``test=reset_pulse_lane``, ``test=reset_pulse_output``,
+       ``test=reset_pulse_order``
+   * - D2
+     - A ring reset pulse that one ``ring_clk`` edge samples left one edge between
+       the top's two ring reset stages, so a word already in ``u_stream3`` left
+       ``ring_out`` at its normal time, and a word captured on a partition's reset
+       edge was passed on after the reset.
+     - moderate
+     - The late ring reset stage is set from the first cycle of reset, and the
+       partition's ring input register is cleared by its ring reset.
+     - ``test=ring_reset_pulse``
+   * - D3
+     - ``CONFIG`` was applied in the cycle in which a reserved primitive's first beat
+       sat in a lane queue's input register. That beat was tracked with the old
+       ``beats_per_vertex`` and assembled with the new, and stream 1 emitted a
+       four-beat vertex of one lane beat and three stale buffer slots.
+     - serious
+     - The value is applied only while the partition is idle in the apply cycle
+       as well as in the eight before it.
+     - ``test=config_window``
+   * - D4
+     - With stream 0 held and one-beat primitives on the four lanes in turn, the
+       order port stopped after 80 entries, because every reservation took one of
+       16 primitive ends of its lane in every partition.
+     - moderate
+     - ``BOUNDARY_DEPTH`` and the top's boundary credits go from 16 to 64 a lane,
+       so 256 primitives spread over the lanes are in flight before
+       ``order_ready`` falls.
+     - ``test=in_flight``, ``test=holdoff``
+   * - D5
+     - The partition was signed off against its floorplan estimates of the port
+       budgets (170 ps in, 130 ps out), which the routed top broke by up to
+       670 ps.
+     - moderate
+     - One budget per interface group from the routed top's worst instance, with
+       10 ps of margin, in the partition's constraints and sign-off configuration
+       (Specification, Port budgets).
+     - sign-off's timing group on the partition
+   * - D6
+     - The two rate runs failed only below 3950 beats per kcycle, under the
+       4000 of the sustained-workload goal.
+     - minor
+     - Both runs fail below 4000.
+     - ``test=rate_mixed``, ``test=rate_markers``
+   * - H1
+     - Four lanes of 64 ends of 6 bits add 1,152 flops a partition. At the outline
+       rule (52%, 1.4:1) the partition and the top grow past the die goals of the
+       previous freeze (14,550 and 87,350 um2).
+     - serious
+     - The die goals were set from the previous netlist and are withdrawn until
+       the next freeze. The outline is derived from the mended netlist by the
+       same rule (Specification, Sizes and margins).
+     - the floorplan check in CI, sign-off's layout groups
+   * - H2
+     - With a held stream and all primitives on lane 0, 64 ends fill lane 0's
+       boundary store and two more entries wait at the port, so 66 are in
+       flight, not 256. With lanes in the API order 0, 0, 1, 2, 3 the count is
+       162.
+     - moderate
+     - Stated as the bound in Interface, Dispatch order: each lane holds at most
+       ``BOUNDARY_DEPTH`` primitives in flight behind a held stream, and 256 are
+       reached with primitives spread evenly over the lanes.
+     - ``test=in_flight`` (lanes in turn)
+   * - H3
+     - A word taken by the top on the third ring edge after the rise was taken to
+       reach ``u_stream0``'s input register while its later ring reset still
+       clears it, and so be lost.
+     - none
+     - No fault: the word passes the top's input register and the top node's
+       output register, and reaches ``u_stream0`` one edge after the partition's
+       last reset edge, for a long pulse and for a one-edge pulse.
+     - ``test=ring_reset`` (a word in the first cycle after the reset),
+       ``test=ring_reset_pulse``
+   * - H4
+     - A primitive with its first beat for stream K, 20 beats for other streams and
+       its last beat for K leaves partition K with nothing queued for 20 cycles,
+       so a pending value was taken to apply between its two beats.
+     - none
+     - No fault in the design: a lane queue counts as busy while a primitive that
+       has reached it is open, so the partition is not idle. Interface,
+       Configuration now says that such a primitive counts as held.
+     - ``test=config``, ``test=config_window``

@@ -77,6 +77,13 @@ default to meet the via spacing rule. Because the south row is mirrored (MX), it
 band and the band's strap pairs lie along its south edge, beside the row channel,
 and the top's M7 straps land on them as on any other M6 pin.
 
+The top's static drop depends mainly on its M8 and M9 mesh, and it was analysed
+with the mesh fed at 16 um bump sites on a 35 um checkerboard centred on the die,
+VDD and VSS alternating. That is 72 sites (8 by 9), 36 for each rail, so
+each rail's sites are about 50 um apart, and each site feeds the M9 straps of its
+rail under it. You must provide this feed. A sparser feed needs the drop analysed
+again.
+
 The static drop limit of 3% per rail is shared as 1% inside each partition, from
 its M6 pins, and 2% in the top, from the bumps to the partition pins and the top's
 own cells. LVS is run on each partition alone, on the top with the partitions as
@@ -87,14 +94,10 @@ Budgets
 
 The top's port budgets are the specification's and are listed in Specification,
 section Port budgets. The partition's budgets below hold for all four placements.
-The rule column says where each value comes from once the top is placed and
-routed. The first estimates, which the partition's constraints use, take a top
-flop's clock-to-output at SS (50 ps) and the buffered wire across a west
-partition (120 ps) for the maximum input delay, the same wire (100 ps) and the
-top flop's setup (30 ps) for the maximum output delay, and the clock-to-output
-at FF (25 ps) and the top flop's hold (10 ps), each with 20 ps of the crossings'
-hold margin, for the minima. They are estimates until the routed partition and
-the placed top exist, and the measured values will replace them here.
+The rule column says where each value comes from. The floorplan's first estimates
+took a top flop's clock-to-output and setup or hold and the buffered wire across a
+west partition. The partition's constraints hold the budgets measured on the
+routed top, with 10 ps of margin.
 
 .. list-table::
    :header-rows: 1
@@ -104,22 +107,13 @@ the placed top exist, and the measured values will replace them here.
      - Rule
      - First estimate
      - Measured
-   * - partition input delay, max
-     - east-column inputs, which cross the west partition (setup, SS)
-     - 170 ps
-     - not yet measured
-   * - partition input delay, min
-     - west-column inputs from the broadcast copies beside them (hold, FF)
-     - 5 ps
-     - not yet measured
-   * - partition output delay, max
-     - west-column outputs, which cross the east partition (setup, SS)
-     - 130 ps
-     - not yet measured
-   * - partition output delay, min
-     - east-column outputs into the east strip (hold, FF)
-     - -30 ps
-     - not yet measured
+   * - partition port delays, one per interface group
+     - maxima from the east-column inputs and the west-column outputs, which
+       cross the other column (setup, SS); minima from the west-column inputs and
+       the east-column outputs (hold, FF)
+     - 170 ps in and 130 ps out (max), 5 ps in and -30 ps out (min)
+     - the tables below (run record top_region_5); Specification, Port budgets,
+       gives each group's budget
    * - partition clock latency
      - clock pin to every sink, one value for all four, from the routed and
        extracted partition
@@ -153,10 +147,8 @@ registers). Inputs give the latest (SS) and earliest (FF) data arrival at the
 partition's pins; outputs give the external delay that the top needs after the
 pins (SS) and the hold requirement after them (FF). The first table takes the
 worst over the four instances, so it holds for R0 and MX alike; the second
-gives each instance. These figures are not yet written into the partition's
-constraints, which still hold the first estimates above: the lanes' 665.6 ps
-and the scan outputs' 644.1 ps lie far beyond them, and the partition would
-have to be signed off again against them.
+gives each instance. The partition's budgets (Specification, Port budgets) are
+the first table's figures with 10 ps of margin.
 The regional tree clocks the top's flops after the partitions' mean at SS
 (its aim at the middle of their range; 38.0 ps in the flat clock report of
 run record top_region_5), which adds that much to the input maxima against
@@ -648,9 +640,8 @@ partitions' 216 ring flops each between 382.4 and 399.8 ps.
 
 The partition's timing views assume these budgets. If you re-route a partition,
 take its latency from the new routed and extracted views, and rebalance the top's
-branches to the partition clock pins before you time the top again. Until the
-final views exist, the crossings keep at least 20 ps of hold margin (40 ps
-before run record top_cts_4).
+branches to the partition clock pins before you time the top again. The
+crossings keep the hold margin of Specification, section Port budgets.
 
 Clock and reset pins
 --------------------

@@ -45,12 +45,12 @@ Constants
      - longest primitive, in beats on one lane (nine four-beat vertices)
    * - ``ORDER_DEPTH``
      - 256
-     - order entries in flight (accepted and not yet retired by every stream)
+     - order entries in flight (accepted and not yet taken by the merge of every partition)
    * - ``QUEUE_BEATS``
      - 128
      - beats held per lane in each partition
    * - ``BOUNDARY_DEPTH``
-     - 16
+     - 64
      - primitive ends held per lane in each partition
    * - ``OUTPUT_STAGE_DEPTH``
      - 6
@@ -242,11 +242,11 @@ A lane takes the first beat of a primitive only when the core domain is out of
 reset and an order entry for this lane has been turned into a reservation and not
 yet used to start a primitive on this lane (see Dispatch order).
 
-The rest of a started primitive is taken without further conditions, so a started
-primitive always finishes. Lanes start their reserved primitives independently of
-each other. A lane whose producer offers data before its order entry has been
-accepted holds ``laneN_ready`` low until the entry is accepted and the reservation
-is made.
+From the first beat of a started primitive to its end beat, ``laneN_ready`` stays
+high, so a started primitive always finishes. Lanes start their reserved
+primitives independently of each other. A lane whose producer offers data before
+its order entry has been accepted holds ``laneN_ready`` low until the entry is
+accepted and the reservation is made.
 
 End of a primitive. A beat with ``eop`` ends the primitive, and it carries data.
 A beat with ``empty`` set ends the primitive and carries no data, whatever
@@ -278,7 +278,14 @@ partition reports its configuration as applied (``config_ready``). When the
 primitive ends, the room that it did not use is returned at once. Two entries are
 buffered at the port; while the oldest waits for room, the port takes at most one
 more entry and then lowers ``order_ready``. At most ``ORDER_DEPTH`` entries are in
-flight, and the port holds ``order_ready`` low while that many are.
+flight, and the port holds ``order_ready`` low while that many are. A partition
+whose stream is held off keeps every primitive end of its lanes, so each lane
+holds at most ``BOUNDARY_DEPTH`` primitives in flight. With primitives spread
+evenly over the four lanes, all ``ORDER_DEPTH`` entries are in flight before
+``order_ready`` falls. With all of them on one lane, ``BOUNDARY_DEPTH`` are, plus
+the two entries buffered at the port. An entry stops counting once every
+partition's merge has taken it, so a held stream whose merge has passed a few
+primitives into its output path lets the port take that many entries more.
 
 With a queue of 128 beats, a lane holds at most three reservations beside the beats
 already queued. That is enough for four beats a cycle with primitives of 12 to 36
@@ -333,9 +340,14 @@ not as a sequence of beats. Dwords outside ``streamK_keep`` carry no meaning, an
 End of primitive. ``streamK_eop`` marks the end of every primitive that emitted at
 least one dword on stream K. It rides on the beat with the primitive's last dword
 when the end is already known as that beat leaves. Otherwise it follows as its own
-beat with ``streamK_keep`` of 0000. Beats of stream K that follow the primitive's last
-output point, line or triangle and form none count as unknown end, so the end can
-then follow as its own beat even when the primitive's end beat was taken early.
+beat with ``streamK_keep`` of 0000. The end is known, and ``streamK_eop`` rides on
+the beat with the last dword, when the lane beat that completes the primitive's
+last output point, line or triangle on stream K also ends the primitive (``eop``,
+or the 36th beat). When a later lane beat ends the primitive, the end can ride or
+follow as its own beat, depending on when that beat arrives. Beats of stream K
+that follow the primitive's last output point, line or triangle and form none
+count as unknown end, so the end can then follow as its own beat even when the
+primitive's end beat was taken early.
 Such beats are an incomplete vertex, or the vertices after a cut that are too few
 for a line or triangle. A primitive that emitted no dword on stream K
 produces no beat there, not even an end beat.
@@ -410,7 +422,8 @@ Top node registers:
      - RO
      - 0
      - bits 15:0 truncated primitives (saturating count), bit 16 every partition
-       reports ``config_ready``, bit 17 the core domain is out of reset
+       reports ``config_ready``, bit 17 the core domain is out of reset, other
+       bits read as 0
 
 Partition node registers:
 
@@ -443,11 +456,12 @@ Partition node registers:
      - RO
      - 0
      - bits 15:0 discarded incomplete vertices (saturating count), bit 16 the
-       configuration is applied (``config_ready``)
+       configuration is applied (``config_ready``), other bits read as 0
 
 ``STATUS`` is a copy of core-side state that crosses into ``ring_clk`` as held data
-with a synchronized update, so a read can show a value that is a few ``ring_clk``
-cycles old.
+with a synchronized update, so a read can show a value that is up to 12
+``ring_clk`` cycles old. A read taken before the sixth ``ring_clk`` edge after
+``ring_rst_n`` rises can return the reset value 0.
 
 Configuration
 -------------
@@ -462,14 +476,18 @@ arrives.
 
 A captured value is pending until the partition holds no primitive. While a value
 is pending, the partition lowers ``config_ready`` and the top makes no new
-reservation. Primitives that already hold a reservation still start and finish,
-because a later primitive that has started on another lane can only leave the
-partition after them. Once the partition has been
-empty for eight consecutive cycles it applies the value and raises
-``config_ready`` again. So every primitive is handled wholly with one
-configuration, and along a stream no primitive with an older configuration follows
-one with a newer. A partition whose stream is held off applies a pending value only
-after its consumer resumes and it drains.
+reservation. Primitives that already hold a reservation still start and finish.
+A partition holds a primitive from the first beat or end of it that reaches its
+input register until the primitive's last beat has left the partition, so a
+primitive whose first beat for stream K has arrived and whose end has not counts
+as held. Once the partition has been empty for eight consecutive cycles, and is
+still empty in the cycle that follows them, it applies the value
+and raises ``config_ready`` again. A reserved primitive whose data for stream K has
+not reached partition K when the value is applied runs wholly with the new value.
+So every primitive is handled wholly with one configuration, and along a stream no
+primitive with an older configuration follows one with a newer. A partition whose
+stream is held off applies a pending value only after its consumer resumes and it
+drains.
 
 The core side copy is never reset. Instead each partition keeps a flag that a core
 reset clears and a capture sets. The ring node sends its whole configuration again
@@ -489,7 +507,9 @@ top, so that the top and the partitions enter and leave reset on the same edge.
 Counting rising edges of the clock from the edge after the pin changes as the
 first, the core ports take no transfer from the fifth edge after ``core_rst_n``
 falls, and the ring takes no word from the fourth edge after ``ring_rst_n``
-falls. A transfer taken on an earlier edge is lost with the rest of the state.
+falls. A transfer taken on an earlier edge is lost with the rest of the state. A
+pulse that no rising edge of its clock samples can be missed, and then has no
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +527,10 @@ falls. A transfer taken on an earlier edge is lost with the rest of the state.
        partition has captured and applied its configuration again.
    * - ``ring_rst_n`` low, core running
      - ``CONFIG`` and ``SCRATCH`` return to their reset values, and ring words in
-       flight or arriving are dropped. ``ring_out_valid`` is low. The core keeps its
-       configuration copy and keeps streaming.
+       flight or arriving are dropped. ``ring_out_valid`` is low from the fourth
+       ``ring_clk`` edge after ``ring_rst_n`` falls until the first word taken
+       after the reset comes back. The core keeps its configuration copy and
+       keeps streaming.
    * - ``ring_rst_n`` rises
      - The ring takes words again from the third ``ring_clk`` rising edge after
        ``ring_rst_n`` rises. Every partition node resends its configuration, so each
@@ -517,7 +539,10 @@ falls. A transfer taken on an earlier edge is lost with the rest of the state.
 
 No port takes a transfer while the logic behind it is in reset. A transfer offered
 in the first cycle after a reset ends is held by its producer until the port's
-ready rises, and is then taken exactly once.
+ready rises, and is then taken exactly once. Transfers taken up to the fourth edge
+after ``core_rst_n`` falls are lost whatever the length of the pulse, so after a
+pulse shorter than four edges you offer the first transfer from the fifth edge
+after the fall.
 
 Rates and latency
 -----------------
@@ -619,4 +644,10 @@ registers cost no rate.
 
 ``inL_valid`` and ``inL_marker`` are never high together. A beat with
 ``inL_valid`` and ``inL_eop`` ends the primitive with data. Credits start at the
-sizes of the buffers that they count (128, 16, 8 and 6) when the core reset ends.
+sizes of the buffers that they count (128, 64, 8 and 6) when the core reset ends.
+The top sends the beats and primitive ends of lane L and the order entries only
+against the credits that it holds, the order entries in API order, and an order
+entry can arrive before or after its primitive's beats. The top gives one
+``out_ready`` pulse for each beat that leaves its output stage and makes no new
+reservation while a ``config_ready`` is low. The partition ignores every transfer
+that reaches it while it is in core reset.

@@ -14,7 +14,7 @@ clock tree, budgets and the sizes that follow from them.
 Units
 -----
 
-.. list-table:: Top (``gso_top``, 22,358 cells at synthesis)
+.. list-table:: Top (``gso_top``, 22,573 cells at synthesis)
    :header-rows: 1
    :widths: 30 70
 
@@ -39,7 +39,7 @@ Units
    * - ``gso_reset_sync``
      - reset synchronizers and the registered reset copies for the partitions
 
-.. list-table:: Partition (``gso_stream``, instances ``u_stream0`` to ``u_stream3``, 33,423 cells each at synthesis)
+.. list-table:: Partition (``gso_stream``, instances ``u_stream0`` to ``u_stream3``, 39,999 cells each at synthesis)
    :header-rows: 1
    :widths: 30 70
 
@@ -167,7 +167,7 @@ Floorplan
    :width: 420
    :alt: The top after clock tree synthesis, with the four partitions as abstracts
 
-The die is 267.786 x 326.160 um, as derived in Sizes and margins. Lanes, dispatch
+The die is 280.854 x 345.600 um, as derived in Sizes and margins. Lanes, dispatch
 order, ring, resets and clocks enter on the west edge, and every stream output
 leaves on the east edge. The west strip (29.97 um) holds the lane input registers
 near their pins, the broadcast copies, the four order macros, the credits, the
@@ -219,7 +219,7 @@ but the top's first global route overflowed on M6 because only one and a half of
 them met the pins (review item L2).
 
 The band holds eight supply strap pairs of the partition grid, each in a gap of
-1.0 um, 6.784 um apart. The band is made taller by the eight gaps, so its free
+1.0 um, 7.232 um apart. The band is made taller by the eight gaps, so its free
 tracks still span a third of the core height:
 
 .. list-table::
@@ -228,13 +228,13 @@ tracks still span a third of the core height:
    * - Figure
      - Value
    * - Core height
-     - 140.130 um
-   * - Free band height (a third of the core is 46.710 um)
-     - 46.746 um
+     - 149.850 um
+   * - Free band height (a third of the core is 49.950 um)
+     - 49.984 um
    * - Strap gaps
      - 8 x 1.0 um
    * - Band, from its bottom edge to the core's north edge
-     - 54.746 um (from y = 86.464 um)
+     - 58.002 um (from y = 92.928 um)
 
 The partition flow blocks M6 between the gaps with routing blockages, and the
 partition abstract obstructs M6 only outside the band and leaves the strap pairs
@@ -526,15 +526,74 @@ at the registers, every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
      - both
      - 4.0 / 4.0 ns
 
-The partition has one input and one output delay, each with a maximum and a
-minimum, that hold in all four placements. Each side comes from the placement that
-is worst for it. The maxima (setup) come from the east-column inputs, which cross
-the west partition, and the west-column outputs, which cross the east partition.
-The minima (hold) come from the west-column inputs and the east-column outputs,
-which are short. The west column's input hold delay is obtained by placing the
-broadcast copies, not by adding buffers. Until the final partition views exist,
-the crossings keep at least 40 ps of hold margin. Integration notes gives the
-first estimates, and the run record the measured values.
+The partition has one budget for each interface group of its pins, with a
+maximum and a minimum for each direction, that holds in all four placements. Each
+figure is the worst of the four instances on the routed top (``make
+top-budgets``, Integration notes, Port budgets) with 10 ps of margin, maxima at SS
+and minima at FF, in ps after the mean clock arrival at the partition's registers.
+Inputs give the data's arrival at the pins, and outputs the time that the top needs
+after them. The maxima come from the east-column inputs, which cross the west
+partition, and the west-column outputs, which cross the east partition. The
+minima come from the short west-column inputs and east-column outputs. The
+partition's constraints and its sign-off configuration hold these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Input min / max
+     - Output min / max
+   * - lanes
+     - ``inL_valid``, ``inL_marker``, ``inL_cut``, ``inL_eop``, ``inL_data``
+     - 10 / 676 ps
+     -
+   * - credits
+     - ``credit``, ``boundary_credit``
+     -
+     - 5 / 745 ps
+   * - order
+     - ``order_valid``, ``order_lane``, ``order_ready``
+     - 25 / 390 ps
+     - -3 / 329 ps
+   * - configuration ready
+     - ``config_ready``
+     -
+     - 44 / 308 ps
+   * - stream output
+     - ``out_ready``, ``out_valid``, ``out_data``, ``out_keep``, ``out_eop``
+     - 51 / 289 ps
+     - -10 / 811 ps
+   * - core reset
+     - ``core_rst_n``
+     - 41 / 275 ps
+     -
+   * - register ring (``ring_clk``)
+     - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - 178 / 665 ps
+     - -162 / 208 ps
+   * - core scan chain
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 24 / 735 ps
+     - 48 / 655 ps
+   * - ring scan chain (``ring_clk``)
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 180 / 909 ps
+     - -94 / 412 ps
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - 5 / 170 ps
+     -
+
+The scan figures are those of ``func``, which carry the top's 470 ps scan budget at
+its pins. In ``shift`` that budget becomes 4000 ps, so the scan maxima grow by
+3530 ps. ``scan_en`` and ``test_mode`` are held by case analysis in both modes and
+keep the floorplan's estimate. The top's hold repair keeps at least
+20 ps of hold margin on every crossing into or out of a partition
+(``TOP_CROSSING_HOLD_MARGIN`` in the top's flow), because a partition's routed
+latency can differ by a few ps from the one that the top was built with, and hold
+inside a partition reads 4 to 6 ps worse in flat timing than in the partition
+alone.
 
 Hold buffers and Vt mix
 -----------------------
@@ -561,16 +620,15 @@ analysis.
 Sizes and margins
 -----------------
 
-The partition synthesizes to 33,423 standard cells and the top to 22,358, with
+The partition synthesizes to 39,999 standard cells and the top to 22,573, with
 ``VAB_COUNT`` at 4 and before the flops are swapped for scan flops (run records
-stream_route_2 and top_place_2). Neither count includes the register files or the
-partitions. Yosys counts those too and reports 33,431 for the partition. The
-partition count is that of the netlist whose small memories are mapped one
-register per entry. The netlist before that mapping had 33,479 by the Yosys
-count (run record stream_first_pass). The plan started from estimates of 23,000
-and 12,000 cells and a die of about 240 x 280 um, which had spare width rounded
-in. The outline below follows from the netlists alone, with no rounding
-beyond sites and rows.
+stream_mend_1 and top_mend_1). Neither count includes the register files or the
+partitions. Yosys counts those too and reports 40,007 for the partition and 22,581
+for the top. The partition's small memories are mapped one register per entry,
+and its four boundary stores of 64 primitive ends take about 6,500 of its cells.
+The plan started from estimates of 23,000 and 12,000 cells and a die of about
+240 x 280 um, which had spare width rounded in. The outline below follows from
+the netlists alone, with no rounding beyond sites and rows.
 
 Partition outline. The flow sizes the core from the synthesized netlist and counts
 every flop at the area of its scan twin, because the swap follows the floorplan.
@@ -582,71 +640,54 @@ Top die. The width is the west strip, two partitions, the column channel and the
 east strip, and the height is two margins, two partitions and the row channel.
 Strips, channels and margins are snapped down to the site or row, so that none
 grows past its plan. The east strip holds the two output stages of a row
-(912.5 um2 with flops as scan flops) at a density of 0.5 over 105.5 um, twice the
-span over which the partition outputs arrive. That gives 17.299 um, and the core
-inset (1.08 um), a 2 um halo and 1 um of clearance bring it to 21.384 um after
+(911.7 um2 with flops as scan flops) at a density of 0.5 over 111.9 um, twice the
+span over which the partition outputs arrive. That gives 16.295 um, and the core
+inset (1.08 um), a 2 um halo and 1 um of clearance bring it to 20.412 um after
 rounding up to the site.
 
 .. list-table:: Partition outline and top die (um, um2)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - Figure
-     - Per-entry memories (stream_route_2, top_route_3)
-     - Earlier netlist (stream_first_pass, top_place_4)
+     - Value
    * - Partition cells, flops as scan flops
-     - 5,041.9
-     - 5,037.1
+     - 6,097.7
    * - Register files
      - 2,247.2
-     - 2,247.2
    * - Partition core at 52%
-     - 14,017.5
-     - 14,008.3
+     - 16,047.9
    * - Partition core, width x height
-     - 100.062 x 140.130
-     - 100.008 x 140.130
+     - 107.082 x 149.850
    * - Partition outline, width x height
-     - 102.222 x 142.290
-     - 102.168 x 142.290
+     - 109.242 x 152.010
    * - West strip
      - 29.970
-     - 29.970
    * - Two partitions
-     - 204.444
-     - 204.336
+     - 218.484
    * - Column channel
      - 11.988
-     - 11.988
    * - East strip
-     - 21.384
-     - 21.384
+     - 20.412
    * - Die width
-     - 267.786
-     - 267.678
+     - 280.854
    * - North and south margins
      - 2 x 14.850
-     - 2 x 14.850
    * - Two partitions
-     - 284.580
-     - 284.580
+     - 304.020
    * - Row channel
      - 11.880
-     - 11.880
    * - Die height
-     - 326.160
-     - 326.160
+     - 345.600
    * - Die area
-     - 87,341
-     - 87,306
+     - 97,063
 
-The earlier netlist gave the outline of run record top_place_4. Mapping the small
-memories per entry took 4.8 um2 more cell area and widened each partition by one
-site, so the built top is 0.108 um wider. Both outlines are inside the outline
-limits of 14,550 um2 for the partition and 87,350 um2 for the top.
+The specification's limits hold no outline goal until the next RTL freeze, when
+the outline above becomes the goal.
 
-M6 tracks. The partition core is 140.130 um tall, which is about 2,190 M6 tracks,
-and the top keeps a third of them, about 730 in the free band of 46.746 um. Over
+M6 tracks. The partition core is 149.850 um tall, which is about 2,340 M6 tracks,
+and the top keeps a third of them, about 780, in the band of 59.082 um along the
+partition's north edge that also holds eight strap gaps. Over
 each west partition the top carries the signals of its east neighbour:
 4 x 132 = 528 lane bits, 3 order bits, 10 credit and ``config_ready`` bits,
 45 ring bits, 2 resets and 6 scan signals, 594 in all. That would fill 81% of the
@@ -682,7 +723,10 @@ next primitive is reserved before the open one ends, so the open and next
 reservations (72 beats) fit beside a backlog of up to 56 beats. The room that a
 primitive does not use returns at its end. Where a lane sends all its beats to one
 stream, primitives of 12 beats or more fill that queue with at most 10 primitive
-ends. The 16 entries of ``BOUNDARY_DEPTH`` therefore bind only in a partition that
+ends. The 64 entries of ``BOUNDARY_DEPTH`` therefore bind only in a partition that
 gets few or no beats of the lane's primitives, and the merge retires those ends at
-up to one a cycle. With primitives of 12 to 36 beats this sustains four beats a
+up to one a cycle. A held partition frees no end, so it holds every primitive in
+flight on its lanes. With 64 ends a lane, the four lanes hold the 256 entries of
+``ORDER_DEPTH`` when the primitives are spread over them, and the order memories
+are used whole. With primitives of 12 to 36 beats this sustains four beats a
 cycle with every stream ready (the second review's rate cases in Design review).
