@@ -527,8 +527,8 @@ named by its plusargs, and a sign-off check by its group.
      - The three outputs are held through both reset stages, ``order_ready`` is
        released on the edge that clears the order buffer, and the partition's
        boundary capture registers are ignored for one cycle after its reset too.
-     - ``test=reset_pulse_lane``, ``test=reset_pulse_output``,
-       ``test=reset_pulse_order``
+     - ``test=core_reset`` (cases ``reset_pulse_lane``, ``reset_pulse_output``,
+       ``reset_pulse_order`` and ``reset_pulse_random``)
    * - D2
      - A ring reset pulse that one ``ring_clk`` edge samples left one edge between
        the top's two ring reset stages, so a word already in ``u_stream3`` left
@@ -537,7 +537,7 @@ named by its plusargs, and a sign-off check by its group.
      - moderate
      - The late ring reset stage is set from the first cycle of reset, and the
        partition's ring input register is cleared by its ring reset.
-     - ``test=ring_reset_pulse``
+     - ``test=ring_reset`` (case ``ring_reset_pulse``)
    * - D3
      - ``CONFIG`` was applied in the cycle in which a reserved primitive's first beat
        sat in a lane queue's input register. That beat was tracked with the old
@@ -546,7 +546,7 @@ named by its plusargs, and a sign-off check by its group.
      - serious
      - The value is applied only while the partition is idle in the apply cycle
        as well as in the eight before it.
-     - ``test=config_window``
+     - ``test=config`` (cases ``config_window`` and ``config_window_partition``)
    * - D4
      - With stream 0 held and one-beat primitives on the four lanes in turn, the
        order port stopped after 80 entries, because every reservation took one of
@@ -555,7 +555,7 @@ named by its plusargs, and a sign-off check by its group.
      - ``BOUNDARY_DEPTH`` and the top's boundary credits go from 16 to 64 a lane,
        so 256 primitives spread over the lanes are in flight before
        ``order_ready`` falls.
-     - ``test=in_flight``, ``test=holdoff``
+     - ``test=holdoff`` (cases ``holdoff`` and ``in_flight``)
    * - D5
      - The partition was signed off against its floorplan estimates of the port
        budgets (170 ps in, 130 ps out), which the routed top broke by up to
@@ -589,7 +589,7 @@ named by its plusargs, and a sign-off check by its group.
      - Stated as the bound in Interface, Dispatch order: each lane holds at most
        ``BOUNDARY_DEPTH`` primitives in flight behind a held stream, and 256 are
        reached with primitives spread evenly over the lanes.
-     - ``test=in_flight`` (lanes in turn)
+     - ``test=holdoff`` (case ``in_flight``, lanes in turn)
    * - H3
      - A word taken by the top on the third ring edge after the rise was taken to
        reach ``u_stream0``'s input register while its later ring reset still
@@ -598,8 +598,8 @@ named by its plusargs, and a sign-off check by its group.
      - No fault: the word passes the top's input register and the top node's
        output register, and reaches ``u_stream0`` one edge after the partition's
        last reset edge, for a long pulse and for a one-edge pulse.
-     - ``test=ring_reset`` (a word in the first cycle after the reset),
-       ``test=ring_reset_pulse``
+     - ``test=ring_reset`` (a word in the first cycle after the reset, and case
+       ``ring_reset_pulse``)
    * - H4
      - A primitive with its first beat for stream K, 20 beats for other streams and
        its last beat for K leaves partition K with nothing queued for 20 cycles,
@@ -608,4 +608,4 @@ named by its plusargs, and a sign-off check by its group.
      - No fault in the design: a lane queue counts as busy while a primitive that
        has reached it is open, so the partition is not idle. Interface,
        Configuration now says that such a primitive counts as held.
-     - ``test=config``, ``test=config_window``
+     - ``test=config`` (cases ``config`` and ``config_window``)

@@ -61,49 +61,111 @@ Each run's log in ``build/signoff/gso_top/bench/`` has a ``.cmd`` file beside it
 that repeats the run, and you can change its plusargs there (another seed, for
 example).
 
+Sign-off allows twelve runs, so four of them hold more than one case. The cases
+of a run follow each other in one simulation. Each case starts from a reset of
+both domains, with the testbench's own state and the model's expectations
+cleared as at power-up, so no case depends on the one before it. The log shows
+where each case starts and passes, and a failure names the case. Every case also
+runs alone under its own name, so ``+test=reset_pulse_lane`` runs that case and
+nothing else.
+
 .. list-table:: Bench runs
    :header-rows: 1
-   :widths: 28 72
+   :widths: 20 22 58
 
    * - Run
+     - Case
      - What it checks
    * - ``test=workload``
+     - ``workload``
      - the sustained workload below, prints ``FIGURE accepted_beats_per_kcycle``
        and gives the activity for power
    * - ``test=latency``
+     - ``latency``
      - one-beat point-list vertices on every stream, final and non-final, with
        partial masks, and prints ``FIGURE vertex_latency_cycles`` (the worst)
    * - ``test=holdoff``
+     - ``holdoff``
      - stream 0 held off while streams 1 to 3 emit every primitive that the
-       lanes took; stream 0 then resumes and drains; a second hold fills lane 1's
-       boundary store in partition 0 (exactly 16 primitives taken), and stream 0
-       then drains in API order
+       lanes took, after which stream 0 resumes and drains. A second hold fills
+       lane 1's boundary store in partition 0 (exactly ``BOUNDARY_DEPTH``
+       primitives taken), and stream 0 then drains in API order
+   * -
+     - ``in_flight``
+     - 400 one-beat primitives for stream 0, spread evenly over the four lanes,
+       with stream 0 held. The order port takes at least ``ORDER_DEPTH`` entries
+       and then keeps ``order_ready`` low for as long as stream 0 is held. Once
+       stream 0 resumes, every primitive leaves in order with its data
    * - ``test=order_late``
+     - ``order_late``
      - data offered before its order entry, with the lane kept not ready until the
        entry is accepted
    * - ``test=random,seed=1``
+     - ``random``
      - random strips, cuts, topologies, beats per vertex and masks, back-pressure,
        end-only beats, cut with eop, malformed and truncated primitives
    * - ``test=random,seed=2``
+     - ``random``
      - the same with another seed
    * - ``test=config``
+     - ``config``
      - the protocol models' counterexamples as directed cases (Protocol models,
        Bench cases from the findings), then ``CONFIG`` writes under traffic with
        each primitive wholly under the old or the new value, ``SCRATCH`` in all
        five nodes (hop rule), ``ID`` reads
+   * -
+     - ``config_window``
+     - ``CONFIG`` of ``u_stream1`` written from two-dword points to four-beat
+       vertices, with a primitive offered 27 to 40 cycles after the ring takes the
+       word, so that its first beat for stream 1 meets the cycle in which the
+       value is applied. Each primitive must leave wholly under the old value or
+       be discarded under the new as an incomplete vertex that ``STATUS`` counts
+   * -
+     - ``config_window_partition``
+     - the same at the ports of a second, stand-alone ``gso_stream`` that the
+       testbench drives against the partition's credits, with lane 1 released 0
+       to 15 cycles after ``config_ready`` falls and every credit returned at the
+       end
    * - ``test=core_reset``
+     - ``core_reset``
      - core reset alone in mid-traffic, long and shorter than a ``ring_clk``
        period, with a transfer offered in the first cycle after it
+   * -
+     - ``reset_pulse_lane``
+     - a core reset that one edge samples, with lane 0 three beats into a
+       primitive and its producer offering the rest, which the lane takes only as
+       a new primitive under a new order entry, once every partition has applied
+       its configuration again
+   * -
+     - ``reset_pulse_output``
+     - the same pulse with three beats held in the output stage of every stream,
+       none of which leaves once the consumers resume
+   * -
+     - ``reset_pulse_order``
+     - the same pulse while order entries wait at the port behind a held stream
+       0, with ``order_ready`` high at the fifth edge after the rise
+   * -
+     - ``reset_pulse_random``
+     - four such pulses at random points of random traffic with back-pressure
    * - ``test=ring_reset``
+     - ``ring_reset``
      - ring reset alone inside a primitive, which must finish, with the reset
        value applied to later primitives and a ring word in the first cycle after
+   * -
+     - ``ring_reset_pulse``
+     - a ring reset that one ``ring_clk`` edge samples while a word enters on
+       every ring cycle, after which no word in flight leaves and every node reads
+       its reset values of ``SCRATCH`` and ``CONFIG``
    * - ``test=list64``
+     - ``list64``
      - 64 four-beat triangle-list vertices on one stream within 256 cycles plus
        20 cycles of pipeline latency
    * - ``test=rate_mixed``
+     - ``rate_mixed``
      - primitives of 12, 24 and 36 beats dispatched to lanes in turn, at four
        beats a cycle
    * - ``test=rate_markers``
+     - ``rate_markers``
      - 24-beat primitives with each lane rotating its streams, so that markers
        queue behind data, at four beats a cycle
 
@@ -122,7 +184,7 @@ vertex's last dword.
 
 Each ``FIGURE`` line is printed only by the run that defines it. Sign-off compares
 both figures with the goals in the top's limits (at least 4000 and at most 11).
-The two rate runs print their figure as a plain line and fail below 3950 beats per
+The two rate runs print their figure as a plain line and fail below 4000 beats per
 kcycle.
 
 Protocol models

@@ -6,6 +6,7 @@ module gso_tb;
 
   // Run settings
   string test_name;
+  string case_name;
   int seed;
   real period_ns;
   int cycle_limit;
@@ -113,6 +114,75 @@ module gso_tb;
     .scan_out(scan_out)
   );
 
+  // Stand-alone partition, driven at its own ports by the partition test and idle in every other run
+  logic [3:0] partition_in_valid;
+  logic [3:0] partition_in_marker;
+  logic [3:0] partition_in_cut;
+  logic [3:0] partition_in_eop;
+  logic [127:0] partition_in_data [LANES];
+  logic [3:0] partition_credit;
+  logic [3:0] partition_boundary_credit;
+  logic partition_order_valid;
+  logic [1:0] partition_order_lane;
+  logic partition_order_ready;
+  logic partition_out_valid;
+  logic [127:0] partition_out_data;
+  logic [3:0] partition_out_keep;
+  logic partition_out_eop;
+  logic partition_out_ready;
+  logic partition_config_ready;
+  logic partition_ring_in_valid;
+  logic [43:0] partition_ring_in_data;
+  logic partition_ring_out_valid;
+  logic [43:0] partition_ring_out_data;
+  logic [1:0] partition_scan_out;
+
+  gso_stream partition (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .in0_valid(partition_in_valid[0]),
+    .in0_marker(partition_in_marker[0]),
+    .in0_cut(partition_in_cut[0]),
+    .in0_eop(partition_in_eop[0]),
+    .in0_data(partition_in_data[0]),
+    .in1_valid(partition_in_valid[1]),
+    .in1_marker(partition_in_marker[1]),
+    .in1_cut(partition_in_cut[1]),
+    .in1_eop(partition_in_eop[1]),
+    .in1_data(partition_in_data[1]),
+    .in2_valid(partition_in_valid[2]),
+    .in2_marker(partition_in_marker[2]),
+    .in2_cut(partition_in_cut[2]),
+    .in2_eop(partition_in_eop[2]),
+    .in2_data(partition_in_data[2]),
+    .in3_valid(partition_in_valid[3]),
+    .in3_marker(partition_in_marker[3]),
+    .in3_cut(partition_in_cut[3]),
+    .in3_eop(partition_in_eop[3]),
+    .in3_data(partition_in_data[3]),
+    .credit(partition_credit),
+    .boundary_credit(partition_boundary_credit),
+    .order_valid(partition_order_valid),
+    .order_lane(partition_order_lane),
+    .order_ready(partition_order_ready),
+    .out_valid(partition_out_valid),
+    .out_data(partition_out_data),
+    .out_keep(partition_out_keep),
+    .out_eop(partition_out_eop),
+    .out_ready(partition_out_ready),
+    .config_ready(partition_config_ready),
+    .ring_in_valid(partition_ring_in_valid),
+    .ring_in_data(partition_ring_in_data),
+    .ring_out_valid(partition_ring_out_valid),
+    .ring_out_data(partition_ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in[1:0]),
+    .scan_out(partition_scan_out)
+  );
+
   // Plan of the run, in API order, split into phases at core resets
   input_primitive plan[$];
   int phase_start[$];
@@ -159,6 +229,7 @@ module gso_tb;
   int ready_mode [STREAMS];
   int ready_percent [STREAMS];
   bit drive_stream_ready [STREAMS];
+  bit stream_quiet [STREAMS];
 
   // Stream checker
   expected_primitive expected [STREAMS][$];
@@ -195,6 +266,7 @@ module gso_tb;
   // Directed cases from the protocol models
   int case_primitive [string];
   int case_configs [STREAMS];
+  bit empty_allowed [int];
 
   // Throughput
   int cycle;
@@ -217,6 +289,7 @@ module gso_tb;
   bit core_window;
   bit core_switched;
   bit core_order_rose;
+  bit order_rise_exact;
   bit judge;
 
   // Ring
@@ -242,6 +315,9 @@ module gso_tb;
   logic [43:0] ring_response[int];
   int ring_latency;
   int ring_words_out;
+  int ring_fall_cycle;
+  int ring_taken_cycle [int];
+  bit ring_feed_in_reset;
   ring_registers ring_model;
 
   // Position within the current core reset pulse, for messages
@@ -253,7 +329,10 @@ module gso_tb;
 
   // Failure
   function automatic void fail(string message);
-    $display("BENCH FAIL %s (test %s, core cycle %0d)", message, test_name, cycle);
+    if (case_name == test_name)
+      $display("BENCH FAIL %s (test %s, core cycle %0d)", message, test_name, cycle);
+    else
+      $display("BENCH FAIL %s (test %s, case %s, core cycle %0d)", message, test_name, case_name, cycle);
     $error("%s", message);
     $finish;
   endfunction
@@ -449,7 +528,7 @@ module gso_tb;
           if (entry.outputs[c].size() != 0)
             filled++;
         end
-        if (filled != 0 && filled != count)
+        if (filled != 0 && filled != count && !empty_allowed.exists(p))
           fail($sformatf("bench plan: primitive %0d is empty on stream %0d under some configurations only", p, k));
         if (filled != 0)
           expected[k].push_back(entry);
@@ -658,6 +737,7 @@ module gso_tb;
   // Core reset pin, as the two-flop synchronizer sees it
   function automatic bit track_core_reset();
     bit switch_now;
+    int last_edge;
     switch_now = 0;
     if (!core_rst_n && !core_pulse) begin
       core_pulse = 1;
@@ -676,14 +756,21 @@ module gso_tb;
         core_rise_edge = core_fall_edges;
       if (core_initial && core_fall_edges == CORE_RESET_ACTS_EDGE + 1)
         judge = 1;
-      if (!core_switched && (core_rise_edge != 0 ||
+
+      // Switch no earlier than the fourth edge. After a pulse of one or two edges the ports still take
+      // transfers until the reset acts, and those transfers are lost with the state.
+      if (!core_switched && ((core_rise_edge != 0 && core_fall_edges >= CORE_RESET_ACTS_EDGE - 1) ||
                              core_fall_edges == (core_initial ? CORE_RESET_ACTS_EDGE + 2 : CORE_RESET_ACTS_EDGE - 1)))
         switch_now = 1;
     end
+
+    // Judge the ports closed at least on the edge at which the reset acts
+    last_edge = core_rise_edge + CORE_RESET_ACTS_EDGE - 3;
+    if (last_edge < CORE_RESET_ACTS_EDGE)
+      last_edge = CORE_RESET_ACTS_EDGE;
     core_window = judge && core_pulse && core_fall_edges >= CORE_RESET_ACTS_EDGE &&
-                  (core_rise_edge == 0 || core_fall_edges <= core_rise_edge + CORE_RESET_ACTS_EDGE - 3);
-    if (core_pulse && core_rise_edge != 0 && core_fall_edges >= CORE_RESET_ACTS_EDGE &&
-        core_fall_edges > core_rise_edge + CORE_RESET_ACTS_EDGE - 3) begin
+                  (core_rise_edge == 0 || core_fall_edges <= last_edge);
+    if (core_pulse && core_rise_edge != 0 && core_fall_edges > last_edge) begin
       core_pulse = 0;
       core_initial = 0;
     end
@@ -799,6 +886,8 @@ module gso_tb;
       core_order_rose = 1;
     if (judge && !core_order_rose && core_rst_n && core_since_rise == 6)
       fail("order_ready did not rise within 4 cycles of the core reset ending");
+    if (order_rise_exact && judge && core_rst_n && core_since_rise == CORE_RESET_ACTS_EDGE && !order_ready)
+      fail("order_ready low at the fifth edge after core_rst_n rose");
     if (!taken || core_window)
       return;
     order_taken_lane[plan[order_sequence[order_position]].lane]++;
@@ -844,6 +933,9 @@ module gso_tb;
   function automatic void observe_stream(int k);
     if (core_window && stream_valid[k])
       fail($sformatf("stream %0d valid during core reset (%s)", k, core_reset_text()));
+    if (stream_quiet[k] && stream_valid[k] && stream_ready[k])
+      fail($sformatf("stream %0d sent a beat while nothing was queued for it (keep %04b eop %0d data %032h)", k,
+                     stream_keep[k], stream_eop[k], stream_data[k]));
     if (!core_pulse && previous_valid[k] && !previous_ready[k]) begin
       if (!stream_valid[k])
         fail($sformatf("stream %0d dropped valid before its beat was taken", k));
@@ -921,12 +1013,7 @@ module gso_tb;
       ring_pulse = 1;
       ring_fall_edges = 0;
       ring_rise_edge = 0;
-      if (ring_expect_word.size() != 0)
-        $display("ring reset drops %0d words in flight", ring_expect_word.size());
-      ring_expect_word.delete();
-      ring_expect_unknown.delete();
-      ring_expect_tag.delete();
-      ring_expect_cycle.delete();
+      ring_fall_cycle = ring_cycle - 1;
       ring_model.reset();
     end
     if (ring_rst_n)
@@ -935,6 +1022,16 @@ module gso_tb;
       ring_since_rise = 0;
     if (ring_pulse) begin
       ring_fall_edges++;
+
+      // Drop the words in flight once the reset acts. Words that leave before it are judged as usual.
+      if (ring_fall_edges == RING_RESET_ACTS_EDGE) begin
+        if (ring_expect_word.size() != 0)
+          $display("ring reset drops %0d words in flight, ring cycle %0d", ring_expect_word.size(), ring_cycle);
+        ring_expect_word.delete();
+        ring_expect_unknown.delete();
+        ring_expect_tag.delete();
+        ring_expect_cycle.delete();
+      end
       if (ring_rst_n && ring_rise_edge == 0)
         ring_rise_edge = ring_fall_edges;
       if (ring_initial && ring_fall_edges == RING_RESET_ACTS_EDGE + 1)
@@ -955,8 +1052,9 @@ module gso_tb;
       fail("ring_out_valid during ring reset");
     if (!ring_out_valid || ring_window)
       return;
-    if (ring_expect_word.size() == 0) begin
-      fail($sformatf("ring: unexpected word %011h", ring_out_data));
+    if (ring_expect_word.size() == 0 || (ring_latency >= 0 && ring_cycle - ring_expect_cycle[0] < ring_latency)) begin
+      fail($sformatf("ring: unexpected word %011h at edge %0d since ring_rst_n last fell", ring_out_data,
+                     ring_cycle - ring_fall_cycle));
       return;
     end
     want = ring_expect_word.pop_front();
@@ -981,6 +1079,8 @@ module gso_tb;
       observe_ring_output();
       if (ring_in_valid && ring_rst_n && ring_since_rise >= 3) begin
         bit unknown;
+        if (ring_drive_tag >= 0)
+          ring_taken_cycle[ring_drive_tag] = cycle;
         ring_expect_word.push_back(ring_model.transfer(ring_in_data, unknown));
         ring_expect_unknown.push_back(unknown);
         ring_expect_tag.push_back(ring_drive_tag);
@@ -994,7 +1094,7 @@ module gso_tb;
       ring_in_data <= {1'b1, 3'd0, 8'h01, ring_post_reset_data[ring_post_reset_step % 3]};
       ring_drive_tag = -1 - ring_post_reset_step;
       ring_post_reset_step = (ring_post_reset_step + 1) % 4;
-    end else if (ring_rst_n && ring_since_rise >= 2 && ring_queue.size() != 0) begin
+    end else if ((ring_rst_n && ring_since_rise >= 2 || ring_feed_in_reset) && ring_queue.size() != 0) begin
       ring_in_valid <= 1;
       ring_in_data <= ring_queue.pop_front();
       ring_drive_tag = ring_queue_tag.pop_front();
@@ -1347,12 +1447,13 @@ module gso_tb;
         add_random_primitive(p % LANES);
 
     // Two long stream-0 primitives ahead of more lane-1 primitive ends than a boundary store holds. The
-    // lane-1 lengths differ between neighbours, so that an end kept in the wrong entry shifts the output.
+    // first lane-1 lengths differ between neighbours, so that an end kept in the wrong entry shifts the
+    // output, and all stay short, so that the boundary store fills before lane 1's queue does.
     held_first = plan.size();
     add_point_primitive(0, 0, MAX_PRIMITIVE_BEATS);
     add_point_primitive(2, 0, MAX_PRIMITIVE_BEATS);
     for (int j = 0; j < BOUNDARY_DEPTH + 4; j++)
-      add_point_primitive(1, 0, 1 + j % 5);
+      add_point_primitive(1, 0, (j < 40 && j % 2 == 1) ? 2 : 1);
     phase_start.push_back(0);
     wait_cycles(20);
     configure(values);
@@ -2039,18 +2140,705 @@ module gso_tb;
                        queued_checks[k] - checks_before[k], k));
   endtask
 
-  // Main sequence
-  initial begin
-    logic [31:0] defaults [STREAMS];
+  // Core reset pin low for exactly one rising edge of core_clk
+  task automatic core_reset_one_edge(real fall_ns, real rise_ns);
+    @(posedge core_clk);
+    #(fall_ns);
     core_rst_n = 0;
+    @(posedge core_clk);
+    #(rise_ns);
+    core_rst_n = 1;
+  endtask
+
+  // Ring reset pin low for exactly one rising edge of ring_clk
+  task automatic ring_reset_one_edge();
+    @(posedge ring_clk);
+    #1.0;
     ring_rst_n = 0;
-    lane_valid = '0;
-    lane_cut = '0;
-    lane_eop = '0;
-    lane_empty = '0;
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1;
+  endtask
+
+  // Set one-beat point lists in every partition
+  function automatic void point_configs(output logic [31:0] values [STREAMS]);
+    for (int k = 0; k < STREAMS; k++)
+      values[k] = make_config(0, 1, 16'h000F);
+    set_configs(values);
+  endfunction
+
+  task automatic run_reset_pulse_lane();
+    logic [31:0] values [STREAMS];
+    input_primitive rest;
+    point_configs(values);
+
+    // Plan a 12-beat primitive on lane 0 that pauses before its 4th beat
+    phase_start.push_back(0);
+    add_point_primitive(0, 0, 12);
+    pause_api[0] = 0;
+    pause_beat[0] = 3;
+
+    // Plan its rest, a new primitive to the lane after the reset, then traffic on every lane
+    phase_start.push_back(plan.size());
+    rest = new_primitive(0);
+    for (int b = 3; b < 12; b++)
+      rest.beats.push_back(plan[0].beats[b]);
+    for (int p = 0; p < 16; p++)
+      add_point_primitive(p % LANES, (p + 1) % STREAMS, 1 + p % 4);
+    wait_cycles(20);
+    configure(values);
+
+    // Take three beats under one order entry, and let their vertices leave stream 0
+    order_allow = 1;
+    lanes_enabled = 1;
+    order_enabled = 1;
+    while (!lane_paused[0])
+      wait_cycles(1);
+    wait_cycles(30);
+    $display("reset_pulse_lane: lane 0 took %0d beats of primitive 0, core reset of one edge, cycle %0d",
+             lane_beat[0], cycle);
+    core_reset_one_edge(0.3, 0.3);
+
+    // Offer the rest with no order entry, which the lane must not take
+    wait_cycles(10);
+    $display("reset_pulse_lane: lane 0 offers the rest of primitive 0 with no order entry, cycle %0d", cycle);
+    await_config_ready(0, 1, "reset_pulse_lane, after the core reset");
+    $display("reset_pulse_lane: every partition applied its configuration again, cycle %0d", cycle);
+    wait_cycles(100);
+    if (lane_started[0] != 0)
+      fail("reset_pulse_lane: lane 0 started a primitive with no order entry after the core reset");
+
+    // Release the order entries and drain
+    order_allow = -1;
+    wait_drained(2000, 1);
+    check_status();
+  endtask
+
+  task automatic run_reset_pulse_output();
+    logic [31:0] values [STREAMS];
+    point_configs(values);
+
+    // Plan three one-beat vertices for each held stream, then traffic
+    phase_start.push_back(0);
+    for (int k = 0; k < STREAMS; k++)
+      add_point_primitive(k, k, 3);
+    phase_start.push_back(plan.size());
+    for (int p = 0; p < 12; p++)
+      add_point_primitive(p % LANES, (p + 2) % STREAMS, 1 + p % 3);
+    for (int k = 0; k < STREAMS; k++)
+      ready_mode[k] = 0;
+    wait_cycles(20);
+    configure(values);
+
+    // Fill each output stage with three beats
+    order_allow = STREAMS;
+    lanes_enabled = 1;
+    order_enabled = 1;
+    while (accepted_count < STREAMS)
+      wait_cycles(1);
+    wait_cycles(40);
+    for (int k = 0; k < STREAMS; k++)
+      if (!stream_valid[k])
+        fail($sformatf("reset_pulse_output: stream %0d offers no beat while held", k));
+    $display("reset_pulse_output: three beats held on every stream, core reset of one edge, cycle %0d", cycle);
+    core_reset_one_edge(0.3, 0.3);
+
+    // Raise every ready with nothing due on any stream
+    wait_cycles(8);
+    for (int k = 0; k < STREAMS; k++) begin
+      stream_quiet[k] = 1;
+      ready_mode[k] = 1;
+    end
+    wait_cycles(60);
+    for (int k = 0; k < STREAMS; k++)
+      stream_quiet[k] = 0;
+    $display("reset_pulse_output: no stream sent a beat from before the reset, cycle %0d", cycle);
+
+    // Run traffic after the reset
+    order_allow = -1;
+    wait_drained(2000, 1);
+    check_status();
+  endtask
+
+  task automatic run_reset_pulse_order();
+    logic [31:0] values [STREAMS];
+    int held;
+    int waited;
+    for (int k = 0; k < STREAMS; k++)
+      values[k] = random_config(k % 3, 0);
+    set_configs(values);
+    phase_start.push_back(0);
+    for (int p = 0; p < 200; p++)
+      add_chunk_primitive($urandom_range(0, 3), $urandom_range(1, 3));
+    phase_start.push_back(plan.size());
+    for (int p = 0; p < 150; p++)
+      add_chunk_primitive($urandom_range(0, 3), $urandom_range(1, 3));
+
+    // Hold stream 0, so that order entries back up at the port
+    ready_mode[0] = 0;
+    for (int k = 1; k < STREAMS; k++)
+      ready_mode[k] = 2;
+    lane_gap_percent = 10;
+    lane_gap_longest = 3;
+    order_rise_exact = 1;
+    wait_cycles(20);
+    configure(values);
+    lanes_enabled = 1;
+    order_enabled = 1;
+
+    // Wait for an entry offered and refused for 50 cycles in a row
+    held = 0;
+    waited = 0;
+    while (held < 50) begin
+      wait_cycles(1);
+      held = (order_valid && !order_ready) ? held + 1 : 0;
+      waited++;
+      if (waited > 4000)
+        fail("reset_pulse_order: the order port never held an entry back for 50 cycles");
+    end
+    $display("reset_pulse_order: %0d order entries taken, the port holds the next, core reset of one edge, cycle %0d",
+             order_taken_total, cycle);
+    core_reset_one_edge(0.3, 0.3);
+    wait_cycles(10);
+    $display("reset_pulse_order: order_ready high at the fifth edge after the rise, cycle %0d", cycle);
+
+    // Resume stream 0 and run the next phase to its end
+    ready_mode[0] = 2;
+    wait_cycles(900);
+    order_stop_request = 1;
+    wait_drained(3000, 1);
+    check_status();
+  endtask
+
+  task automatic run_reset_pulse_random();
+    logic [31:0] values [STREAMS];
+    real fall_ns;
+    real rise_ns;
+    int target;
+    for (int k = 0; k < STREAMS; k++)
+      values[k] = random_config(k % 3, 0);
+    set_configs(values);
+    for (int phase_index = 0; phase_index < 5; phase_index++) begin
+      phase_start.push_back(plan.size());
+      for (int p = 0; p < 80; p++)
+        add_random_primitive($urandom_range(0, 3));
+    end
+    for (int k = 0; k < STREAMS; k++)
+      ready_mode[k] = 2;
+    lane_gap_percent = 10;
+    lane_gap_longest = 3;
+    order_gap_percent = 10;
+    order_gap_longest = 4;
+    order_rise_exact = 1;
+    wait_cycles(20);
+    configure(values);
+    lanes_enabled = 1;
+    order_enabled = 1;
+
+    // Pulse at random points of the traffic
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      accepted_count = 0;
+      target = $urandom_range(5, 40);
+      while (accepted_count < target)
+        wait_cycles(1);
+      wait_cycles($urandom_range(0, 20));
+      fall_ns = period_ns * $urandom_range(10, 90) / 100.0;
+      rise_ns = period_ns * $urandom_range(10, 90) / 100.0;
+      $display("reset_pulse_random: pulse %0d, %0d primitives taken in this phase, cycle %0d", pulse, accepted_count,
+               cycle);
+      core_reset_one_edge(fall_ns, rise_ns);
+    end
+
+    // Run the last phase to its end
+    accepted_count = 0;
+    wait_cycles(700);
+    if (accepted_count == 0)
+      fail("reset_pulse_random: no traffic after the last core reset");
+    order_stop_request = 1;
+    wait_drained(3000, 1);
+    check_status();
+  endtask
+
+  task automatic run_in_flight();
+    logic [31:0] values [STREAMS];
+    int quiet;
+    int last_total;
+    int taken;
+    point_configs(values);
+    for (int p = 0; p < 400; p++)
+      add_point_primitive(p % LANES, 0, 1);
+    phase_start.push_back(0);
+    ready_mode[0] = 0;
+    wait_cycles(20);
+    configure(values);
+
+    // Offer every order entry and beat with stream 0 held until the port stops taking entries
+    lanes_enabled = 1;
+    order_enabled = 1;
+    quiet = 0;
+    last_total = -1;
+    while (quiet < 300) begin
+      wait_cycles(1);
+      quiet = (order_taken_total == last_total) ? quiet + 1 : 0;
+      last_total = order_taken_total;
+    end
+    taken = order_taken_total;
+    $display("in_flight: the order port took %0d entries with stream 0 held, cycle %0d", taken, cycle);
+
+    // Expect at least ORDER_DEPTH entries. An entry stops counting once partition 0 has merged its primitive
+    // into the output path, so the port can take a few more while the stream is held.
+    if (taken < ORDER_DEPTH)
+      fail($sformatf("in_flight: %0d order entries in flight with stream 0 held, expected at least %0d", taken,
+                     ORDER_DEPTH));
+
+    // Keep stream 0 held and check that the port stays closed
+    for (int waited = 0; waited < 1000; waited++) begin
+      if (order_ready || order_taken_total != taken)
+        fail($sformatf("in_flight: order_ready rose with stream 0 still held, %0d cycles after the last entry taken",
+                       waited + 300));
+      wait_cycles(1);
+    end
+    $display("in_flight: order_ready low for 1000 more cycles, %0d entries beyond ORDER_DEPTH, cycle %0d",
+             taken - ORDER_DEPTH, cycle);
+
+    // Resume stream 0 and drain all 400 primitives
+    ready_mode[0] = 1;
+    wait_drained(3000, 1);
+    if (stream_primitives[0] != plan.size())
+      fail($sformatf("in_flight: stream 0 emitted %0d of %0d primitives", stream_primitives[0], plan.size()));
+    $display("in_flight: stream 0 emitted all %0d primitives in order, cycle %0d", stream_primitives[0], cycle);
+  endtask
+
+  task automatic run_ring_reset_pulse();
+    logic [31:0] result;
+    int node;
+    int waited;
+    wait_cycles(20);
+
+    // Queue a word for every ring cycle, writes and reads in all five nodes. CONFIG writes change only the bits
+    // that have no effect, so that the core keeps its configuration.
+    for (int i = 0; i < 80; i++) begin
+      node = i % NODES;
+      case ((i / NODES) % 4)
+        0: void'(ring_post(1, node, 8'h01, 32'h5A000000 + 32'(i)));
+        1: void'(ring_post(0, node, 8'h01, '0));
+        2: void'(ring_post(node != 0, node, node == 0 ? 8'h00 : 8'h02, CONFIG_RESET | 32'((i & 255) << 4)));
+        default: void'(ring_post(0, node, node == 0 ? 8'h00 : 8'h02, '0));
+      endcase
+    end
+    ring_feed_in_reset = 1;
+    while (ring_words_out < 25)
+      @(posedge ring_clk);
+    $display("ring_reset_pulse: %0d words through, ring reset of one edge, cycle %0d", ring_words_out, cycle);
+    ring_reset_one_edge();
+
+    // Offer words on the second and third edges too, which the reset drops, then stop
+    @(posedge ring_clk);
+    #1.0;
+    $display("ring_reset_pulse: %0d words left unsent, cycle %0d", ring_queue.size(), cycle);
+    ring_queue.delete();
+    ring_queue_tag.delete();
+    ring_feed_in_reset = 0;
+
+    // Let the words in flight leave or drop
+    waited = 0;
+    while (ring_expect_word.size() != 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 300)
+        fail($sformatf("ring_reset_pulse: %0d words still expected after 300 ring cycles", ring_expect_word.size()));
+    end
+    repeat (40) @(posedge ring_clk);
+    #0.1;
+    $display("ring_reset_pulse: %0d words checked, none left after the reset dropped them, cycle %0d",
+             ring_words_out, cycle);
+
+    // Read the reset values in every node, which a word acting after the reset would change
+    for (int n = 0; n < NODES; n++) begin
+      ring_read(n, 8'h01, result);
+      if (result != '0)
+        fail($sformatf("ring_reset_pulse: SCRATCH of node %0d reads %08h after the ring reset", n, result));
+    end
+    for (int k = 0; k < STREAMS; k++) begin
+      ring_read(k + 1, 8'h02, result);
+      if (result != CONFIG_RESET)
+        fail($sformatf("ring_reset_pulse: CONFIG of partition %0d reads %08h after the ring reset", k, result));
+    end
+    $display("ring_reset_pulse: SCRATCH and CONFIG hold their reset values in every node, cycle %0d", cycle);
+  endtask
+
+  // Primitive of one stream's data beats, ended by eop or by an end-only beat, under the first configurations only.
+  // The test sets the configuration in force before each such primitive, so the earlier ones that would empty
+  // it are never candidates.
+  function automatic int add_stream_primitive(int lane, int stream, int beats, bit end_only, int configs);
+    input_primitive item;
+    item = new_primitive(lane);
+    for (int b = 0; b < beats; b++)
+      item.beats.push_back(data_beat(stream, 0, !end_only && b == beats - 1));
+    if (end_only)
+      item.beats.push_back(empty_beat());
+    item.config_count[stream] = configs;
+    empty_allowed[item.api_index] = 1;
+    return item.api_index;
+  endfunction
+
+  // Lane 2 primitive of the CONFIG window: beats for stream 0, two for stream 1, an end-only beat
+  function automatic int add_window_primitive(int lead, int configs);
+    input_primitive item;
+    item = new_primitive(2);
+    for (int b = 0; b < lead; b++)
+      item.beats.push_back(data_beat(0, 0, 0));
+    for (int b = 0; b < 2; b++)
+      item.beats.push_back(data_beat(1, 0, 0));
+    item.beats.push_back(empty_beat());
+    item.config_count[1] = configs;
+    empty_allowed[item.api_index] = 1;
+    return item.api_index;
+  endfunction
+
+  // Accept a primitive that left nothing on stream k, which it may only under a configuration that empties it
+  function automatic void pass_empty(int k, int api_index);
+    expected_primitive entry;
+    if (expect_pointer[k] >= expected[k].size() || expected[k][expect_pointer[k]].api_index != api_index)
+      return;
+    entry = expected[k][expect_pointer[k]];
+    if (collected[k].size() != 0)
+      fail($sformatf("stream %0d primitive %0d: %0d dwords without an end", k, api_index, collected[k].size()));
+    for (int c = config_index[k]; c < entry.outputs.size(); c++)
+      if (entry.outputs[c].size() == 0) begin
+        config_index[k] = c;
+        matched_config[STREAMS * api_index + k] = c;
+        expect_pointer[k]++;
+        return;
+      end
+    fail($sformatf("stream %0d never completed primitive %0d (lane %0d)", k, api_index, entry.lane));
+  endfunction
+
+  task automatic run_config_window();
+    localparam logic [31:0] CONFIG_OLD = 32'h76B62723;
+    localparam logic [31:0] CONFIG_NEW = 32'h34B2B47F;
+    localparam int TRIALS = 14;
+    logic [31:0] values [STREAMS];
+    logic [31:0] status;
+    int window [TRIALS];
+    int lead [TRIALS];
+    int delay [TRIALS];
+    int tag;
+    int used;
+    int emptied;
+    int waited;
+    string note;
+
+    // Set two-dword points in partition 1, one-beat points elsewhere
+    point_configs(values);
+    values[1] = CONFIG_OLD;
+    set_configs(values);
+
+    // Plan each trial, two primitives under the old value, then the window primitive under either
+    for (int t = 0; t < TRIALS; t++) begin
+      lead[t] = 3;
+      delay[t] = 27 + t;
+      if (t > 0)
+        add_config(1, CONFIG_OLD, 0);
+      add_config(1, CONFIG_NEW, 0);
+      void'(add_stream_primitive(1, 1, 5, 1, 2 * t + 1));
+      void'(add_stream_primitive(2, 1, 3, 0, 2 * t + 1));
+      window[t] = add_window_primitive(lead[t], 2 * t + 2);
+    end
+    phase_start.push_back(0);
+    wait_cycles(20);
+    configure(values);
+    lanes_enabled = 1;
+    order_enabled = 1;
+    order_allow = 0;
+    for (int l = 0; l < LANES; l++)
+      lane_limit[l] = 0;
+    emptied = 0;
+
+    for (int t = 0; t < TRIALS; t++) begin
+      // Apply the old value again. STATUS can lag by 12 ring cycles, so it is read only after them.
+      if (t > 0) begin
+        ring_write(2, 8'h02, CONFIG_OLD);
+        wait_cycles(70);
+        await_config_ready(2, 1, "config_window, old value written");
+      end
+      config_index[1] = 2 * t;
+
+      // Send the two primitives under the old value
+      order_allow = 2;
+      lane_limit[1]++;
+      lane_limit[2]++;
+      wait_drained(400, 1);
+
+      // Write the new value, and offer the window primitive with its order entry a set time after the ring took it
+      tag = ring_post(1, 2, 8'h02, CONFIG_NEW);
+      while (!ring_taken_cycle.exists(tag))
+        wait_cycles(1);
+      while (cycle < ring_taken_cycle[tag] + delay[t])
+        wait_cycles(1);
+      order_allow = 1;
+      lane_limit[2]++;
+      waited = 0;
+      while (!plan[window[t]].accepted) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 300)
+          fail($sformatf("config_window: primitive %0d not taken in 300 cycles", window[t]));
+      end
+      wait_cycles(60);
+      pass_empty(1, window[t]);
+      wait_drained(400, 1);
+
+      // Report the value that the window primitive ran under
+      used = matched_config[STREAMS * window[t] + 1] - 2 * t;
+      emptied += used;
+      note = (used == 0) ? "old value, two vertices" : "new value, vertex discarded";
+      $display("config_window: trial %0d, %0d leading beats, offered %0d cycles after the ring took CONFIG: %s, cycle %0d",
+               t, lead[t], delay[t], note, cycle);
+    end
+
+    // Count the discarded vertices
+    wait_cycles(100);
+    ring_read(2, 8'h03, status);
+    if (status[15:0] != 16'(emptied))
+      fail($sformatf("config_window: partition 1 STATUS %08h, expected %0d discarded vertices", status, emptied));
+    $display("config_window: %0d of %0d window primitives under the new value, as partition 1 STATUS counts", emptied,
+             TRIALS);
+  endtask
+
+  // Stand-alone partition: credits held, output taken at once, ring words back
+  bit partition_active;
+  int partition_beat_credits [LANES];
+  int partition_end_credits [LANES];
+  int partition_order_credits;
+  dword_queue_t partition_outputs[$];
+  dword_queue_t partition_collected;
+  int partition_ready_fall;
+  bit partition_ready_previous;
+  logic [43:0] partition_ring_word;
+  bit partition_ring_seen;
+
+  always @(posedge core_clk) begin
+    if (partition_active) begin
+      for (int l = 0; l < LANES; l++) begin
+        partition_beat_credits[l] += partition_credit[l];
+        partition_end_credits[l] += partition_boundary_credit[l];
+      end
+      partition_order_credits += partition_order_ready;
+
+      // Collect output beats by primitive
+      if (partition_out_valid) begin
+        for (int i = 0; i < 4; i++)
+          if (partition_out_keep[i])
+            partition_collected.push_back(partition_out_data[32 * i +: 32]);
+        if (partition_out_eop) begin
+          partition_outputs.push_back(partition_collected);
+          partition_collected.delete();
+        end
+      end
+      if (partition_ready_previous && !partition_config_ready)
+        partition_ready_fall = cycle;
+    end
+    partition_ready_previous = partition_config_ready;
+    partition_out_ready <= partition_active && partition_out_valid;
+  end
+
+  always @(posedge ring_clk) begin
+    if (partition_ring_out_valid) begin
+      partition_ring_word = partition_ring_out_data;
+      partition_ring_seen = 1;
+    end
+  end
+
+  // One ring word into the partition's node (hop 0), and its word back
+  task automatic partition_ring(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] result);
+    int waited;
+    @(posedge ring_clk);
+    #1.0;
+    partition_ring_seen = 0;
+    partition_ring_in_valid = 1;
+    partition_ring_in_data = {write, 3'd0, address, data};
+    @(posedge ring_clk);
+    #1.0;
+    partition_ring_in_valid = 0;
+    waited = 0;
+    while (!partition_ring_seen) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 20)
+        fail("partition: no ring word back in 20 ring cycles");
+    end
+    #0.1;
+    if (partition_ring_word[43:32] != {write, 3'd7, address})
+      fail($sformatf("partition: ring word %011h back for %011h", partition_ring_word, {write, 3'd0, address, data}));
+    result = partition_ring_word[31:0];
+  endtask
+
+  // One cycle at the partition's lane or order port, against the credits held
+  task automatic partition_send_beat(int lane, logic [127:0] data, bit eop);
+    if (partition_beat_credits[lane] == 0 || (eop && partition_end_credits[lane] == 0))
+      fail($sformatf("partition bench: lane %0d has no credit", lane));
+    partition_beat_credits[lane]--;
+    partition_end_credits[lane] -= eop;
+    partition_in_valid[lane] = 1;
+    partition_in_eop[lane] = eop;
+    partition_in_data[lane] = data;
+    wait_cycles(1);
+    partition_in_valid[lane] = 0;
+    partition_in_eop[lane] = 0;
+  endtask
+
+  task automatic partition_send_marker(int lane);
+    if (partition_end_credits[lane] == 0)
+      fail($sformatf("partition bench: lane %0d has no primitive end credit", lane));
+    partition_end_credits[lane]--;
+    partition_in_marker[lane] = 1;
+    wait_cycles(1);
+    partition_in_marker[lane] = 0;
+  endtask
+
+  task automatic partition_send_order(int lane);
+    if (partition_order_credits == 0)
+      fail("partition bench: no order credit");
+    partition_order_credits--;
+    partition_order_valid = 1;
+    partition_order_lane = 2'(lane);
+    wait_cycles(1);
+    partition_order_valid = 0;
+  endtask
+
+  // Send a primitive's beats and its marker
+  task automatic partition_send_primitive(input_primitive item);
+    for (int b = 0; b < item.beats.size() - 1; b++)
+      partition_send_beat(item.lane, item.beats[b].data, 0);
+    partition_send_marker(item.lane);
+  endtask
+
+  function automatic bit same_dwords(dword_queue_t seen, dword_queue_t want);
+    if (seen.size() != want.size())
+      return 0;
+    for (int i = 0; i < seen.size(); i++)
+      if (seen[i] != want[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string dwords_text(dword_queue_t value);
+    string text;
+    text = "";
+    for (int i = 0; i < value.size(); i++)
+      text = {text, $sformatf(" %08h", value[i])};
+    return (value.size() == 0) ? " none" : text;
+  endfunction
+
+  // CONFIG window at the partition's own ports
+  task automatic run_config_window_partition();
+    localparam logic [31:0] CONFIG_OLD = 32'h76B62723;
+    localparam logic [31:0] CONFIG_NEW = 32'h34B2B47F;
+    localparam int TRIALS = 16;
+    input_primitive earlier;
+    input_primitive later;
+    logic [31:0] result;
+    int waited;
+    int discarded;
+    bit earlier_new;
+    bit later_new;
+    string note;
+    wait_cycles(100);
+    partition_active = 1;
     for (int l = 0; l < LANES; l++) begin
-      lane_data[l] = '0;
-      lane_stream[l] = '0;
+      partition_beat_credits[l] = 128;
+      partition_end_credits[l] = BOUNDARY_DEPTH;
+    end
+    partition_order_credits = 8;
+    discarded = 0;
+
+    for (int t = 0; t < TRIALS; t++) begin
+      // Apply the old value
+      partition_ready_fall = -1;
+      partition_ring(1, 8'h02, CONFIG_OLD, result);
+      waited = 0;
+      while (partition_ready_fall < 0 || !partition_config_ready) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 200)
+          fail("partition: old CONFIG not applied in 200 cycles");
+      end
+
+      // Five beats on lane 0 and two on lane 1, each primitive ended by a marker, both reserved
+      earlier = new(0, 0);
+      for (int b = 0; b < 5; b++)
+        earlier.beats.push_back(data_beat(0, 0, 0));
+      earlier.beats.push_back(empty_beat());
+      later = new(1, 1);
+      for (int b = 0; b < 2; b++)
+        later.beats.push_back(data_beat(0, 0, 0));
+      later.beats.push_back(empty_beat());
+      partition_outputs.delete();
+      partition_send_order(0);
+      partition_send_order(1);
+      partition_send_primitive(earlier);
+
+      // Write the new value, and release lane 1 a set time after config_ready falls
+      partition_ready_fall = -1;
+      partition_ring(1, 8'h02, CONFIG_NEW, result);
+      waited = 0;
+      while (partition_ready_fall < 0) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 100)
+          fail("partition: config_ready did not fall after a CONFIG write");
+      end
+      while (cycle < partition_ready_fall + t)
+        wait_cycles(1);
+      partition_send_primitive(later);
+      wait_cycles(80);
+
+      // Check each primitive against both values, never the old after the new
+      if (partition_collected.size() != 0 || partition_outputs.size() == 0 || partition_outputs.size() > 2)
+        fail($sformatf("partition: trial %0d gave %0d primitives and %0d dwords without an end", t,
+                       partition_outputs.size(), partition_collected.size()));
+      earlier_new = same_dwords(partition_outputs[0], earlier.stream_output(CONFIG_NEW, 0));
+      if (!earlier_new && !same_dwords(partition_outputs[0], earlier.stream_output(CONFIG_OLD, 0)))
+        fail($sformatf("partition: trial %0d, lane 0 primitive emitted%s", t, dwords_text(partition_outputs[0])));
+      later_new = (partition_outputs.size() == 1);
+      if (!later_new && !same_dwords(partition_outputs[1], later.stream_output(CONFIG_OLD, 0)))
+        fail($sformatf("partition: trial %0d, lane 1 primitive released %0d cycles after config_ready fell emitted%s",
+                       t, t, dwords_text(partition_outputs[1])));
+      if (earlier_new && !later_new)
+        fail($sformatf("partition: trial %0d, lane 1 primitive under the old value after lane 0 under the new", t));
+      discarded += earlier_new + later_new;
+      note = later_new ? "the new value" : "the old value";
+      $display("partition: trial %0d, lane 1 released %0d cycles after config_ready fell, under %s, cycle %0d", t, t,
+               note, cycle);
+    end
+
+    // Check the discards and the credits
+    wait_cycles(100);
+    partition_ring(0, 8'h03, '0, result);
+    if (result[15:0] != 16'(discarded))
+      fail($sformatf("partition: STATUS %08h, expected %0d discarded vertices", result, discarded));
+    for (int l = 0; l < LANES; l++)
+      if (partition_beat_credits[l] != 128 || partition_end_credits[l] != BOUNDARY_DEPTH)
+        fail($sformatf("partition: lane %0d holds %0d beat and %0d end credits after draining", l,
+                       partition_beat_credits[l], partition_end_credits[l]));
+    if (partition_order_credits != 8)
+      fail($sformatf("partition: %0d order credits after draining", partition_order_credits));
+    $display("partition: STATUS counts %0d discarded vertices, every credit returned, cycle %0d", discarded, cycle);
+  endtask
+
+  // Bench state of a case, as at power-up
+  function automatic void clear_bench();
+    logic [31:0] defaults [STREAMS];
+    plan.delete();
+    phase_start.delete();
+    phase = -1;
+    phase_first = 0;
+    phase_last = 0;
+
+    // Lane and order producers
+    for (int l = 0; l < LANES; l++) begin
+      lane_sequence[l].delete();
       drive_lane_valid[l] = 0;
       drive_lane_beat[l] = '0;
       lane_allow[l] = -1;
@@ -2065,8 +2853,7 @@ module gso_tb;
       lane_paused[l] = 0;
       order_taken_lane[l] = 0;
     end
-    order_valid = 0;
-    order_lane = '0;
+    order_sequence.delete();
     drive_order_valid = 0;
     drive_order_lane = '0;
     order_position = 0;
@@ -2081,11 +2868,21 @@ module gso_tb;
     lanes_enabled = 1;
     lane_gap_percent = 0;
     lane_gap_longest = 1;
+
+    // Stream consumers and checker
     for (int k = 0; k < STREAMS; k++) begin
-      stream_ready[k] = 0;
+      expected[k].delete();
+      collected[k].delete();
+      collected_beats[k].delete();
+      transfer_cycle[k].delete();
+      transfer_api[k].delete();
+      latency_target[k].delete();
+      latency_start[k].delete();
+      latency_kind[k].delete();
       drive_stream_ready[k] = 0;
       ready_mode[k] = 1;
       ready_percent[k] = 100;
+      stream_quiet[k] = 0;
       expect_pointer[k] = 0;
       config_index[k] = 0;
       stream_dwords[k] = 0;
@@ -2100,21 +2897,29 @@ module gso_tb;
       previous_data[k] = '0;
       previous_keep[k] = '0;
       previous_eop[k] = 0;
+      case_configs[k] = 0;
       defaults[k] = CONFIG_RESET;
     end
+    end_taken_cycle.delete();
+    matched_config.delete();
+    case_primitive.delete();
+    empty_allowed.delete();
+    set_configs(defaults);
     for (int i = 0; i < 3; i++) begin
       latency_worst[i] = 0;
       latency_count[i] = 0;
     end
     latency_mode = 0;
-    phase = -1;
-    phase_first = 0;
-    phase_last = 0;
+
+    // Counters, counted again from this case's reset
     cycle = 0;
     total_beats = 0;
+    cumulative_beats.delete();
     source_stop_cycle = -1;
     first_lane_cycle = -1;
     accepted_count = 0;
+
+    // Reset tracking, so that the next reset acts as the one at power-up
     core_fall_edges = 0;
     core_rise_edge = 0;
     core_since_rise = 0;
@@ -2123,7 +2928,10 @@ module gso_tb;
     core_window = 0;
     core_switched = 0;
     core_order_rose = 0;
+    order_rise_exact = 0;
     judge = 0;
+
+    // Ring
     ring_cycle = 0;
     ring_fall_edges = 0;
     ring_rise_edge = 0;
@@ -2132,38 +2940,85 @@ module gso_tb;
     ring_initial = 1;
     ring_window = 0;
     ring_judge = 0;
-    ring_in_valid = 0;
-    ring_in_data = '0;
+    ring_queue.delete();
+    ring_queue_tag.delete();
+    ring_expect_word.delete();
+    ring_expect_unknown.delete();
+    ring_expect_tag.delete();
+    ring_expect_cycle.delete();
+    ring_response.delete();
+    ring_taken_cycle.delete();
     ring_next_tag = 0;
     ring_drive_tag = -1;
     ring_post_reset_step = 0;
     ring_post_reset_arm = 0;
     ring_latency = -1;
     ring_words_out = 0;
+    ring_fall_cycle = 0;
+    ring_feed_in_reset = 0;
     ring_model = new();
-    scan_en = 0;
-    test_mode = 0;
-    scan_in = '0;
-    set_configs(defaults);
 
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
+    // Stand-alone partition
+    partition_active = 0;
+    partition_outputs.delete();
+    partition_collected.delete();
+    partition_ready_fall = -1;
+    partition_ring_seen = 0;
+  endfunction
+
+  // Cases that one run holds, in order
+  function automatic void list_cases(string name, ref string cases[$]);
+    cases.delete();
+    case (name)
+      "core_reset": begin
+        cases.push_back("core_reset");
+        cases.push_back("reset_pulse_lane");
+        cases.push_back("reset_pulse_output");
+        cases.push_back("reset_pulse_order");
+        cases.push_back("reset_pulse_random");
+      end
+      "ring_reset": begin
+        cases.push_back("ring_reset");
+        cases.push_back("ring_reset_pulse");
+      end
+      "config": begin
+        cases.push_back("config");
+        cases.push_back("config_window");
+        cases.push_back("config_window_partition");
+      end
+      "holdoff": begin
+        cases.push_back("holdoff");
+        cases.push_back("in_flight");
+      end
+      default: cases.push_back(name);
+    endcase
+  endfunction
+
+  // Start a case from a reset of both domains, with the bench as at power-up. For a later case the pins fall
+  // here, the ring pin first, because the case plans its traffic at once and the plan must stand before the
+  // seventh core edge of the reset.
+  task automatic start_case(string name, bit first);
+    clear_bench();
+    case_name = name;
     void'($urandom(seed));
-    cycle_limit = 12000;
-    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+    if (!first) begin
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 0;
+      @(posedge core_clk);
+      #0.3;
+      core_rst_n = 0;
+    end
+    $display("case %s: starts from core and ring reset, seed %0d", name, seed);
 
-    // Traffic from reset for these runs; the others hold their producers until configured
-    case (test_name)
+    // Traffic from reset for these cases; the others hold their producers until configured
+    case (name)
       "workload", "rate_mixed", "rate_markers": ;
       default: begin
         lanes_enabled = 0;
         order_enabled = 0;
       end
     endcase
-    if (test_name == "order_late")
-      order_enabled = 0;
 
     // Release the ring, then the core, away from their clock edges
     fork
@@ -2180,11 +3035,13 @@ module gso_tb;
         core_rst_n = 1;
       end
     join_none
+  endtask
 
-    case (test_name)
+  task automatic run_case(string name);
+    case (name)
       "workload": run_rate(0, "workload", 4000, 1);
-      "rate_mixed": run_rate(1, "rate_mixed", 3950, 0);
-      "rate_markers": run_rate(2, "rate_markers", 3950, 0);
+      "rate_mixed": run_rate(1, "rate_mixed", 4000, 0);
+      "rate_markers": run_rate(2, "rate_markers", 4000, 0);
       "latency": run_latency();
       "holdoff": run_holdoff();
       "order_late": run_order_late();
@@ -2193,12 +3050,76 @@ module gso_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "list64": run_list64();
-      default: fail({"unknown test ", test_name});
+      "reset_pulse_lane": run_reset_pulse_lane();
+      "reset_pulse_output": run_reset_pulse_output();
+      "reset_pulse_order": run_reset_pulse_order();
+      "reset_pulse_random": run_reset_pulse_random();
+      "ring_reset_pulse": run_ring_reset_pulse();
+      "config_window": run_config_window();
+      "in_flight": run_in_flight();
+      "config_window_partition": run_config_window_partition();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Report the case
+  function automatic void finish_case();
     for (int k = 0; k < STREAMS; k++)
       $display("stream %0d: %0d primitives and %0d dwords checked, %0d primitives queued ahead", k,
                stream_primitives[k], stream_dwords[k], queued_checks[k]);
     $display("ring: %0d words checked, latency %0d ring cycles", ring_words_out, ring_latency);
+    $display("case %s: passed, cycle %0d", case_name, cycle);
+  endfunction
+
+  // Main sequence
+  initial begin
+    string cases[$];
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    lane_valid = '0;
+    lane_cut = '0;
+    lane_eop = '0;
+    lane_empty = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_data[l] = '0;
+      lane_stream[l] = '0;
+    end
+    order_valid = 0;
+    order_lane = '0;
+    for (int k = 0; k < STREAMS; k++)
+      stream_ready[k] = 0;
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    partition_in_valid = '0;
+    partition_in_marker = '0;
+    partition_in_cut = '0;
+    partition_in_eop = '0;
+    for (int l = 0; l < LANES; l++)
+      partition_in_data[l] = '0;
+    partition_order_valid = 0;
+    partition_order_lane = '0;
+    partition_out_ready = 0;
+    partition_ready_previous = 0;
+    partition_ring_in_valid = 0;
+    partition_ring_in_data = '0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    cycle_limit = 12000;
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+
+    // Run each case from its own reset
+    list_cases(test_name, cases);
+    foreach (cases[i]) begin
+      start_case(cases[i], i == 0);
+      run_case(cases[i]);
+      finish_case();
+    end
     $display("BENCH PASS");
     $finish;
   end
