@@ -64,22 +64,31 @@ stream-final: kit
 # Clock nets with a sink slew over STREAM_ECO_CLOCK_SLEW ps at SS are split
 # into groups of sinks within STREAM_ECO_CLOCK_SPAN um, each behind a buffer.
 STREAM_ECO_NETS ?=
+STREAM_ECO_HOLD_RECOVER ?=
+STREAM_ECO_PORT_BUFFERS ?= 0
 STREAM_ECO_CLOCK_SLEW ?= 70
 STREAM_ECO_CLOCK_SPAN ?= 15
 # The four rounds that the partition's final database went through: one in
 # run record stream_route_2, three in stream_route_3, the last with clock nets
 # split from 60 ps of sink slew
+# From the second round on, hold buffers that leave 10 ps of hold slack when
+# taken out go, and port buffers that repair took out are put back: on run
+# record stream_mend_1 the first round left the lane inputs 14.9 ps short of
+# setup behind hold buffers that the tree step had put in, and scan_in[1]
+# without a port buffer.
+STREAM_ECO_LATER = STREAM_ECO_HOLD_RECOVER=10 STREAM_ECO_PORT_BUFFERS=1
 stream-eco: stream-final
 	$(MAKE) --no-print-directory stream-eco-round
-	$(MAKE) --no-print-directory stream-eco-round
-	$(MAKE) --no-print-directory stream-eco-round
-	$(MAKE) --no-print-directory stream-eco-round STREAM_ECO_CLOCK_SLEW=60
+	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER)
+	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER)
+	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER) STREAM_ECO_CLOCK_SLEW=60
 
 # The round alone, on the routed partition as it stands
 stream-eco-round:
 	rm -f $(STREAM_LOGS)/6_eco_route_pins.txt
 	$(STREAM_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)" \
-		ECO_CLOCK_SLEW=$(STREAM_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(STREAM_ECO_CLOCK_SPAN)
+		ECO_CLOCK_SLEW=$(STREAM_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(STREAM_ECO_CLOCK_SPAN) \
+		ECO_HOLD_RECOVER=$(STREAM_ECO_HOLD_RECOVER) ECO_PORT_BUFFERS=$(STREAM_ECO_PORT_BUFFERS)
 	$(MAKE) --no-print-directory stream-eco-route
 	$(STREAM_FLOW) do-6_report do-gds
 

@@ -735,8 +735,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # Repair slew again behind the new hold buffers. Their delay cells drive
 # several loads with slow edges: after the second regional round on run record
 # top_region_2's database, hold19230 (HB, five D pins) read 528 ps of slew
-# once routed, and repair_design had run before it was put in.
-repair_design -slew_margin $slew_margin -verbose
+# once routed, and repair_design had run before it was put in. On the
+# partition's second round of run record stream_mend_1 this repair stopped on
+# RSZ-0074 (no global-route tree for a net that the first round had routed
+# again); the repair made up to there is kept and the round goes on.
+if {[catch {repair_design -slew_margin $slew_margin -verbose} message]} {
+  puts "eco: slew repair after hold repair stopped: $message"
+}
 eco_report "after hold repair and slew repair"
 
 # Mend what hold repair leaves (RSZ-0064) with a delay cell in front of each
