@@ -68,20 +68,21 @@ STREAM_ECO_HOLD_RECOVER ?=
 STREAM_ECO_PORT_BUFFERS ?= 0
 STREAM_ECO_CLOCK_SLEW ?= 70
 STREAM_ECO_CLOCK_SPAN ?= 15
-# The four rounds that the partition's final database went through: one in
-# run record stream_route_2, three in stream_route_3, the last with clock nets
-# split from 60 ps of sink slew
+# The rounds that the partition's final database went through (run record
+# stream_mend_1)
 # From the second round on, hold buffers that leave 10 ps of hold slack when
 # taken out go, and port buffers that repair took out are put back: on run
 # record stream_mend_1 the first round left the lane inputs 14.9 ps short of
 # setup behind hold buffers that the tree step had put in, and scan_in[1]
 # without a port buffer.
 STREAM_ECO_LATER = STREAM_ECO_HOLD_RECOVER=10 STREAM_ECO_PORT_BUFFERS=1
+# A fourth round after them stopped on GRT-0116 (congestion at the end of its
+# incremental route) with the third round's result at +3.3 ps of setup and
+# +0.5 ps of hold, so the partition goes through three.
 stream-eco: stream-final
 	$(MAKE) --no-print-directory stream-eco-round
 	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER)
 	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER)
-	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER) STREAM_ECO_CLOCK_SLEW=60
 
 # The round alone, on the routed partition as it stands
 stream-eco-round:
