@@ -99,11 +99,11 @@ export TOP_GRT_ROUTED_SHIFT_FAST ?= 21
 endif
 # Partition's ring_clk flops' mean latency behind its ring_clk pin at SS and
 # FF, in ps, from the routed and extracted partition of run record
-# make_signoff_1 (make stream-clock: 213.6 and 145.9 ps). The regional tree
+# stream_mend_1 (make stream-clock: 190.8 and 125.9 ps). The regional tree
 # aims the top's ring registers at the partitions' ring flops with them
 # (region_trunk.tcl, design review C6).
-export PARTITION_RING_LATENCY ?= 214
-export PARTITION_RING_LATENCY_FAST ?= 146
+export PARTITION_RING_LATENCY ?= 191
+export PARTITION_RING_LATENCY_FAST ?= 126
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold margin as in the partition: with each corner's parasitics read on their
@@ -115,7 +115,9 @@ export SETUP_SLACK_MARGIN = 0
 
 # Partition flops' mean latency behind its clock pin at SS and FF, in ps, with
 # the pin driven ideally, from the routed and extracted partition of run record
-# stream_route_2 (make stream-clock: 293.8 and 184.5 ps). The views'
+# stream_mend_1 (make stream-clock: 257.1 and 159.5 ps). The top of run record
+# top_mend_1 was built to its tree step with the earlier partition's 294 and
+# 185 ps, and its ECO round levels it to these. The views'
 # max_clock_tree_path is not the flops' mean. Left empty, the flow takes the
 # latency from the partition's slow and fast views. The timing views that the
 # top reads come from the routed partition (make stream-handoff-views) or,
@@ -123,8 +125,8 @@ export SETUP_SLACK_MARGIN = 0
 # STREAM_VIEW_STAGE=5_1_grt STREAM_VIEW_PROPAGATED=1); from the placed
 # partition, the clock pin carries every flop's clock load (run record
 # top_route_3), and the trunk put the partition pins 1.6 ns late.
-export PARTITION_CLOCK_LATENCY ?= 294
-export PARTITION_CLOCK_LATENCY_FAST ?= 185
+export PARTITION_CLOCK_LATENCY ?= 257
+export PARTITION_CLOCK_LATENCY_FAST ?= 160
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl
