@@ -173,7 +173,7 @@ leaves on the east edge. The west strip (29.97 um) holds the lane input register
 near their pins, the broadcast copies, the four order macros, the credits, the
 ring node and the reset synchronizers. The order macros stand in a column, each at
 the height of the row of the partition that it serves, turned so that their pins
-face the logic. The east strip (21.384 um) holds the four output stages and the
+face the logic. The east strip (20.412 um) holds the four output stages and the
 port buffers, each stream pin at the height where its partition output arrives.
 The partitions form a 2x2 array between the strips, with 12 um channels between
 them and margins of 14.85 um to the north and south die edges. The south row is
@@ -181,10 +181,10 @@ mirrored (MX), so the clock pins of all four partitions face the central channel
 
 .. image:: images/gso_stream_route.png
    :width: 300
-   :alt: The routed partition after its ECO rounds (run record make_signoff_1)
+   :alt: The routed partition after its ECO rounds (run record stream_mend_1)
 
-The picture shows the routed partition as ``make signoff`` rebuilt it from a
-clean checkout (run record make_signoff_1, commit ``5bc19bb``): four
+The picture shows the routed partition of the mended RTL after its ECO rounds
+(run record stream_mend_1, signal wires on M6 and cell outlines): four
 columns of two register files in the south-west (MY, pins east), the lane pins
 on the west edge and the stream output on the east edge, both inside the band
 kept for the top along the north edge.
