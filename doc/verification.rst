@@ -96,6 +96,14 @@ nothing else.
        with stream 0 held. The order port takes at least ``ORDER_DEPTH`` entries
        and then keeps ``order_ready`` low for as long as stream 0 is held. Once
        stream 0 resumes, every primitive leaves in order with its data
+   * -
+     - ``boundary_fill``
+     - stream 0 held behind a long primitive on lane 0 while lane 1 sends
+       primitives of one, two and no stream-0 beats in turn, so that neighbouring
+       entries of its boundary store in partition 0 hold different counts. Lane 1
+       takes exactly ``BOUNDARY_DEPTH`` of them. Stream 0 then drains with
+       back-pressure while lane 1 goes on ending primitives, so that pops from the
+       full store meet new ends in the same cycle
    * - ``test=order_late``
      - ``order_late``
      - data offered before its order entry, with the lane kept not ready until the

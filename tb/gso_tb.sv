@@ -428,6 +428,13 @@ module gso_tb;
       item.beats.push_back(data_beat(stream, 0, v == vertices - 1));
   endfunction
 
+  // End-only primitive
+  function automatic void add_end_only_primitive(int lane);
+    input_primitive item;
+    item = new_primitive(lane);
+    item.beats.push_back(empty_beat());
+  endfunction
+
   // Primitive whose output is never empty under any configuration: 12-beat runs per stream
   function automatic void add_chunk_primitive(int lane, int chunks);
     input_primitive item;
@@ -1522,6 +1529,54 @@ module gso_tb;
     ready_mode[0] = 1;
     wait_drained(1000, 1);
     $display("holdoff: stream 0 emitted all %0d held primitives in order, cycle %0d", plan.size() - held_first, cycle);
+  endtask
+
+  task automatic run_boundary_fill();
+    logic [31:0] values [STREAMS];
+    int held;
+
+    // One-beat points on stream 0
+    for (int k = 0; k < STREAMS; k++)
+      values[k] = CONFIG_RESET;
+    values[0] = make_config(0, 1, 16'h000F);
+    set_configs(values);
+
+    // A long stream-0 primitive keeps partition 0's merge away from lane 1. Lane 1 then sends primitives of
+    // one, two and no stream-0 beats in turn, so that no two boundary entries within two places of each
+    // other hold the same count and an end stored in the wrong entry changes the output.
+    add_point_primitive(0, 0, MAX_PRIMITIVE_BEATS);
+    for (int j = 0; j < 3 * BOUNDARY_DEPTH; j++)
+      if (j % 3 == 2)
+        add_end_only_primitive(1);
+      else
+        add_point_primitive(1, 0, 1 + j % 3);
+    phase_start.push_back(0);
+    wait_cycles(20);
+    configure(values);
+
+    // Hold stream 0 until lane 1 stops
+    ready_mode[0] = 0;
+    lanes_enabled = 1;
+    order_enabled = 1;
+    while (!plan[0].accepted)
+      wait_cycles(1);
+    wait_lanes_quiet(200);
+
+    // Count the lane-1 primitives taken, one for each entry of the full boundary store
+    held = 0;
+    for (int p = 1; p < plan.size(); p++)
+      if (plan[p].accepted)
+        held++;
+    $display("boundary_fill: lane 1 took %0d primitives behind the held stream, cycle %0d", held, cycle);
+    if (held != BOUNDARY_DEPTH)
+      fail($sformatf("boundary_fill: lane 1 took %0d primitives while their ends waited in partition 0, expected %0d",
+                     held, BOUNDARY_DEPTH));
+
+    // Release stream 0 with back-pressure while lane 1 keeps ending primitives, so that pops from the full
+    // store meet new ends in the same cycle
+    ready_mode[0] = 2;
+    wait_drained(4000, 1);
+    $display("boundary_fill: stream 0 emitted %0d primitives in order, cycle %0d", stream_primitives[0], cycle);
   endtask
 
   task automatic run_order_late();
@@ -2989,6 +3044,7 @@ module gso_tb;
       "holdoff": begin
         cases.push_back("holdoff");
         cases.push_back("in_flight");
+        cases.push_back("boundary_fill");
       end
       default: cases.push_back(name);
     endcase
@@ -3057,6 +3113,7 @@ module gso_tb;
       "ring_reset_pulse": run_ring_reset_pulse();
       "config_window": run_config_window();
       "in_flight": run_in_flight();
+      "boundary_fill": run_boundary_fill();
       "config_window_partition": run_config_window_partition();
       default: fail({"unknown test ", name});
     endcase
