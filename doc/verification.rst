@@ -98,12 +98,13 @@ nothing else.
        stream 0 resumes, every primitive leaves in order with its data
    * -
      - ``boundary_fill``
-     - stream 0 held behind a long primitive on lane 0 while lane 1 sends
-       primitives of one, two and no stream-0 beats in turn, so that neighbouring
-       entries of its boundary store in partition 0 hold different counts. Lane 1
-       takes exactly ``BOUNDARY_DEPTH`` of them. Stream 0 then drains with
-       back-pressure while lane 1 goes on ending primitives, so that pops from the
-       full store meet new ends in the same cycle
+     - one round for each stream K. Stream K is held behind a long primitive on
+       lane K while every lane sends primitives of one, two and no stream-K beats
+       in turn (lane K alternates one and none), so that neighbouring entries of
+       each boundary store in partition K hold different counts. Every lane holds
+       exactly ``BOUNDARY_DEPTH`` ends behind the long primitive. Stream K then
+       drains with back-pressure while the lanes go on ending primitives, so that
+       pops from the full stores meet new ends in the same cycle
    * - ``test=order_late``
      - ``order_late``
      - data offered before its order entry, with the lane kept not ready until the

@@ -1533,50 +1533,80 @@ module gso_tb;
 
   task automatic run_boundary_fill();
     logic [31:0] values [STREAMS];
-    int held;
+    int round_start [STREAMS + 1];
+    int lane_total [LANES];
+    int held [LANES];
+    int lane;
 
-    // One-beat points on stream 0
+    // One-beat points on every stream
     for (int k = 0; k < STREAMS; k++)
-      values[k] = CONFIG_RESET;
-    values[0] = make_config(0, 1, 16'h000F);
+      values[k] = make_config(0, 1, 16'h000F);
     set_configs(values);
 
-    // A long stream-0 primitive keeps partition 0's merge away from lane 1. Lane 1 then sends primitives of
-    // one, two and no stream-0 beats in turn, so that no two boundary entries within two places of each
-    // other hold the same count and an end stored in the wrong entry changes the output.
-    add_point_primitive(0, 0, MAX_PRIMITIVE_BEATS);
-    for (int j = 0; j < 3 * BOUNDARY_DEPTH; j++)
-      if (j % 3 == 2)
-        add_end_only_primitive(1);
-      else
-        add_point_primitive(1, 0, 1 + j % 3);
+    // Plan one round for each stream K. A long stream-K primitive leads the round and keeps partition K's merge
+    // inside it. Every lane then sends primitives of one, two and no stream-K beats in turn, so that no two
+    // boundary entries within two places of each other hold the same count. The lane of the long primitive
+    // alternates one and no beats instead, because its queue must keep room for a reservation behind it.
+    for (int k = 0; k < STREAMS; k++) begin
+      round_start[k] = plan.size();
+      for (int j = 0; j < 2 * BOUNDARY_DEPTH; j++)
+        for (int offset = 0; offset < LANES; offset++) begin
+          lane = (k + offset) % LANES;
+          if (offset == 0 && j == 0)
+            add_point_primitive(lane, k, MAX_PRIMITIVE_BEATS);
+          else if (offset == 0)
+            if (j % 2 == 1)
+              add_end_only_primitive(lane);
+            else
+              add_point_primitive(lane, k, 1);
+          else if ((j + offset) % 3 == 2)
+            add_end_only_primitive(lane);
+          else
+            add_point_primitive(lane, k, 1 + (j + offset) % 3);
+        end
+    end
+    round_start[STREAMS] = plan.size();
     phase_start.push_back(0);
     wait_cycles(20);
     configure(values);
 
-    // Hold stream 0 until lane 1 stops
-    ready_mode[0] = 0;
-    lanes_enabled = 1;
-    order_enabled = 1;
-    while (!plan[0].accepted)
-      wait_cycles(1);
-    wait_lanes_quiet(200);
+    for (int l = 0; l < LANES; l++)
+      lane_total[l] = 0;
+    for (int k = 0; k < STREAMS; k++) begin
 
-    // Count the lane-1 primitives taken, one for each entry of the full boundary store
-    held = 0;
-    for (int p = 1; p < plan.size(); p++)
-      if (plan[p].accepted)
-        held++;
-    $display("boundary_fill: lane 1 took %0d primitives behind the held stream, cycle %0d", held, cycle);
-    if (held != BOUNDARY_DEPTH)
-      fail($sformatf("boundary_fill: lane 1 took %0d primitives while their ends waited in partition 0, expected %0d",
-                     held, BOUNDARY_DEPTH));
+      // Offer this round only, with stream K held
+      for (int p = round_start[k]; p < round_start[k + 1]; p++)
+        lane_total[plan[p].lane]++;
+      for (int l = 0; l < LANES; l++)
+        lane_limit[l] = lane_total[l];
+      order_allow = round_start[k + 1] - round_start[k];
+      ready_mode[k] = 0;
+      lanes_enabled = 1;
+      order_enabled = 1;
+      while (!plan[round_start[k]].accepted)
+        wait_cycles(1);
+      wait_lanes_quiet(200);
 
-    // Release stream 0 with back-pressure while lane 1 keeps ending primitives, so that pops from the full
-    // store meet new ends in the same cycle
-    ready_mode[0] = 2;
-    wait_drained(4000, 1);
-    $display("boundary_fill: stream 0 emitted %0d primitives in order, cycle %0d", stream_primitives[0], cycle);
+      // Count the primitives taken on each lane, one for each entry of its full boundary store in partition K.
+      // Lane K takes one more, because the merge has already taken the end of the long primitive.
+      for (int l = 0; l < LANES; l++)
+        held[l] = (l == k) ? -1 : 0;
+      for (int p = round_start[k]; p < round_start[k + 1]; p++)
+        if (plan[p].accepted)
+          held[plan[p].lane]++;
+      $display("boundary_fill: stream %0d held, lanes hold %0d %0d %0d %0d ends behind it, cycle %0d", k, held[0],
+               held[1], held[2], held[3], cycle);
+      for (int l = 0; l < LANES; l++)
+        if (held[l] != BOUNDARY_DEPTH)
+          fail($sformatf("boundary_fill: lane %0d holds %0d ends behind the held stream %0d, expected %0d",
+                         l, held[l], k, BOUNDARY_DEPTH));
+
+      // Release stream K with back-pressure while the lanes keep ending primitives, so that pops from the full
+      // stores meet new ends in the same cycle
+      ready_mode[k] = 2;
+      wait_drained(8000, 1);
+      $display("boundary_fill: stream %0d emitted %0d primitives in order, cycle %0d", k, stream_primitives[k], cycle);
+    end
   endtask
 
   task automatic run_order_late();
