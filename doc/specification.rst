@@ -329,8 +329,8 @@ levels.
      - at most 100 ps, the sum of the partition's own span, the pins'
        mismatch and any top sink outside the partitions' range
    * - partition clock pin to its sinks
-     - 272 to 360 ps at SS (mean 294 ps) and 169 to 237 ps at FF (mean 185 ps),
-       from the routed and extracted partition (run record stream_route_3)
+     - 227 to 338 ps at SS (mean 257 ps) and 140 to 228 ps at FF (mean 160 ps),
+       from the routed and extracted partition (run record stream_mend_1)
    * - top clock port to each partition clock pin
      - about 150 ps at SS, at most 570 - 360 = 210 ps, equal within 12 ps
        at the four pins
@@ -442,17 +442,17 @@ trunk's four stages and 147 ps in run record top_cts_4):
 
 A region's own tree over a strip of 21 to 30 by 150 um, or a margin of 216 by
 15 um, takes three to four levels of BUFx12f, about 110 to 140 ps at SS. With the
-partition's 294 ps behind its pin, the partitions' sinks average about 444 ps
+partition's 257 ps behind its pin, the partitions' sinks average about 407 ps
 at SS, so the shared chain at the pin takes about 110 ps (the east regions'
 need) and the west regions about 140 ps more at their roots. The latest flop
-is then a partition's latest sink, about 150 + 360 = 510 ps, within the 570 ps
-target and the 595 ps limit, and the top's own sinks lie about 444 ps plus or
+is then a partition's latest sink, about 150 + 338 = 488 ps, within the 570 ps
+target and the 595 ps limit, and the top's own sinks lie about 407 ps plus or
 minus their region's spread.
 
 The flat skew is the span from the earliest to the latest sink of the core
-domain. The partition's own sinks span 272 to 360 ps behind its pin at SS
-(169 to 237 ps at FF; run record stream_route_3), so with the four pins equal
-the flat skew is at least that 88 ps, whatever the top does; the top adds to it
+domain. The partition's own sinks span 227 to 338 ps behind its pin at SS
+(140 to 228 ps at FF; run record stream_mend_1), so with the four pins equal
+the flat skew is at least that 111 ps, over the limit whatever the top does; the top adds to it
 only where its own sinks leave that range. The top's regions are therefore
 aimed at a target behind the pins that the flow takes as a setting
 (``TOP_REGION_TARGET``, ``TOP_REGION_TARGET_FAST``): the middle of the
@@ -478,10 +478,11 @@ limit at every corner and cut the setup miss from -102.8 to -42.9 ps. Its flat
 skew of 110.2 ps at SS failed (run record top_region_4): the partition's
 own span (97.6 ps flat) and the pins' mismatch (8.7 ps) took the whole 100 ps
 limit. The flow builds the ``ring_clk`` tree that this plan gives since
-commit ``b4c2127`` (design review C6). The top built with it (run record
-top_region_5) passes every clock check of sign-off, brings the pins'
-mismatch under 1 ps and reads 101.8 ps of flat skew at SS, the partitions'
-own 97.6 ps span included.
+commit ``b4c2127`` (design review C6). The top of the mended RTL (run record
+top_mend_1) passes every clock check of sign-off and reads 147.2 ps of flat
+skew at SS, with the partitions' own span at 119.8 ps and the top's tree
+built for the earlier partition's 294 ps; its regions' target (322 and 210 ps)
+is also that partition's.
 
 Port budgets
 ------------

@@ -405,3 +405,21 @@ the standard-cell area without macros.
      - 0
      - 0 (router); sign-off drc passes
      - 5,178
+   * - stream_mend_1
+     - gso_stream
+     - the mended RTL from synthesis, new outline and port budgets, tree, global and detailed route, three ECO rounds (a fourth stopped on GRT-0116), hand-off views, sign-off run with --record (SIGNOFF PASS); kept
+     - +2.3 (sign-off, SS)
+     - 0
+     - +0.3 (sign-off, FF)
+     - 0
+     - 0 (router), pass (sign-off)
+     - 6,611
+   * - top_mend_1
+     - gso_top
+     - the mended RTL from synthesis around the mended partition, tree, global route with its repair session (the levelling skipped there after EST-0104), detailed route (one M2 spacing violation), final report, GDS, sign-off run with --record (SIGNOFF FAIL: routing; open: slack, electrical); two ECO rounds stopped on their global route (-858.3 and -597.8 ps); kept
+     - -178.8 (sign-off, SS)
+     - -36,000 (sign-off, SS)
+     - -20.8 (sign-off, FF)
+     - 0
+     - 1 (router), pass (sign-off DRC), 1 (sign-off routing)
+     - 5,292

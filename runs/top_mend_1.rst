@@ -54,3 +54,109 @@ The worst paths at -137.0 ps run from the top's core reset register
 the east strip (``u_out2/write_index[2]``), 250 um away. The detailed route
 started from the session before, with these misses left to the ECO round on
 extraction.
+
+Detailed route and final report
+-------------------------------
+
+The detailed route took 1 h 13 min at 12 threads, beside the partition's ECO
+rounds at 8, and ended after 60 iterations with one violation, present from
+the 23rd on:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:in_data\[669\] inst:u_stream0
+           bbox = (139.1940, 316.5840) - (139.2070, 316.6020) on Layer M2
+
+The final report ran with the partition views of its global route, and the
+GDS was merged with the partition's hand-off GDS once that existed.
+
+Partition latency
+-----------------
+
+The mended partition's flops sit 257.1 ps behind its clock pin at SS and
+159.5 ps at FF (``make stream-clock``, run record stream_mend_1), against the
+294 and 185 ps of the partition before the mends, which the top's tree step
+and its global-route levelling used. The flow's settings now hold the new
+figures (commit ``5f5fb9f``); this top was built with the old ones.
+
+ECO rounds
+----------
+
+Two ECO rounds were started in variant folders from the routed top, with the
+new partition latency and the partition's final views. Each stopped on its own
+guard ahead of the detailed route, since its global route read setup far below
+-30 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Settings
+     - Own estimate
+     - Global route
+   * - eco1
+     - ``make top-eco-rounds`` (the regional round: hold buffers leaving 10 ps
+       taken out, 1,348 of 3,880; long nets over 60 um repeated, 54 placed and
+       464 without a clear site)
+     - +1.0 ps setup, +5.1 ps hold
+     - -1023.8 ps, -858.3 ps after the repair on it, which stopped on RSZ-0074
+   * - eco2
+     - no hold-buffer recovery and no long-net repeaters
+     - -17.1 ps setup, +5.1 ps hold
+     - -792.2 ps, -597.8 ps after the repair on it, which stopped on RSZ-0074
+
+.. code-block:: text
+
+   u_out3/g_entry[0].stored[19]$_DFF_P_/D  320.00 1579.97 -1259.97 (VIOLATED)
+   u_out3/wire20344/A                    320.00 1480.74 -1160.74 (VIOLATED)
+   hold20834/Y                           320.00 1480.71 -1160.71 (VIOLATED)
+
+The worst slews on the global route sit behind hold buffers and repair
+buffers that the round placed on the wires from the partitions' outputs to the
+output stages in the east strip, over 100 um long, and that the round timed on
+wire-load models (design review C11). Neither round was routed.
+
+Sign-off
+--------
+
+``signoff run signoff/gso_top.toml --record`` on the routed top before any ECO
+round (commit ``5f5fb9f``, 18 min 35 s), with the partition's power at 43.2 mW
+from its own sign-off:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.17877 ns, u_reset.core_reset$_DFF_P_/QN to u_out3/in_ready$_SDFF_PP0_/D; 450 of 16596 endpoints miss
+                      hold/func/FF: -0.020798 ns, lane2_eop to u_lane2.lane_eop_held$_DFF_P_/D; 546 of 16591 endpoints miss
+   OPEN  electrical   slew/func/SS: 550 pins over; worst _10698_/Y 0.4838 ns (at most 0.32)
+   FAIL  routing      rules/Metal_Spacing/M2: 1 ... in_data[669] and inst:u_stream0 at 139.200 316.593 um
+   SIGNOFF FAIL gso_top (not signed off): 26 passed; failed: routing; open: slack, electrical
+
+It passes LVS, DRC, drop (1.16% on VDD, 1.20% on VSS from 72 bumps), power,
+gate-level simulation, mutants, coverage, the port registers within 44.8 ps
+of the mean and every clock check.
+
+.. list-table:: Project checks on the final data of both levels
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make cell-mix``
+     - PASS: top hold buffers 6.96%, SLVT 11.5%; partition 1.89%, 19.9%
+   * - ``make flat-lvs``
+     - PASS: 206,028 nets and 738,278 pins of the merged GDS
+   * - ``make clock-report``
+     - FAIL: skew 147.2 ps at SS (96.0 ps at FF); top flops 475.1 to 566.0 ps,
+       partition flops 418.8 to 540.7 ps
+   * - ``make flat-timing``
+     - FAIL: func setup -178.8 ps at SS, hold -55.2 ps at SS and -36.7 ps at FF
+       inside the top; every boundary path passes (22.6 ps setup, 6.7 ps hold
+       at worst)
+   * - ``make top-budgets``
+     - the top needs more than the partition's budget on seven groups
+       (Integration notes, Budgets)
+
+The setup misses start at the top's core reset register in the west strip and
+reach the output stages in the east strip, 250 um away, through eleven slew
+buffers. The hold misses sit at the lane input registers, behind input ports whose
+minimum delay is 0. Both are the ECO round's work, on real routes.

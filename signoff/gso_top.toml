@@ -274,4 +274,4 @@ macro_mw.fakeregfile_64x64 = 1.2
 # (40.4 mW with its eight register files, run record stream_route_1). The
 # partition's register files are no macros of the top's layout, so they take
 # no entry here (the first top run stopped on one).
-macro_mw.gso_stream = 40.4
+macro_mw.gso_stream = 43.221

@@ -11,132 +11,114 @@ declared components into 128-bit beats. The target is ASAP7 at 943 ps
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top with the regional clock tree and its `ring_clk` tree after its
-ECO round (run record top_region_5, flow commit `7730ce5`): four partitions (abstracts, R0 in the
-north row, MX in the south row), the order register files in the west strip's
-corners, the lanes' logic in the west strip and the output stages in the east
-strip. The partition's own picture is in the specification.
+The routed top of the mended RTL before any ECO round (run record top_mend_1):
+four partitions (abstracts, R0 in the north row, MX in the south row), the order
+register files in the west strip's corners, the lanes' logic in the west strip
+and the output stages in the east strip. The partition's own picture is in the
+specification.
 
 ## Targets and results
 
 Figures come from the runs recorded in `runs/` or from sign-off runs, named in
-the last two columns with the commit of the RTL and flow that they ran on. The
-RTL is the same in all of them (last changed in `59f7ce0`). The partition's
-figures come from its rebuild by `make signoff` (run record make_signoff_1,
-commit `5bc19bb`) and its release run on `ad57fcb`; the top's from the
-`ring_clk` tree build (variant regions4, run records top_region_3 to
-top_region_5) after its ECO round, on the flow of `7730ce5`, and its sign-off
-run with `--record`.
+the last two columns with the commit that they ran on. Both levels were laid out
+again from synthesis with the RTL of commit `0cfaf81` (the mends of one-cycle
+resets, the `CONFIG` apply window and 64 primitive ends a lane): the partition
+in run record stream_mend_1, the top in run record top_mend_1, each signed off
+with `signoff run ... --record` on commit `abdcb6c` (partition) and `5f5fb9f`
+(top). The flat checks ran on `17f7ffd`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench (partition release run; top sign-off run of top_region_5) | `ad57fcb`, `7730ce5` |
-| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench (partition release run; top sign-off run of top_region_5) | `ad57fcb`, `7730ce5` |
-| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +55.9 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
-| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +5.1 ps (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
-| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | make_signoff_1, release run | `5bc19bb`, `ad57fcb` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes for `core_clk` and `ring_clk` (sign-off); data: 294 pins over at SS (worst 1039 ps), 79 at TT, 23 at FF, and 15 pins over the capacitance limit (sign-off; top_region_2 read 41 pins at SS) | top_region_5 | `7730ce5` |
-| Top setup at SS | WNS at least 0 | -50.3 ps (sign-off, 22 endpoints, TNS -0.47 ns); top_region_2 read -42.9 ps on 54 endpoints | top_region_5 | `7730ce5` |
-| Top hold at FF | WNS at least 0 | -6.5 ps on 36 endpoints, -0.2 ps at TT on one (sign-off); top_region_2 read -12.5 ps on `ring_clk` | top_region_5 | `7730ce5` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 548.4 ps at the top's flops, 492.1 ps at its register files, 565.3 ps at the partitions' flops and 569.0 ps at their register files (flat clock report) | top_region_5 | `7730ce5` |
-| Clock skew across the core domain, flat | at most 100 ps | 101.8 ps at SS, 90.9 ps at FF (flat clock report; top_region_2 read 110.2 and 83.3 ps) | top_region_5 | `7730ce5` |
-| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 21.1 ps (sign-off) | top_region_5 | `7730ce5` |
-| Hold buffers | under 10% of standard-cell area | partition 2.43%, top 5.92%, delay cells counted (project script) | make_signoff_1, top_region_5 | `5bc19bb`, `7730ce5` |
-| SLVT share | at most 35% of cells | partition 14.5%, top 11.5% (routed) | make_signoff_1, top_region_5 | `5bc19bb`, `7730ce5` |
-| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 100.1 x 140.1 um), 56.0% routed without fill | make_signoff_1 | `5bc19bb` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.38% on VDD and 0.33% on VSS (sign-off over its M6 pins); top 1.29% on VDD and 1.04% on VSS from the declared bumps (sign-off) | release run, top_region_5 | `ad57fcb`, `7730ce5` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 178,783 nets and 629,429 pins (connectivity with cells as black boxes, project script) | release run, top_region_5 | `ad57fcb`, `7730ce5` |
-| Cells | ceilings 46,000 and 24,000 | partition 33,423, top 22,358 at synthesis | make_signoff_1, top_place_2 | `5bc19bb`, `2117b5d` |
-| Top die | the outline at RTL freeze, at most 87,350 um2 | 267.786 x 326.160 um (87,341 um2) | top_region_5 | `7730ce5` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `8898f4a` |
-| Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `8898f4a` |
+| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench, both levels | `abdcb6c`, `5f5fb9f` |
+| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench, both levels | `abdcb6c`, `5f5fb9f` |
+| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed top | stream_mend_1 | `abdcb6c` |
+| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `abdcb6c` |
+| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `abdcb6c` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 55.6 ps at worst (sign-off); data: 550 pins over at SS (worst 483.8 ps), 24 at TT and 22 at FF | top_mend_1 | `5f5fb9f` |
+| Top setup at SS | WNS at least 0 | -178.8 ps on 450 endpoints (sign-off), the core reset's fanout to the east strip | top_mend_1 | `5f5fb9f` |
+| Top hold at FF | WNS at least 0 | -20.8 ps on 546 endpoints (sign-off), at the lane input registers | top_mend_1 | `5f5fb9f` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 566.0 ps at the top's flops, 526.0 ps at its register files, 540.7 ps at the partitions' flops and 499.3 ps at their register files (flat clock report) | top_mend_1 | `17f7ffd` |
+| Clock skew across the core domain, flat | at most 100 ps | 147.2 ps at SS, 96.0 ps at FF (flat clock report); the partition's own flops spread 111.1 ps behind its pin | top_mend_1 | `17f7ffd` |
+| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 44.8 ps at worst (sign-off) | top_mend_1 | `5f5fb9f` |
+| Hold buffers | under 10% of standard-cell area | partition 1.89%, top 6.96%, delay cells counted (project script) | stream_mend_1, top_mend_1 | `357acfa` |
+| SLVT share | at most 35% of cells | partition 19.9%, top 11.5% (routed) | stream_mend_1, top_mend_1 | `357acfa` |
+| Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 107.1 x 149.9 um), 55.8% routed without fill | stream_mend_1 | `357acfa` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.16% on VDD and 1.20% on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 206,028 nets and 738,278 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f`, `17f7ffd` |
+| DRC and routing | no class of error beyond a stock block's | DRC passes at both levels; the top's routing check fails on one M2 spacing marker (`in_data[669]` at `u_stream0`'s east edge) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f` |
+| Cells | ceilings 46,000 and 24,000 | partition 39,999, top 22,573 at synthesis | stream_mend_1, top_mend_1 | `0cfaf81` |
+| Top die | no goal until the next RTL freeze | 280.854 x 345.600 um (97,063 um2), from the mended netlist at the partition's 52% outline | top_mend_1 | `5f5fb9f` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 18, partition 29 and 19, before the case that catches the two boundary-store survivors | sign-off runs | `abdcb6c`, `17f7ffd` |
+| Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | sign-off runs | `abdcb6c`, `17f7ffd` |
 
 ## Status
 
-**Status: not signed off.** Release 1.0 (`doc/release.rst`) is made from the
-best routed databases and says what is open.
+**Status: not signed off.** The partition signs off; the top does not.
 
-- The partition signs off. The partition built again from a clean checkout by
-  `make signoff` (run record make_signoff_1, commit `5bc19bb`) gave SIGNOFF
-  PASS with setup +55.9 ps and hold +5.1 ps, and its release run
-  (`signoff run signoff/gso_stream.toml --release`, commit `ad57fcb`, 21 min
-  48 s) gave SIGNOFF PASS.
-- The top does not. Its database is the `ring_clk` tree build (variant
-  regions4, run records top_region_3 and top_region_4) after its ECO round,
-  routed from the guides of every net (run record top_region_5, flow
-  `7730ce5`). Its sign-off run (`--record`, the top's rows in
-  `runs/signoff.csv`, 27 min 51 s) passes LVS, DRC, drop (1.29% on VDD,
-  1.04% on VSS), routing, the RTL comparison, equivalence, power, gate-level
-  simulation, mutants and every clock check, `ring_clk` included, with the
-  port registers within 21.1 ps of the mean. It leaves two groups open:
-  - slack: setup -50.3 ps at SS on 22 endpoints (TNS -0.47 ns), inside the
-    top; hold -6.5 ps at FF on 36 endpoints;
-  - electrical: 294 data pins over the slew limit at SS and 15 over the
-    capacitance limit, behind buffers on long nets that the ECO round could
-    not repair on its global route (design review C11).
-  That run also failed the clocks group, only because `signoff/pending`
-  still listed it. With the row gone, `signoff run signoff/gso_top.toml
-  --only slack,clocks,electrical` on the same database passes clocks (16 of
-  16 items) and leaves slack and electrical open.
-- The kept top before it (run record top_region_2, no `ring_clk` tree) read
-  -42.9 ps of setup, -12.5 ps of hold on `ring_clk` and 41 slew pins, with
-  the clocks group open. Its database is kept beside the new one in the
-  build folder; its release run (`--release`, flow `ad57fcb`) gave SIGNOFF
-  FAIL on slack, clocks and electrical.
-- The flat clock report fails at SS by 1.8 ps: 101.8 ps of skew against
-  100 ps (90.9 ps at FF passes), on the final data of both levels (run
-  record top_region_5). The top's flops span 511.0 to 548.4 ps, but the
-  partitions' own span (467.2 to 565.3 ps, 97.6 ps) takes nearly the whole
-  limit.
-- Flat timing fails (run record top_region_5): func setup -50.3 ps at SS
-  inside the top and -32.6 ps on the ring scan input into `u_stream1`
-  (`scan_in[4]`); hold -8.7 ps at SS and -9.4 ps at FF; crossing hold
-  -0.4 ps. The ring output ports, at -247.4 ps of hold on the top without a
-  `ring_clk` tree, now pass.
-
-Later work, not signed off:
-
-- Levelling the partition's tree did not hold. Levelled on the global route
-  (run record stream_tree_1, flow `b4c2127`) it spread 94.0 ps once routed
-  (run record stream_tree_2, design review C9), and levelled on its own
-  extraction in an ECO round it spread 99.1 ps and failed hold at FF
-  (run record stream_tree_3, design review C12). With delay buffers alone
-  the late branches raise the mean by 53 ps. The late branches (lane 0's
-  slot trees, `u_queue[3]/u_lo`) must come earlier at their cause first.
-- Two further ECO rounds on top_region_2's database (top_region_3, eco2 and
-  eco3) brought the flow's final report to +0.8 ps of setup, no hold misses
-  and 66 slew pins. That database has no `ring_clk` tree and has not been
-  signed off.
+- The partition of the mended RTL (run record stream_mend_1) gives SIGNOFF
+  PASS on all 27 applicable groups, against port budgets taken from the
+  routed top (Specification, Port budgets), with setup +2.3 ps and hold
+  +0.3 ps.
+- The top of the mended RTL (run record top_mend_1) is routed but has had no
+  ECO round. Its sign-off run passes 26 groups, LVS, DRC, drop and every clock
+  check included, and leaves:
+  - slack open: setup -178.8 ps at SS on the core reset's fanout from the
+    west strip to the output stages in the east strip; hold -20.8 ps at FF at
+    the lane input registers;
+  - electrical open: 550 data pins over the slew limit at SS;
+  - routing failed: one M2 spacing marker at `u_stream0`'s east edge.
+- The ECO round that should mend them stopped twice on its own guard, which
+  judges the round on its global route before the hour-long detailed route:
+  with the regional round's settings it read -858.3 ps there, and without
+  hold-buffer recovery and long-net repeaters -597.8 ps, against +1.0 and
+  -17.1 ps on its own estimate. Hold buffers and repair buffers on wires of
+  over 100 um carry slews of 0.8 to 1.6 ns on the global route (design
+  review C11). The top's tree was also built for the partition's latency
+  before the mends (294 ps at SS, now 257 ps).
+- Flat timing fails inside the top (-178.8 ps setup, -55.2 ps hold at SS,
+  -36.7 ps at FF), while every path across a partition boundary passes
+  (setup at least 22.6 ps, hold at least 6.7 ps). The flat clock report
+  fails at SS with 147.2 ps of skew, and the partition's own flops spread
+  111.1 ps behind its pin, more than the limit by themselves.
+- The routed top needs more than the partition's port budget on seven
+  groups (Integration notes, Budgets), all of which the ECO round and the
+  tree would move.
 
 `signoff/pending` lists every open item with its figure.
 
-RTL freeze: the RTL is frozen as of commit `59f7ce0`, its last change. No run
-since then has called for an RTL change. Sign-off's comparison of the routed
-partition with the RTL proves all 7,572 registers and 189 outputs, with the
-memories mapped per entry before synthesis (`flow/gso_stream/synth_canonicalize.tcl`,
-not an RTL change). A later change needs a reason from a report, a review or a
-failing test. CI judges coverage from the freeze on.
+RTL: the mends of commit `0cfaf81` changed the RTL after its freeze at
+`59f7ce0`, for the defects in Design review, rows D1 to D4. The outline goals
+of the specification's limits are withdrawn until the next freeze, when the
+outline of Specification, Sizes and margins becomes the goal.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top setup, -50.3 ps at SS, and hold, -6.5 ps at FF (run record
-  top_region_5). The ECO round's second repair on global-route parasitics
-  stopped on RSZ-0074 at its first net, so the round's figures on wire-load
-  models (-1.7 ps, +4.2 ps) were never corrected on real routes.
-- 294 data pins over the slew limit and 15 over the capacitance limit at SS.
-- The flat clock report's skew, 101.8 ps at SS. The partitions' own span
-  must come down; the top's tree cannot meet the limit alone.
-- Flat timing on both levels' final data.
-- Not run: `make signoff` from a clean checkout to its end (run record
-  make_signoff_1 stopped after the partition). It takes about 11 hours, more
-  than one session.
-- Not run on top_region_5's database: the scan shift simulation through the
-  top's 10 chains (1 h 30 min in Icarus). It passed on top_region_2's. The
-  top's netlist changed only by the ECO round's buffers and sizing.
+- The top's ECO round, which must repair on real routes: the round's own
+  estimate and its global route disagree by 600 to 1000 ps (design review
+  C11). A copy of the core reset register for the east strip's output
+  stages would take the worst setup path out of the top's tree of buffers.
+- The partition's tree: its flops spread 111.1 ps behind the pin. The lane
+  input registers sit 43 ps before the mean at SS and 18 ps after it at FF,
+  which also squeezes the lane inputs' setup and hold window.
+- The top's regional tree aimed again at the new partition latency
+  (`PARTITION_CLOCK_LATENCY` is 257 ps; `TOP_REGION_TARGET` still holds the
+  earlier partition's 322 ps).
+- Not run: `make signoff` from a clean checkout to its end. The partition
+  and the top each ran from synthesis here, as `make stream-route
+  stream-handoff` and `make top-final` with the stage fixes in the run
+  records, and the partition's fourth ECO round was dropped from the target.
 - Passing own checks: hold-buffer area, SLVT share and utilization
-  (`cell-mix`) and flat LVS of the merged GDS on the final data of both
-  levels, the scan shift simulation through both chains of the partition's
-  final netlist (7,556 flops) and the four-state reset simulation.
+  (`cell-mix`), flat LVS of the merged GDS, the scan shift simulation
+  through both chains of the partition's final netlist (8,906 flops) and the
+  four-state reset simulation.
+
+Scripts kept from earlier layouts, outside the build and CI: the partition's
+tree levelling on its global route (`flow/gso_stream/tree_level.tcl`, off by
+default, run at `b4c2127`, run record stream_tree_1) and in its ECO round
+(`flow/gso_stream/eco_level.tcl`, run at `e16772d`, run record
+stream_tree_3), and the stock tree's ECO rounds (`TOP_ECO_2` to `TOP_ECO_4`
+in `flow/gso_top/top.mk`, run at `b18b950` and `35eae49`, run records
+top_eco_1 to top_eco_4).
 
 ## Using the repository
 
