@@ -112,8 +112,8 @@ routed top, with 10 ps of margin.
        cross the other column (setup, SS); minima from the west-column inputs and
        the east-column outputs (hold, FF)
      - 170 ps in and 130 ps out (max), 5 ps in and -30 ps out (min)
-     - the tables below (run record top_region_5); Specification, Port budgets,
-       gives each group's budget
+     - the tables below (run record top_mend_1); Specification, Port budgets,
+       gives each group's budget, taken from run record top_region_5
    * - partition clock latency
      - clock pin to every sink, one value for all four, from the routed and
        extracted partition

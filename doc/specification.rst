@@ -529,8 +529,8 @@ at the registers, every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
 
 The partition has one budget for each interface group of its pins, with a
 maximum and a minimum for each direction, that holds in all four placements. Each
-figure is the worst of the four instances on the routed top (``make
-top-budgets``, Integration notes, Port budgets) with 10 ps of margin, maxima at SS
+figure is the worst of the four instances on the routed top of run record
+top_region_5 (``make top-budgets``) with 10 ps of margin, maxima at SS
 and minima at FF, in ps after the mean clock arrival at the partition's registers.
 Inputs give the data's arrival at the pins, and outputs the time that the top needs
 after them. The maxima come from the east-column inputs, which cross the west
