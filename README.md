@@ -48,8 +48,8 @@ with `signoff run ... --record` on commit `abdcb6c` (partition) and `5f5fb9f`
 | DRC and routing | no class of error beyond a stock block's | DRC passes at both levels; the top's routing check fails on one M2 spacing marker (`in_data[669]` at `u_stream0`'s east edge) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f` |
 | Cells | ceilings 46,000 and 24,000 | partition 39,999, top 22,573 at synthesis | stream_mend_1, top_mend_1 | `0cfaf81` |
 | Top die | no goal until the next RTL freeze | 280.854 x 345.600 um (97,063 um2), from the mended netlist at the partition's 52% outline | top_mend_1 | `5f5fb9f` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 18, partition 29 and 19, before the case that catches the two boundary-store survivors | sign-off runs | `abdcb6c`, `17f7ffd` |
-| Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | sign-off runs | `abdcb6c`, `17f7ffd` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 29 and 20 | CI sign-off run | `a749971` |
+| Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `a749971` |
 
 ## Status
 
