@@ -156,6 +156,15 @@ nothing else.
    * -
      - ``reset_pulse_random``
      - four such pulses at random points of random traffic with back-pressure
+   * -
+     - ``reset_pulse_marker``
+     - the same pulse swept over eight cycles of traffic in which lane 0 ends
+       primitives on beats of streams 1 to 3 and on end-only beats, with the
+       lanes and the order port driven until the reset acts. At least four
+       pulses must meet an end that lane 0 takes on the third edge after the
+       fall, which partition 0 captures on the reset's last edge and must ignore.
+       After each pulse, every partition applies its configuration again and
+       every lane takes new primitives, and the last phase runs to its end.
    * - ``test=ring_reset``
      - ``ring_reset``
      - ring reset alone inside a primitive, which must finish, with the reset

@@ -207,6 +207,8 @@ module gso_tb;
   bit lanes_enabled;
   int lane_gap_percent;
   int lane_gap_longest;
+  bit drive_in_reset;
+  int reset_marker_takes;
   bit drive_lane_valid [LANES];
   lane_beat_t drive_lane_beat [LANES];
 
@@ -567,6 +569,12 @@ module gso_tb;
     order_gap = 0;
     order_stop_request = 0;
     order_stopped = 0;
+
+    // Withdraw offers of the old phase that the ports did not take
+    for (int l = 0; l < LANES; l++)
+      drive_lane_valid[l] = 0;
+    drive_order_valid = 0;
+
     for (int p = phase_first; p < phase_last; p++) begin
       lane_sequence[plan[p].lane].push_back(p);
       order_sequence.push_back(p);
@@ -830,6 +838,12 @@ module gso_tb;
 
     if (b == item.end_index())
       end_taken_cycle[item.api_index] = cycle;
+
+    // Count a marker for partition 0 that its lane 0 input register captures on the reset's last edge
+    if (l == 0 && core_pulse && core_fall_edges == CORE_RESET_ACTS_EDGE - 2 && b == item.end_index() &&
+        (item.beats[b].empty || item.beats[b].stream != 0))
+      reset_marker_takes++;
+
     if (b == MAX_PRIMITIVE_BEATS - 1 && item.truncated())
       lane_discarding[l] = 1;
     if (b == item.beats.size() - 1) begin
@@ -863,7 +877,7 @@ module gso_tb;
   function automatic void drive_lane(int l);
     bit taken;
     taken = lane_valid[l] && lane_ready[l];
-    if (core_pulse && !core_switched) begin
+    if (core_pulse && !core_switched && !drive_in_reset) begin
       drive_lane_valid[l] = 0;
       return;
     end
@@ -909,7 +923,7 @@ module gso_tb;
   function automatic void drive_order();
     bit taken;
     taken = order_valid && order_ready;
-    if (core_pulse && !core_switched) begin
+    if (core_pulse && !core_switched && !drive_in_reset) begin
       drive_order_valid = 0;
       return;
     end
@@ -2444,6 +2458,80 @@ module gso_tb;
     check_status();
   endtask
 
+  // Plan one phase of marker traffic: lane 0 ends primitives on other streams' beats or on end-only beats
+  function automatic void plan_marker_phase(int count);
+    phase_start.push_back(plan.size());
+    for (int p = 0; p < count; p++) begin
+      case (p % 8)
+        0, 2, 4: add_point_primitive(0, 1 + (p / 2) % 3, 1);
+        6: add_end_only_primitive(0);
+        7: add_point_primitive(0, 0, 1 + p % 3);
+        default: add_point_primitive(1 + (p / 2) % 3, (p / 8) % STREAMS, 1 + p % 4);
+      endcase
+    end
+  endfunction
+
+  task automatic run_reset_pulse_marker();
+    logic [31:0] values [STREAMS];
+    int waited;
+    int marker_takes;
+    int lanes_started;
+    int marker_pulses;
+    point_configs(values);
+    for (int pulse = 0; pulse <= 16; pulse++)
+      plan_marker_phase(80);
+    for (int k = 0; k < STREAMS; k++)
+      ready_mode[k] = 1;
+
+    // Keep offering beats and order entries until the reset acts. Lane 0 must take an end on the third edge
+    // after the pin falls, because partition 0 captures that marker on the reset's last edge.
+    drive_in_reset = 1;
+    wait_cycles(20);
+    configure(values);
+    lanes_enabled = 1;
+    order_enabled = 1;
+
+    // Sweep a pulse of one edge over eight cycles of lane 0 traffic, until four pulses have met a marker
+    marker_pulses = 0;
+    for (int pulse = 0; pulse < 16 && marker_pulses < 4; pulse++) begin
+      while (accepted_count < 12)
+        wait_cycles(1);
+      wait_cycles(pulse % 8);
+      marker_takes = reset_marker_takes;
+      core_reset_one_edge(0.3, 0.3);
+      wait_cycles(CORE_RESET_ACTS_EDGE);
+      if (reset_marker_takes > marker_takes) begin
+        marker_pulses++;
+        $display("reset_pulse_marker: pulse %0d, lane 0 took a marker on the third edge, cycle %0d", pulse, cycle);
+      end else
+        $display("reset_pulse_marker: pulse %0d, lane 0 took no marker on the third edge, cycle %0d", pulse, cycle);
+
+      // Check the reload and new traffic through the order port and every lane
+      await_config_ready(0, 1, $sformatf("reset_pulse_marker, pulse %0d", pulse));
+      accepted_count = 0;
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        waited++;
+        lanes_started = 0;
+        for (int l = 0; l < LANES; l++)
+          if (lane_started[l] != 0)
+            lanes_started++;
+        if (waited > 400)
+          fail($sformatf("reset_pulse_marker: %0d primitives, %0d on lane 0, %0d lanes in 400 cycles after pulse %0d",
+                         accepted_count, lane_started[0], lanes_started, pulse));
+      end while (accepted_count < 12 || lane_started[0] < 4 || lanes_started < LANES);
+      $display("reset_pulse_marker: configuration applied, %0d primitives on all lanes after pulse %0d, cycle %0d",
+               accepted_count, pulse, cycle);
+    end
+    if (marker_pulses < 4)
+      fail($sformatf("reset_pulse_marker: lane 0 took a marker on the third edge of only %0d pulses", marker_pulses));
+
+    // Run the last phase to its end
+    wait_drained(3000, 1);
+    check_status();
+  endtask
+
   task automatic run_in_flight();
     logic [31:0] values [STREAMS];
     int quiet;
@@ -2953,6 +3041,8 @@ module gso_tb;
     lanes_enabled = 1;
     lane_gap_percent = 0;
     lane_gap_longest = 1;
+    drive_in_reset = 0;
+    reset_marker_takes = 0;
 
     // Stream consumers and checker
     for (int k = 0; k < STREAMS; k++) begin
@@ -3061,6 +3151,7 @@ module gso_tb;
         cases.push_back("reset_pulse_output");
         cases.push_back("reset_pulse_order");
         cases.push_back("reset_pulse_random");
+        cases.push_back("reset_pulse_marker");
       end
       "ring_reset": begin
         cases.push_back("ring_reset");
@@ -3140,6 +3231,7 @@ module gso_tb;
       "reset_pulse_output": run_reset_pulse_output();
       "reset_pulse_order": run_reset_pulse_order();
       "reset_pulse_random": run_reset_pulse_random();
+      "reset_pulse_marker": run_reset_pulse_marker();
       "ring_reset_pulse": run_ring_reset_pulse();
       "config_window": run_config_window();
       "in_flight": run_in_flight();
