@@ -269,8 +269,8 @@ saturation of its truncated-primitive count, which needs 65,536 truncated
 primitives.
 
 The last mutants runs (CI's ``--only lock,design,bench,mutants,coverage``) caught
-27 of 30 drawn mutants at the top and 29 of 30 in the partition, 19 of 20 and
-20 of 20 in control logic. These survivors remain, each examined at the ports:
+27 of 30 drawn mutants at the top and 29 of 30 in the partition, and all 20 in
+control logic at both levels. These survivors remain, each examined at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,10 @@ Sign-off
            note: survivor 106 (control): rtl/gso_lane_queue.sv:141: u_merge.boundary_pop[1] inverted in 'boundary_entry[i] <= end_count;', in the logic of u_queue[1].boundary_entry
    SIGNOFF PASS gso_stream: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Run again with ``--record`` on commit ``5b692fd``, whose bench holds the later
+cases for the surviving mutants, the same database gave the same verdict and
+figures.
+
 .. list-table::
    :header-rows: 1
 

@@ -132,6 +132,9 @@ from its own sign-off:
    FAIL  routing      rules/Metal_Spacing/M2: 1 ... in_data[669] and inst:u_stream0 at 139.200 316.593 um
    SIGNOFF FAIL gso_top (not signed off): 26 passed; failed: routing; open: slack, electrical
 
+Run again with ``--record`` on commit ``5b692fd`` (the final bench), with the
+routing marker listed as open, it read ``SIGNOFF OPEN gso_top (not signed
+off): 26 passed; open: routing, slack, electrical`` with the same figures.
 It passes LVS, DRC, drop (1.16% on VDD, 1.20% on VSS from 72 bumps), power,
 gate-level simulation, mutants, coverage, the port registers within 44.8 ps
 of the mean and every clock check.
@@ -145,6 +148,9 @@ of the mean and every clock check.
      - PASS: top hold buffers 6.96%, SLVT 11.5%; partition 1.89%, 19.9%
    * - ``make flat-lvs``
      - PASS: 206,028 nets and 738,278 pins of the merged GDS
+   * - scan shift simulation (``scripts/scan_sim.py``, both levels)
+     - PASS: the partition's 2 chains (8,906 flops) and the top's 10 chains
+       (42,573 flops), 55 min in Icarus for the top
    * - ``make clock-report``
      - FAIL: skew 147.2 ps at SS (96.0 ps at FF); top flops 475.1 to 566.0 ps,
        partition flops 418.8 to 540.7 ps

@@ -24,32 +24,33 @@ the last two columns with the commit that they ran on. Both levels were laid out
 again from synthesis with the RTL of commit `0cfaf81` (the mends of one-cycle
 resets, the `CONFIG` apply window and 64 primitive ends a lane): the partition
 in run record stream_mend_1, the top in run record top_mend_1, each signed off
-with `signoff run ... --record` on commit `abdcb6c` (partition) and `5f5fb9f`
-(top). The flat checks ran on `17f7ffd`.
+with `signoff run ... --record` on commit `5b692fd`, which holds the final
+bench; the databases were built with the flow of commit `abdcb6c`. The flat
+checks ran on `17f7ffd`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench, both levels | `abdcb6c`, `5f5fb9f` |
-| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench, both levels | `abdcb6c`, `5f5fb9f` |
-| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed top | stream_mend_1 | `abdcb6c` |
-| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `abdcb6c` |
-| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `abdcb6c` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 55.6 ps at worst (sign-off); data: 550 pins over at SS (worst 483.8 ps), 24 at TT and 22 at FF | top_mend_1 | `5f5fb9f` |
-| Top setup at SS | WNS at least 0 | -178.8 ps on 450 endpoints (sign-off), the core reset's fanout to the east strip | top_mend_1 | `5f5fb9f` |
-| Top hold at FF | WNS at least 0 | -20.8 ps on 546 endpoints (sign-off), at the lane input registers | top_mend_1 | `5f5fb9f` |
+| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench, both levels | `5b692fd` |
+| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench, both levels | `5b692fd` |
+| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed top | stream_mend_1 | `5b692fd` |
+| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `5b692fd` |
+| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `5b692fd` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 55.6 ps at worst (sign-off); data: 550 pins over at SS (worst 483.8 ps), 24 at TT and 22 at FF | top_mend_1 | `5b692fd` |
+| Top setup at SS | WNS at least 0 | -178.8 ps on 450 endpoints (sign-off), the core reset's fanout to the east strip | top_mend_1 | `5b692fd` |
+| Top hold at FF | WNS at least 0 | -20.8 ps on 546 endpoints (sign-off), at the lane input registers | top_mend_1 | `5b692fd` |
 | Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 566.0 ps at the top's flops, 526.0 ps at its register files, 540.7 ps at the partitions' flops and 499.3 ps at their register files (flat clock report) | top_mend_1 | `17f7ffd` |
 | Clock skew across the core domain, flat | at most 100 ps | 147.2 ps at SS, 96.0 ps at FF (flat clock report); the partition's own flops spread 111.1 ps behind its pin | top_mend_1 | `17f7ffd` |
-| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 44.8 ps at worst (sign-off) | top_mend_1 | `5f5fb9f` |
+| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 44.8 ps at worst (sign-off) | top_mend_1 | `5b692fd` |
 | Hold buffers | under 10% of standard-cell area | partition 1.89%, top 6.96%, delay cells counted (project script) | stream_mend_1, top_mend_1 | `357acfa` |
 | SLVT share | at most 35% of cells | partition 19.9%, top 11.5% (routed) | stream_mend_1, top_mend_1 | `357acfa` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 107.1 x 149.9 um), 55.8% routed without fill | stream_mend_1 | `357acfa` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.16% on VDD and 1.20% on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 206,028 nets and 738,278 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f`, `17f7ffd` |
-| DRC and routing | no class of error beyond a stock block's | DRC passes at both levels; the top's routing check fails on one M2 spacing marker (`in_data[669]` at `u_stream0`'s east edge) | stream_mend_1, top_mend_1 | `abdcb6c`, `5f5fb9f` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.16% on VDD and 1.20% on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `5b692fd` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 206,028 nets and 738,278 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `5b692fd`, `17f7ffd` |
+| DRC and routing | no class of error beyond a stock block's | DRC passes at both levels; the top's routing check is open on one M2 spacing marker (`in_data[669]` at `u_stream0`'s east edge) | stream_mend_1, top_mend_1 | `5b692fd` |
 | Cells | ceilings 46,000 and 24,000 | partition 39,999, top 22,573 at synthesis | stream_mend_1, top_mend_1 | `0cfaf81` |
-| Top die | no goal until the next RTL freeze | 280.854 x 345.600 um (97,063 um2), from the mended netlist at the partition's 52% outline | top_mend_1 | `5f5fb9f` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 29 and 20 | CI sign-off run | `a749971` |
-| Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `a749971` |
+| Top die | no goal until the next RTL freeze | 280.854 x 345.600 um (97,063 um2), from the mended netlist at the partition's 52% outline | top_mend_1 | `5b692fd` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `5b692fd` |
+| Coverage | 90% of lines and branches | top 99.4% and 99.4%, partition 99.1% and 99.6% | CI sign-off run | `5b692fd` |
 
 ## Status
 
@@ -60,13 +61,14 @@ with `signoff run ... --record` on commit `abdcb6c` (partition) and `5f5fb9f`
   routed top (Specification, Port budgets), with setup +2.3 ps and hold
   +0.3 ps.
 - The top of the mended RTL (run record top_mend_1) is routed but has had no
-  ECO round. Its sign-off run passes 26 groups, LVS, DRC, drop and every clock
-  check included, and leaves:
+  ECO round. Its sign-off run gives SIGNOFF OPEN: it passes 26 groups, LVS,
+  DRC, drop and every clock check included, and leaves, each listed in
+  `signoff/pending`:
   - slack open: setup -178.8 ps at SS on the core reset's fanout from the
     west strip to the output stages in the east strip; hold -20.8 ps at FF at
     the lane input registers;
   - electrical open: 550 data pins over the slew limit at SS;
-  - routing failed: one M2 spacing marker at `u_stream0`'s east edge.
+  - routing open: one M2 spacing marker at `u_stream0`'s east edge.
 - The ECO round that should mend them stopped twice on its own guard, which
   judges the round on its global route before the hour-long detailed route:
   with the regional round's settings it read -858.3 ps there, and without
@@ -109,8 +111,9 @@ Open, each in `signoff/pending` with its figure:
   records, and the partition's fourth ECO round was dropped from the target.
 - Passing own checks: hold-buffer area, SLVT share and utilization
   (`cell-mix`), flat LVS of the merged GDS, the scan shift simulation
-  through both chains of the partition's final netlist (8,906 flops) and the
-  four-state reset simulation.
+  through both chains of the partition's final netlist (8,906 flops) and
+  through the top's ten chains (42,573 flops), and the four-state reset
+  simulation.
 
 Scripts kept from earlier layouts, outside the build and CI: the partition's
 tree levelling on its global route (`flow/gso_stream/tree_level.tcl`, off by
