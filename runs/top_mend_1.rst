@@ -150,7 +150,7 @@ of the mean and every clock check.
      - PASS: 206,028 nets and 738,278 pins of the merged GDS
    * - scan shift simulation (``scripts/scan_sim.py``, both levels)
      - PASS: the partition's 2 chains (8,906 flops) and the top's 10 chains
-       (42,573 flops), 55 min in Icarus for the top
+       (42,573 flops), under an hour in Icarus for the top
    * - ``make clock-report``
      - FAIL: skew 147.2 ps at SS (96.0 ps at FF); top flops 475.1 to 566.0 ps,
        partition flops 418.8 to 540.7 ps
