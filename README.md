@@ -82,9 +82,8 @@ checks ran on `17f7ffd`.
   (setup at least 22.6 ps, hold at least 6.7 ps). The flat clock report
   fails at SS with 147.2 ps of skew, and the partition's own flops spread
   111.1 ps behind its pin, more than the limit by themselves.
-- The routed top needs more than the partition's port budget on seven
-  groups (Integration notes, Budgets), all of which the ECO round and the
-  tree would move.
+- The routed top, before any ECO round, needs more than the partition's
+  port budget on seven groups (Integration notes, Budgets).
 
 `signoff/pending` lists every open item with its figure.
 
@@ -93,12 +92,12 @@ RTL: the mends of commit `0cfaf81` changed the RTL after its freeze at
 of the specification's limits are withdrawn until the next freeze, when the
 outline of Specification, Sizes and margins becomes the goal.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
 - The top's ECO round, which must repair on real routes: the round's own
   estimate and its global route disagree by 600 to 1000 ps (design review
-  C11). A copy of the core reset register for the east strip's output
-  stages would take the worst setup path out of the top's tree of buffers.
+  C11). The worst setup path needs its own copy of the core reset register
+  beside the east strip's output stages.
 - The partition's tree: its flops spread 111.1 ps behind the pin. The lane
   input registers sit 43 ps before the mean at SS and 18 ps after it at FF,
   which also squeezes the lane inputs' setup and hold window.
