@@ -167,6 +167,10 @@ Floorplan
    :width: 420
    :alt: The top after clock tree synthesis, with the four partitions as abstracts
 
+The picture shows the top of run record top_mend_1 after its tree step: the four
+partitions as abstracts, the west strip's logic beside the order register files,
+the output stages in the east strip and the tree's buffers in the channels.
+
 The die is 280.854 x 345.600 um, as derived in Sizes and margins. Lanes, dispatch
 order, ring, resets and clocks enter on the west edge, and every stream output
 leaves on the east edge. The west strip (29.97 um) holds the lane input registers

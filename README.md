@@ -30,8 +30,8 @@ checks ran on `17f7ffd`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained workload | at least 4000 beats per kcycle | 4000 | sign-off bench, both levels | `5b692fd` |
-| One-beat vertex latency | at most 11 cycles | 10 | sign-off bench, both levels | `5b692fd` |
+| Sustained workload | at least 4000 beats per kcycle | 4000 | stream_mend_1, top_mend_1 (sign-off bench) | `5b692fd` |
+| One-beat vertex latency | at most 11 cycles | 10 | stream_mend_1, top_mend_1 (sign-off bench) | `5b692fd` |
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed top | stream_mend_1 | `5b692fd` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `5b692fd` |
 | Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `5b692fd` |
