@@ -80,8 +80,7 @@ export PRE_CTS_TCL = $(FLOW_TOP_DIR)/clock_trunk.tcl
 # region_trunk.tcl; the specification's clock plan)
 export TOP_CLOCK_TREE ?= regions
 # Regional tree: the top sinks' mean is aimed at the middle of the partition's
-# sink range behind its pin (276.3 to 367.9 ps at SS, 176.4 to 243.6 ps at
-# FF, run record make_signoff_1; review G2), so that the flat skew is the
+# sink range behind its pin (review G2), so that the flat skew is the
 # partition's own span. On the global route the aim is later by the shift
 # that run record top_region_1 measured from global route to the routed
 # extraction (35.7 ps at SS, 30.8 ps at FF); the ECO round's levelling aims at
@@ -91,9 +90,14 @@ export TOP_CLOCK_TREE ?= regions
 # its partition pins came earlier too. The shift is not a fixed property of
 # the trunk; the later figures are the flow's now, and the ECO round's
 # levelling measures what remains on the extraction.
+# The partition of run record stream_mend_1 spans 226.6 to 337.7 ps at SS and
+# 140.2 to 227.9 ps at FF behind its pin (make stream-clock), so the middle is
+# 282 and 184 ps. The top of run record top_mend_1 was built to its tree step
+# with the earlier partition's middle, 322 and 210 ps; its ECO round levels
+# it to these.
 ifeq ($(TOP_CLOCK_TREE),regions)
-export TOP_REGION_TARGET ?= 322
-export TOP_REGION_TARGET_FAST ?= 210
+export TOP_REGION_TARGET ?= 282
+export TOP_REGION_TARGET_FAST ?= 184
 export TOP_GRT_ROUTED_SHIFT ?= 19
 export TOP_GRT_ROUTED_SHIFT_FAST ?= 21
 endif

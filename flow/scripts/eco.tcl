@@ -235,8 +235,18 @@ if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR) == 1} {
   source $::env(FASTROUTE_TCL)
 }
 
+# With ECO_NEW_NET_ESTIMATE=placement (below) the round edits with no global
+# route in the session, and routes every net globally once its edits are
+# legalized: with placement estimates and an incremental route open, setup
+# repair stopped on its first move (GRT-0703, top of run record top_mend_1).
+set eco_hybrid [expr {[info exists ::env(ECO_NEW_NET_ESTIMATE)] && $::env(ECO_NEW_NET_ESTIMATE) eq "placement"}]
+if {$eco_hybrid} {
+  source $::env(FASTROUTE_TCL)
+}
 remove_fillers
-global_route -start_incremental
+if {!$eco_hybrid} {
+  global_route -start_incremental
+}
 
 # The detailed placer's grid must be up before insert_buffer legalizes a new
 # cell (in a fresh session it stopped on a division by zero in
@@ -311,6 +321,24 @@ if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) == 1} {
     incr restored
   }
   puts "eco: $restored port buffers put back"
+}
+
+# With ECO_NEW_NET_ESTIMATE=placement the resizer estimates every net from
+# placement here, and the extraction is read again over it, so that the
+# extracted nets keep their parasitics and each net that the round makes or
+# changes from here on is estimated from its pins' places. Without it a new
+# net has no parasitics (EST-0027) and is timed with its pins alone: on the
+# top of run record top_mend_1 the round's hold buffers then drove wires of
+# over 100 um unseen, up to 1480 ps of slew, and its global route read
+# -858.3 ps of setup where the round had read +1.0 ps (design review C11).
+# It comes after the odb edits above (levelling, hold buffers taken out),
+# since an estimate made before them leaves the resizer on EST-0104.
+if {$eco_hybrid} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  eco_report "new and changed nets estimated from placement, the others extracted"
 }
 
 # Strengthen the drivers of the nets over the slew limit, read before any edit.
@@ -858,8 +886,14 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
     puts "eco: wire of $name destroyed"
   }
 }
-global_route -end_incremental
-eco_report "after repair, extracted parasitics and wire-load models for the changed nets"
+if {$eco_hybrid} {
+  eco_report "after repair, extracted parasitics and placement estimates for the changed nets"
+  pin_access
+  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+} else {
+  global_route -end_incremental
+  eco_report "after repair, extracted parasitics and wire-load models for the changed nets"
+}
 
 # Judge the round on its global route
 estimate_parasitics -global_routing
