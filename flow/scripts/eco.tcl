@@ -333,10 +333,33 @@ if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) == 1} {
 # -858.3 ps of setup where the round had read +1.0 ps (design review C11).
 # It comes after the odb edits above (levelling, hold buffers taken out),
 # since an estimate made before them leaves the resizer on EST-0104.
+# The extraction read over the estimates leaves out every net whose pins the
+# edits above changed (flow/scripts/spef_drop.py): a net that took over the
+# loads of a hold buffer taken out would otherwise keep the extraction of its
+# short stub. On the first such round (variant eco3 of run record
+# top_mend_1) the partitions' output nets to the east strip so came out of
+# the detailed route with up to 856 ps of slew, unseen by the round.
 if {$eco_hybrid} {
+  set changed_names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pin_list $net]} {
+      lappend changed_names $name
+    }
+  }
+  set names_file $::env(RESULTS_DIR)/6_eco_changed_nets.txt
+  set handle [open $names_file w]
+  puts $handle [join $changed_names \n]
+  close $handle
+  set kept_spef $::env(RESULTS_DIR)/6_eco_kept.spef
+  puts [exec python3 flow/scripts/spef_drop.py $::env(RESULTS_DIR)/6_final.spef $kept_spef $names_file]
+  puts "eco: [llength $changed_names] nets changed by the edits so far are estimated from placement"
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner $corner $kept_spef
   }
   eco_report "new and changed nets estimated from placement, the others extracted"
 }
