@@ -7,7 +7,7 @@ recomputed, and only faults that a failing case could show were reported
 (R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Findings of the closure runs (C1 to C12; C1 to C5 changed the plan, C6 to C12
+right after it. Findings of the closure runs (C1 to C13; C1 to C5 changed the plan, C6 to C13
 record where the flow or a project check fell short of it) were not given a separate review:
 each row's failing case is the figure of the run that found it, and its fix is judged by the run named under Covered by.
 The regional clock tree of the closure plan changed the architecture, so its
@@ -397,6 +397,24 @@ named by its plusargs, and a sign-off check by its group.
        slot trees, ``u_queue[3]/u_lo``) must come earlier at their cause
        before any levelling can hold the mean. Open.
      - the partition's clock report (run record stream_tree_3)
+   * - C13
+     - The ECO round timed every net that it made on its pins alone
+       (EST-0027), and every net whose pins it changed on the extraction of
+       the net before the change. On the routed top of run record top_mend_1
+       the round read +1.0 ps of setup and its global route -858.3 ps, with
+       hold buffers driving wires of over 100 um at up to 1.5 ns of slew.
+       With new nets estimated from placement but changed nets still
+       extracted, the routed round left the partitions' output nets at up to
+       856 ps of slew, since they had taken over the loads of hold buffers
+       that the round took out.
+     - serious
+     - The round estimates from placement every net that it makes or whose
+       pins it changes, and keeps the extraction for the rest
+       (``ECO_NEW_NET_ESTIMATE=placement``, ``flow/scripts/spef_drop.py``); it
+       edits with no global route open and routes every net globally once
+       after legalization. Long nets that cross a partition still detour to
+       its M6 band, which the placement estimate does not see: open.
+     - the top's ECO rounds (run record top_mend_1)
    * - G1
      - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
        With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin

@@ -117,8 +117,8 @@ buffers that the round placed on the wires from the partitions' outputs to the
 output stages in the east strip, over 100 um long, and that the round timed on
 wire-load models (design review C11). Neither round was routed.
 
-Sign-off
---------
+Sign-off before any ECO round
+-----------------------------
 
 ``signoff run signoff/gso_top.toml --record`` on the routed top before any ECO
 round (commit ``5f5fb9f``, 18 min 35 s), with the partition's power at 43.2 mW
@@ -139,7 +139,7 @@ It passes LVS, DRC, drop (1.16% on VDD, 1.20% on VSS from 72 bumps), power,
 gate-level simulation, mutants, coverage, the port registers within 44.8 ps
 of the mean and every clock check.
 
-.. list-table:: Project checks on the final data of both levels
+.. list-table:: Project checks on the data before any ECO round
    :header-rows: 1
 
    * - Check
@@ -166,3 +166,114 @@ The setup misses start at the top's core reset register in the west strip and
 reach the output stages in the east strip, 250 um away, through eleven slew
 buffers. The hold misses sit at the lane input registers, behind input ports whose
 minimum delay is 0. Both are the ECO round's work, on real routes.
+
+ECO rounds on placement estimates
+---------------------------------
+
+The two rounds above timed every net that they made on its pins alone
+(EST-0027), so their hold buffers and repeaters drove long wires unseen
+(design review C13). The round now estimates from placement each net that it
+makes or whose pins it changes, keeps the extraction for the others, edits
+with no global route open (with placement estimates, setup repair stopped on
+its first move inside an incremental route, GRT-0703) and routes every net
+globally once its edits are legalized. Each round ran ``make top-eco-rounds``'s
+regional settings (``TOP_ECO_REGIONS``) in a variant folder, 4 threads for the
+edits and 7 to 12 for the detailed route; the regional tree was levelled to the
+new partition's middle (282 ps at SS, 184 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - From
+     - Edits
+     - Own estimate (setup / hold)
+     - Global route (setup / hold)
+     - Routed, flow's final report
+   * - eco3 (commit ``7c6d204``: changed nets kept their extraction)
+     - top_mend_1
+     - 1,348 hold buffers out, 1,312 cells new or resized
+     - -1.2 / +1.9 ps
+     - -54.4 / -41.9 ps, +13.1 ps after the repair there
+     - setup -74.0 ps, slew up to 856 ps at the output stages' entries
+   * - eco4 (commit ``6b2bf5a``: changed nets estimated too)
+     - top_mend_1
+     - 1,348 hold buffers out, 1,269 cells
+     - +10.1 / +5.0 ps
+     - +12.1 / -36.1 ps
+     - setup -140.2 ps (the core reset to ``u_out0``)
+   * - eco5, second round
+     - eco3
+     - 684 hold buffers out, 408 cells
+     - +10.5 / +5.0 ps
+     - -4.6 / -32.6 ps
+     - setup -34.2 ps
+   * - eco6, third round (kept)
+     - eco5
+     - 662 hold buffers out, 269 cells
+     - +10.3 / +5.0 ps
+     - +8.5 / -32.6 ps
+     - setup -45.9 ps
+
+Every detailed route ended with no violation. The repair on the global route
+stopped on RSZ-0074 in each round, at ``net13053`` (design review C11), so the
+global-route figures are before it. The round from the same start with
+changed nets estimated (eco4) routed worse than the one without (eco3): the
+core reset's fanout from the west strip to ``u_out0`` lost 140 ps once routed,
+and each round on a real extraction brought the misses closer. Sign-off of
+eco5 (``signoff run`` on a copy of the configuration naming eco5's files, with
+its own ``--out``) read setup -44.9 ps, hold -1.7 ps on one endpoint and 71
+slew pins at SS; eco6 read setup -49.0 ps, hold passing and 59 slew pins, and
+is the top kept. Its folder replaced the flow's base variant; the database
+before the rounds is kept in the variant ``mend1``. ``make top-eco-rounds``
+now runs these three rounds in turn, the first with
+``TOP_ECO_DROP_CHANGED=0``.
+
+Sign-off of the kept top
+------------------------
+
+``signoff run signoff/gso_top.toml --record`` on the top after its three
+rounds (commit ``SIGNOFF_COMMIT``):
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 59 pins over; worst u_broadcast.in_data[1422]$_DFF_P_/D 0.5399 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.049006 ns (at least 0), stream0_ready to u_out0/stream_data[9]$_DFFE_PP_/D; 142 of 16596 endpoints miss, by 2.048 ns in all
+   SIGNOFF OPEN gso_top (not signed off): 27 passed; open: slack, electrical
+
+It passes routing (no marker left), DRC, LVS, drop (1.12% on VDD and on
+VSS), every clock check (clock slew 53.1 ps at TT, port registers within
+20.7 ps of the mean), hold at every corner, power (212.3 mW), gate-level
+simulation, mutants and coverage. Every setup miss runs from a
+``streamK_ready`` input to its output stage's head register (stream 0 at
+-49.0 ps against its 380 ps budget, streams 1 to 3 at -17.7 to -28.2 ps
+against 470 ps); the core reset's fanout to the east strip passes by 4.7 ps.
+The slew pins at SS are the broadcast registers' data inputs (18), the output
+stages' entry registers and the gates beside them (27) and four repeater
+inputs, on nets that cross a partition and detour to its M6 band, the test
+enable of the output stages' clock gates (10) and one gate output.
+
+.. list-table:: Project checks on the final data of both levels
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make cell-mix``
+     - PASS: top hold buffers 4.47%, SLVT 12.5%; partition 1.89%, 19.9%
+   * - ``make flat-lvs``
+     - PASS: 204,437 nets and 735,096 pins of the merged GDS
+   * - ``make reset-sim``
+     - PASS: no control output unknown from reset to 803.750 ns
+   * - ``make clock-report``
+     - FAIL: skew 121.7 ps at SS (98.9 ps at FF); top flops 474.8 to
+       515.5 ps, partition flops 419.5 to 541.2 ps
+   * - ``make flat-timing``
+     - FAIL: func setup -16.8 ps at SS and hold -29.1 ps at SS, -7.1 ps at FF
+       inside the top (the ring input registers); across the boundary setup
+       -2.2 ps (``scan_in[4]`` into ``u_stream1``) and hold -6.5 ps at FF
+       (``u_stream0``'s ``out_data[68]`` to ``u_out0``)
+   * - ``make top-budgets``
+     - the top needs more than the partition's earlier budget on six groups;
+       the partition's budgets now take the worse of this top and that of run
+       record top_region_5, with 10 ps of margin, and the partition signs off
+       against them (run record stream_mend_1)

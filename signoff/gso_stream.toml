@@ -28,25 +28,25 @@ output_ns = [0.005, 0.745]
 
 [[timing.port]]
 name = ["order_valid", "order_lane*", "order_ready"]
-input_ns = [0.025, 0.390]
+input_ns = [0.025, 0.415]
 output_ns = [-0.003, 0.329]
 
 [[timing.port]]
 name = ["config_ready"]
-output_ns = [0.044, 0.308]
+output_ns = [0.044, 0.319]
 
 [[timing.port]]
 name = ["out_ready", "out_valid", "out_data*", "out_keep*", "out_eop"]
-input_ns = [0.051, 0.289]
+input_ns = [0.034, 0.289]
 output_ns = [-0.010, 0.811]
 
 [[timing.port]]
 name = ["core_rst_n"]
-input_ns = [0.041, 0.275]
+input_ns = [0.041, 0.290]
 
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_data*", "ring_rst_n", "ring_out_valid", "ring_out_data*"]
-input_ns = [0.178, 0.665]
+input_ns = [0.167, 1.435]
 output_ns = [-0.162, 0.208]
 
 [[timing.port]]
@@ -64,14 +64,14 @@ output_ns = [0.048, 4.185]
 [[timing.port]]
 name = ["scan_in[1]", "scan_out[1]"]
 modes = ["func"]
-input_ns = [0.180, 0.909]
-output_ns = [-0.094, 0.412]
+input_ns = [0.166, 0.958]
+output_ns = [-0.041, 0.451]
 
 [[timing.port]]
 name = ["scan_in[1]", "scan_out[1]"]
 modes = ["shift"]
-input_ns = [0.180, 4.439]
-output_ns = [-0.094, 3.942]
+input_ns = [0.166, 4.488]
+output_ns = [-0.041, 3.981]
 
 # Test controls, held by case analysis in both modes, at the floorplan's estimate
 [[timing.port]]

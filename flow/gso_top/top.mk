@@ -152,8 +152,16 @@ TOP_ECO_REPEATER_SITES ?= 0
 TOP_ECO_NEW_NET_ESTIMATE ?= placement
 TOP_ECO_GRT_REPAIR ?= 0
 TOP_ECO_GRT_MIN_SETUP ?=
+# The routed top of run record top_mend_1 went through three regional rounds,
+# each on the extraction of the one before: the first read the whole
+# extraction over its placement estimates (TOP_ECO_DROP_CHANGED=0, as it ran
+# at commit 7c6d204), the second and third estimated every net that their
+# edits changed.
+TOP_ECO_DROP_CHANGED ?= 1
 ifeq ($(TOP_CLOCK_TREE),regions)
 top-eco-rounds:
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_DROP_CHANGED=0
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 else
 top-eco-rounds:
@@ -175,7 +183,7 @@ top-eco-script:
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_LEVEL_LEAVES=$(TOP_ECO_LEVEL_LEAVES) ECO_LONG_CLOCK_WINDOW=$(TOP_ECO_LONG_CLOCK_WINDOW) \
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) \
-		ECO_NEW_NET_ESTIMATE=$(TOP_ECO_NEW_NET_ESTIMATE) run
+		ECO_NEW_NET_ESTIMATE=$(TOP_ECO_NEW_NET_ESTIMATE) ECO_DROP_CHANGED=$(TOP_ECO_DROP_CHANGED) run
 
 # A saved round's timing and slew on the parasitics of its global route
 top-eco-judge:

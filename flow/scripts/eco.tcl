@@ -354,9 +354,16 @@ if {$eco_hybrid} {
   set handle [open $names_file w]
   puts $handle [join $changed_names \n]
   close $handle
-  set kept_spef $::env(RESULTS_DIR)/6_eco_kept.spef
-  puts [exec python3 flow/scripts/spef_drop.py $::env(RESULTS_DIR)/6_final.spef $kept_spef $names_file]
-  puts "eco: [llength $changed_names] nets changed by the edits so far are estimated from placement"
+  # ECO_DROP_CHANGED=0 reads the whole extraction, as the first round of run
+  # record top_mend_1 (commit 7c6d204) did
+  if {[info exists ::env(ECO_DROP_CHANGED)] && $::env(ECO_DROP_CHANGED) == 0} {
+    set kept_spef $::env(RESULTS_DIR)/6_final.spef
+    puts "eco: new nets estimated from placement, every other net extracted"
+  } else {
+    set kept_spef $::env(RESULTS_DIR)/6_eco_kept.spef
+    puts [exec python3 flow/scripts/spef_drop.py $::env(RESULTS_DIR)/6_final.spef $kept_spef $names_file]
+    puts "eco: [llength $changed_names] nets changed by the edits so far are estimated from placement"
+  }
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $kept_spef
