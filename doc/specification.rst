@@ -460,10 +460,9 @@ the flat skew is at least that 111 ps, over the limit whatever the top does; the
 only where its own sinks leave that range. The top's regions are therefore
 aimed at a target behind the pins that the flow takes as a setting
 (``TOP_REGION_TARGET``, ``TOP_REGION_TARGET_FAST``): the middle of the
-partitions' range by default, 322 and 210 ps behind the pins for the partition
-rebuilt by run record make_signoff_1 (276.3 to 367.9 ps at SS, 176.4 to
-243.6 ps at FF), which leaves the top's regions 46 ps at SS (34 at FF) on
-either side before they widen the flat skew. Left empty, the target is the
+partitions' range by default, 282 and 184 ps behind the pins for the partition
+of run record stream_mend_1, which leaves the top's regions 55 ps at SS (44 at
+FF) on either side before they widen the flat skew. Left empty, the target is the
 partitions' sink mean. On the global route the aim is later by the shift
 expected from the global route's estimate to the routed extraction
 (``TOP_GRT_ROUTED_SHIFT``, 35 and 31 ps from run record top_region_1); run
@@ -483,10 +482,12 @@ skew of 110.2 ps at SS failed (run record top_region_4): the partition's
 own span (97.6 ps flat) and the pins' mismatch (8.7 ps) took the whole 100 ps
 limit. The flow builds the ``ring_clk`` tree that this plan gives since
 commit ``b4c2127`` (design review C6). The top of the mended RTL (run record
-top_mend_1) passes every clock check of sign-off and reads 147.2 ps of flat
-skew at SS, with the partitions' own span at 119.8 ps and the top's tree
-built for the earlier partition's 294 ps; its regions' target (322 and 210 ps)
-is also that partition's.
+top_mend_1) was built to its tree step for the earlier partition (target 322
+and 210 ps) and levelled to 282 and 184 ps in its ECO rounds. After them it
+passes every clock check of sign-off and reads 121.7 ps of flat skew at SS
+(147.2 ps before the rounds), with the partitions' own span at 119.8 ps and
+the top's flops at 474.8 to 515.5 ps, inside the partitions' 419.5 to
+541.2 ps.
 
 Port budgets
 ------------
@@ -533,8 +534,9 @@ at the registers, every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
 
 The partition has one budget for each interface group of its pins, with a
 maximum and a minimum for each direction, that holds in all four placements. Each
-figure is the worst of the four instances on the routed top of run record
-top_region_5 (``make top-budgets``) with 10 ps of margin, maxima at SS
+figure is the worst of the four instances on the routed tops of run records
+top_region_5 and top_mend_1 (the latter after its three ECO rounds, ``make
+top-budgets``) with 10 ps of margin, maxima at SS
 and minima at FF, in ps after the mean clock arrival at the partition's registers.
 Inputs give the data's arrival at the pins, and outputs the time that the top needs
 after them. The maxima come from the east-column inputs, which cross the west
@@ -559,23 +561,23 @@ partition's constraints and its sign-off configuration hold these figures.
      - 5 / 745 ps
    * - order
      - ``order_valid``, ``order_lane``, ``order_ready``
-     - 25 / 390 ps
+     - 25 / 415 ps
      - -3 / 329 ps
    * - configuration ready
      - ``config_ready``
      -
-     - 44 / 308 ps
+     - 44 / 319 ps
    * - stream output
      - ``out_ready``, ``out_valid``, ``out_data``, ``out_keep``, ``out_eop``
-     - 51 / 289 ps
+     - 34 / 289 ps
      - -10 / 811 ps
    * - core reset
      - ``core_rst_n``
-     - 41 / 275 ps
+     - 41 / 290 ps
      -
    * - register ring (``ring_clk``)
      - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
-     - 178 / 665 ps
+     - 167 / 1435 ps
      - -162 / 208 ps
    * - core scan chain
      - ``scan_in[0]``, ``scan_out[0]``
@@ -583,8 +585,8 @@ partition's constraints and its sign-off configuration hold these figures.
      - 48 / 655 ps
    * - ring scan chain (``ring_clk``)
      - ``scan_in[1]``, ``scan_out[1]``
-     - 180 / 909 ps
-     - -94 / 412 ps
+     - 166 / 958 ps
+     - -41 / 451 ps
    * - test controls
      - ``scan_en``, ``test_mode``
      - 5 / 170 ps

@@ -416,10 +416,10 @@ the standard-cell area without macros.
      - 6,611
    * - top_mend_1
      - gso_top
-     - the mended RTL from synthesis around the mended partition, tree, global route with its repair session (the levelling skipped there after EST-0104), detailed route (one M2 spacing violation), final report, GDS, sign-off run with --record (SIGNOFF FAIL: routing; open: slack, electrical); two ECO rounds stopped on their global route (-858.3 and -597.8 ps); kept
-     - -178.8 (sign-off, SS)
-     - -36,000 (sign-off, SS)
-     - -20.8 (sign-off, FF)
+     - the mended RTL from synthesis around the mended partition, tree, global route with its repair session (the levelling skipped there after EST-0104), detailed route (one M2 spacing violation), final report, GDS, sign-off run with --record (SIGNOFF FAIL: routing; open: slack, electrical; setup -178.8 ps, hold -20.8 ps); two ECO rounds stopped on their global route (-858.3 and -597.8 ps); three ECO rounds on placement estimates for the changed nets (eco3, eco5, eco6; eco4 tried from the start and dropped), each routed from its guides, sign-off run with --record (SIGNOFF OPEN: slack, electrical); kept
+     - -49.0 (sign-off, SS)
+     - -2,048 (sign-off, SS)
+     - +1.0 (sign-off, FF)
      - 0
-     - 1 (router), pass (sign-off DRC), 1 (sign-off routing)
-     - 5,292
+     - 0 (router), pass (sign-off DRC and routing)
+     - 5,216

@@ -11,7 +11,7 @@ declared components into 128-bit beats. The target is ASAP7 at 943 ps
 
 <img src="doc/images/gso_top_route.png" alt="Routed top" width="260">
 
-The routed top of the mended RTL before any ECO round (run record top_mend_1):
+The routed top of the mended RTL after its three ECO rounds (run record top_mend_1):
 four partitions (abstracts, R0 in the north row, MX in the south row), the order
 register files in the west strip's corners, the lanes' logic in the west strip
 and the output stages in the east strip. The partition's own picture is in the
@@ -23,30 +23,32 @@ Figures come from the runs recorded in `runs/` or from sign-off runs, named in
 the last two columns with the commit that they ran on. Both levels were laid out
 again from synthesis with the RTL of commit `0cfaf81` (the mends of one-cycle
 resets, the `CONFIG` apply window and 64 primitive ends a lane): the partition
-in run record stream_mend_1, the top in run record top_mend_1, each signed off
-with `signoff run ... --record` on commit `5b692fd`, which holds the final
-bench; the databases were built with the flow of commit `abdcb6c`. The flat
-checks ran on `17f7ffd`.
+in run record stream_mend_1, the top in run record top_mend_1. The partition was
+built with the flow of commit `abdcb6c`; the top was built with it to its
+detailed route and then went through three ECO rounds (commits `7c6d204` and
+`6b2bf5a`). Both were signed off with `signoff run ... --record` on commit
+`de59055` (the partition against the port budgets of that commit), and the
+project checks ran on the same data.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained workload | at least 4000 beats per kcycle | 4000 | stream_mend_1, top_mend_1 (sign-off bench) | `5b692fd` |
 | One-beat vertex latency | at most 11 cycles | 10 | stream_mend_1, top_mend_1 (sign-off bench) | `5b692fd` |
-| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed top | stream_mend_1 | `5b692fd` |
-| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `5b692fd` |
-| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `5b692fd` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 55.6 ps at worst (sign-off); data: 550 pins over at SS (worst 483.8 ps), 24 at TT and 22 at FF | top_mend_1 | `5b692fd` |
-| Top setup at SS | WNS at least 0 | -178.8 ps on 450 endpoints (sign-off), the core reset's fanout to the east strip | top_mend_1 | `5b692fd` |
-| Top hold at FF | WNS at least 0 | -20.8 ps on 546 endpoints (sign-off), at the lane input registers | top_mend_1 | `5b692fd` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 566.0 ps at the top's flops, 526.0 ps at its register files, 540.7 ps at the partitions' flops and 499.3 ps at their register files (flat clock report) | top_mend_1 | `17f7ffd` |
-| Clock skew across the core domain, flat | at most 100 ps | 147.2 ps at SS, 96.0 ps at FF (flat clock report); the partition's own flops spread 111.1 ps behind its pin | top_mend_1 | `17f7ffd` |
-| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 44.8 ps at worst (sign-off) | top_mend_1 | `5b692fd` |
-| Hold buffers | under 10% of standard-cell area | partition 1.89%, top 6.96%, delay cells counted (project script) | stream_mend_1, top_mend_1 | `357acfa` |
-| SLVT share | at most 35% of cells | partition 19.9%, top 11.5% (routed) | stream_mend_1, top_mend_1 | `357acfa` |
+| Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed tops | stream_mend_1 | `de59055` |
+| Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `de59055` |
+| Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `de59055` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 53.1 ps at worst (sign-off); data: 59 pins over at SS (worst 539.9 ps), 45 at TT and at FF, on nets that cross a partition | top_mend_1 | `de59055` |
+| Top setup at SS | WNS at least 0 | -49.0 ps on 142 endpoints (sign-off), every one from a `streamK_ready` input to its output stage's head register | top_mend_1 | `de59055` |
+| Top hold at FF | WNS at least 0 | +1.0 ps (sign-off); hold passes at every corner | top_mend_1 | `de59055` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 515.5 ps at the top's flops, 466.0 ps at its register files, 541.2 ps at the partitions' flops and 499.8 ps at their register files (flat clock report) | top_mend_1 | `de59055` |
+| Clock skew across the core domain, flat | at most 100 ps | 121.7 ps at SS, 98.9 ps at FF (flat clock report); the partition's own flops spread 111.1 ps behind its pin | top_mend_1 | `de59055` |
+| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 20.7 ps at worst (sign-off) | top_mend_1 | `de59055` |
+| Hold buffers | under 10% of standard-cell area | partition 1.89%, top 4.47%, delay cells counted (project script) | stream_mend_1, top_mend_1 | `de59055` |
+| SLVT share | at most 35% of cells | partition 19.9%, top 12.5% (routed) | stream_mend_1, top_mend_1 | `de59055` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 107.1 x 149.9 um), 55.8% routed without fill | stream_mend_1 | `357acfa` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.16% on VDD and 1.20% on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `5b692fd` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 206,028 nets and 738,278 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `5b692fd`, `17f7ffd` |
-| DRC and routing | no class of error beyond a stock block's | DRC passes at both levels; the top's routing check is open on one M2 spacing marker (`in_data[669]` at `u_stream0`'s east edge) | stream_mend_1, top_mend_1 | `5b692fd` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.12% on VDD and on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `de59055` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 204,437 nets and 735,096 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `de59055` |
+| DRC and routing | no class of error beyond a stock block's | DRC and routing pass at both levels | stream_mend_1, top_mend_1 | `de59055` |
 | Cells | ceilings 46,000 and 24,000 | partition 39,999, top 22,573 at synthesis | stream_mend_1, top_mend_1 | `0cfaf81` |
 | Top die | no goal until the next RTL freeze | 280.854 x 345.600 um (97,063 um2), from the mended netlist at the partition's 52% outline | top_mend_1 | `5b692fd` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `5b692fd` |
@@ -58,32 +60,33 @@ checks ran on `17f7ffd`.
 
 - The partition of the mended RTL (run record stream_mend_1) gives SIGNOFF
   PASS on all 27 applicable groups, against port budgets taken from the
-  routed top (Specification, Port budgets), with setup +2.3 ps and hold
-  +0.3 ps.
-- The top of the mended RTL (run record top_mend_1) is routed but has had no
-  ECO round. Its sign-off run gives SIGNOFF OPEN: it passes 26 groups, LVS,
-  DRC, drop and every clock check included, and leaves, each listed in
-  `signoff/pending`:
-  - slack open: setup -178.8 ps at SS on the core reset's fanout from the
-    west strip to the output stages in the east strip; hold -20.8 ps at FF at
-    the lane input registers;
-  - electrical open: 550 data pins over the slew limit at SS;
-  - routing open: one M2 spacing marker at `u_stream0`'s east edge.
-- The ECO round that should mend them stopped twice on its own guard, which
-  judges the round on its global route before the hour-long detailed route:
-  with the regional round's settings it read -858.3 ps there, and without
-  hold-buffer recovery and long-net repeaters -597.8 ps, against +1.0 and
-  -17.1 ps on its own estimate. Hold buffers and repair buffers on wires of
-  over 100 um carry slews of 0.8 to 1.6 ns on the global route (design
-  review C11). The top's tree was also built for the partition's latency
-  before the mends (294 ps at SS, now 257 ps).
-- Flat timing fails inside the top (-178.8 ps setup, -55.2 ps hold at SS,
-  -36.7 ps at FF), while every path across a partition boundary passes
-  (setup at least 22.6 ps, hold at least 6.7 ps). The flat clock report
-  fails at SS with 147.2 ps of skew, and the partition's own flops spread
-  111.1 ps behind its pin, more than the limit by themselves.
-- The routed top, before any ECO round, needs more than the partition's
-  port budget on seven groups (Integration notes, Budgets).
+  routed tops of run records top_region_5 and top_mend_1 (Specification,
+  Port budgets), with setup +2.3 ps and hold +0.3 ps. The partition was laid
+  out against the earlier budgets of run record top_region_5 alone; the
+  later budgets are tighter on six groups and it meets them unchanged.
+- The top of the mended RTL (run record top_mend_1) went through three ECO
+  rounds on its extraction. Its sign-off run gives SIGNOFF OPEN: it passes
+  27 groups, routing, DRC, LVS, drop, hold at every corner and every clock
+  check included, and leaves, each listed in `signoff/pending`:
+  - slack open: setup -49.0 ps at SS on 142 endpoints, every one from a
+    `streamK_ready` input to its output stage's head register (stream 0,
+    with its 380 ps input budget, is the worst);
+  - electrical open: 59 data pins over the slew limit at SS, on nets that
+    cross a partition from the west strip or the central channel and detour
+    to its M6 band, and on the output stages' test enable.
+- The ECO round now estimates from placement every net that it makes or
+  changes and keeps the extraction for the rest (design review C13). Its own
+  estimate and its global route now agree within 2 to 56 ps, where they
+  differed by 600 to 1000 ps, but the routed result still lands 30 to 150 ps
+  below its global route (54 ps in the third round), and a fourth round was
+  not run.
+- Flat timing fails inside the top (-16.8 ps setup at SS; -29.1 ps hold at
+  SS and -7.1 ps at FF at the ring input registers) and on two boundary
+  groups by a few ps (`scan_in[4]` into `u_stream1`, -2.2 ps setup; one
+  output bit of `u_stream0` into `u_out0`, -6.5 ps hold at FF). The flat
+  clock report fails at SS with 121.7 ps of skew (98.9 ps at FF), and the
+  partition's own flops spread 111.1 ps behind its pin, more than the limit
+  by themselves.
 
 `signoff/pending` lists every open item with its figure.
 
@@ -94,25 +97,30 @@ outline of Specification, Sizes and margins becomes the goal.
 
 Open:
 
-- The top's ECO round, which must repair on real routes: the round's own
-  estimate and its global route disagree by 600 to 1000 ps (design review
-  C11). The worst setup path needs its own copy of the core reset register
-  beside the east strip's output stages.
+- The `streamK_ready` inputs: each enables its head register's 133 bits
+  through a fanout tree within the input budget, and the east strip's
+  registers are clocked before the mean that the budget counts from. Closing
+  them needs either a register on the ready path (a change of Interface) or
+  the east strip's tree aimed later; neither was tried.
+- The slew on nets that cross a partition: the round's placement estimate
+  sees half of their routed wire, since they detour to the partition's M6
+  band, and no repeater site lies over the partition.
+- The repair on the ECO round's global route stops on RSZ-0074 at one net
+  (design review C11).
 - The partition's tree: its flops spread 111.1 ps behind the pin. The lane
-  input registers sit 43 ps before the mean at SS and 18 ps after it at FF,
-  which also squeezes the lane inputs' setup and hold window.
-- The top's regional tree aimed again at the new partition latency
-  (`PARTITION_CLOCK_LATENCY` is 257 ps; `TOP_REGION_TARGET` still holds the
-  earlier partition's 322 ps).
+  input registers sit 43 ps before the mean at SS and 18 ps after it at FF.
 - Not run: `make signoff` from a clean checkout to its end. The partition
   and the top each ran from synthesis here, as `make stream-route
-  stream-handoff` and `make top-final` with the stage fixes in the run
-  records, and the partition's fourth ECO round was dropped from the target.
-- Passing own checks: hold-buffer area, SLVT share and utilization
-  (`cell-mix`), flat LVS of the merged GDS, the scan shift simulation
-  through both chains of the partition's final netlist (8,906 flops) and
-  through the top's ten chains (42,573 flops), and the four-state reset
-  simulation.
+  stream-handoff` and `make top-final`, then the top's three rounds one at a
+  time in variant folders (run record top_mend_1); `make top-eco-rounds`
+  now chains those three rounds, but was not run as one target.
+- Not run again on the kept top: the scan shift simulation through the top's
+  ten chains (it passed on the top before the rounds, 42,573 flops; the
+  rounds add and remove buffers only).
+- Passing own checks on the kept data: hold-buffer area, SLVT share and
+  utilization (`cell-mix`), flat LVS of the merged GDS, the scan shift
+  simulation through both chains of the partition's final netlist (8,906
+  flops) and the four-state reset simulation.
 
 Scripts kept from earlier layouts, outside the build and CI: the partition's
 tree levelling on its global route (`flow/gso_stream/tree_level.tcl`, off by
