@@ -158,3 +158,18 @@ behind the clock pin at SS, more than the 100 ps that the flat skew limit
 allows the whole block, so the flat clock report cannot pass with this tree.
 The mutation check caught 29 of 30 mutants and 19 of 20 in control logic,
 within its limits; the two survivors get better tests.
+
+Budgets of the kept top
+-----------------------
+
+The top of run record top_mend_1, after its three ECO rounds, needs more than
+the partition's budgets of run record top_region_5 on six groups (``make
+top-budgets``): the order inputs (404.4 ps against 390 ps), ``config_ready``
+(308.5 ps against 308 ps), the earliest ``out_ready`` (44.6 ps against
+51 ps), the core reset (279.5 ps against 275 ps), the ring inputs (1424.1 ps
+and 177.8 ps against 665 and 178 ps) and the ring scan chain. Each budget now
+takes the worse of the two tops with 10 ps of margin (commit ``de59055``). The
+partition was laid out against the earlier budgets and signed off against the
+new ones unchanged: ``signoff run signoff/gso_stream.toml --record`` on
+``de59055`` gave ``SIGNOFF PASS gso_stream: 27 passed`` with setup +2.3 ps at SS
+and hold +0.3 ps at FF, the same figures as before.

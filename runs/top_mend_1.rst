@@ -233,13 +233,13 @@ Sign-off of the kept top
 ------------------------
 
 ``signoff run signoff/gso_top.toml --record`` on the top after its three
-rounds (commit ``SIGNOFF_COMMIT``):
+rounds (commit ``03a3b26``):
 
 .. code-block:: text
 
    OPEN  electrical   slew/func/SS: 59 pins over; worst u_broadcast.in_data[1422]$_DFF_P_/D 0.5399 ns (at most 0.32)
    OPEN  slack        setup/func/SS: -0.049006 ns (at least 0), stream0_ready to u_out0/stream_data[9]$_DFFE_PP_/D; 142 of 16596 endpoints miss, by 2.048 ns in all
-   SIGNOFF OPEN gso_top (not signed off): 27 passed; open: slack, electrical
+   SIGNOFF OPEN gso_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 It passes routing (no marker left), DRC, LVS, drop (1.12% on VDD and on
 VSS), every clock check (clock slew 53.1 ps at TT, port registers within

@@ -26,9 +26,11 @@ resets, the `CONFIG` apply window and 64 primitive ends a lane): the partition
 in run record stream_mend_1, the top in run record top_mend_1. The partition was
 built with the flow of commit `abdcb6c`; the top was built with it to its
 detailed route and then went through three ECO rounds (commits `7c6d204` and
-`6b2bf5a`). Both were signed off with `signoff run ... --record` on commit
-`de59055` (the partition against the port budgets of that commit), and the
-project checks ran on the same data.
+`6b2bf5a`). Both were signed off with `signoff run ... --record`, the
+partition on commit `de59055` (against the port budgets of that commit) and
+the top on `03a3b26` (the same constraints and configuration; only the
+wording of `signoff/pending` differs), and the project checks ran on the same
+data.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -37,18 +39,18 @@ project checks ran on the same data.
 | Partition setup at SS, 943 ps, 5% OCV, 28 ps uncertainty | WNS at least 0 | +2.3 ps (sign-off), against the port budgets measured on the routed tops | stream_mend_1 | `de59055` |
 | Partition hold at FF, 8 ps uncertainty | WNS at least 0 | +0.3 ps (sign-off) | stream_mend_1 | `de59055` |
 | Partition clock and data slew | 60 ps (clock, TT), 320 ps (data) | pass (sign-off) | stream_mend_1 | `de59055` |
-| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 53.1 ps at worst (sign-off); data: 59 pins over at SS (worst 539.9 ps), 45 at TT and at FF, on nets that cross a partition | top_mend_1 | `de59055` |
-| Top setup at SS | WNS at least 0 | -49.0 ps on 142 endpoints (sign-off), every one from a `streamK_ready` input to its output stage's head register | top_mend_1 | `de59055` |
-| Top hold at FF | WNS at least 0 | +1.0 ps (sign-off); hold passes at every corner | top_mend_1 | `de59055` |
-| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 515.5 ps at the top's flops, 466.0 ps at its register files, 541.2 ps at the partitions' flops and 499.8 ps at their register files (flat clock report) | top_mend_1 | `de59055` |
-| Clock skew across the core domain, flat | at most 100 ps | 121.7 ps at SS, 98.9 ps at FF (flat clock report); the partition's own flops spread 111.1 ps behind its pin | top_mend_1 | `de59055` |
-| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 20.7 ps at worst (sign-off) | top_mend_1 | `de59055` |
-| Hold buffers | under 10% of standard-cell area | partition 1.89%, top 4.47%, delay cells counted (project script) | stream_mend_1, top_mend_1 | `de59055` |
-| SLVT share | at most 35% of cells | partition 19.9%, top 12.5% (routed) | stream_mend_1, top_mend_1 | `de59055` |
+| Top clock and data slew | 60 ps (clock, TT), 320 ps (data) | clock slew passes, 53.1 ps at worst (sign-off); data: 59 pins over at SS (worst 539.9 ps), 45 at TT and at FF, on nets that cross a partition | top_mend_1 | `03a3b26` |
+| Top setup at SS | WNS at least 0 | -49.0 ps on 142 endpoints (sign-off), every one from a `streamK_ready` input to its output stage's head register | top_mend_1 | `03a3b26` |
+| Top hold at FF | WNS at least 0 | +1.0 ps (sign-off); hold passes at every corner | top_mend_1 | `03a3b26` |
+| Clock insertion, port to any sink | at most 595 ps | flat on final data, late arrival at SS: 515.5 ps at the top's flops, 466.0 ps at its register files, 541.2 ps at the partitions' flops and 499.8 ps at their register files (flat clock report) | top_mend_1 | `03a3b26` |
+| Clock skew across the core domain, flat | at most 100 ps | 121.7 ps at SS, 98.9 ps at FF (flat clock report); the partition's own flops spread 111.1 ps behind its pin | top_mend_1 | `03a3b26` |
+| Port registers about the mean | within 47 ps | pass at SS, TT and FF, 20.7 ps at worst (sign-off) | top_mend_1 | `03a3b26` |
+| Hold buffers | under 10% of standard-cell area | partition 1.89%, top 4.47%, delay cells counted (project script) | stream_mend_1, top_mend_1 | `de59055`, `03a3b26` |
+| SLVT share | at most 35% of cells | partition 19.9%, top 12.5% (routed) | stream_mend_1, top_mend_1 | `de59055`, `03a3b26` |
 | Partition utilization | 52% at the start, 1.4:1 portrait | 52% (core 107.1 x 149.9 um), 55.8% routed without fill | stream_mend_1 | `357acfa` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.12% on VDD and on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `de59055` |
-| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 204,437 nets and 735,096 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `de59055` |
-| DRC and routing | no class of error beyond a stock block's | DRC and routing pass at both levels | stream_mend_1, top_mend_1 | `de59055` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.26% on VDD and 0.28% on VSS (sign-off over its M6 pins); top 1.12% on VDD and on VSS from the declared bumps (sign-off) | stream_mend_1, top_mend_1 | `de59055`, `03a3b26` |
+| LVS | each partition, the top and flat | sign-off's lvs passes at both levels; flat LVS of the merged GDS passes, 204,437 nets and 735,096 pins (connectivity with cells as black boxes, project script) | stream_mend_1, top_mend_1 | `de59055`, `03a3b26` |
+| DRC and routing | no class of error beyond a stock block's | DRC and routing pass at both levels | stream_mend_1, top_mend_1 | `de59055`, `03a3b26` |
 | Cells | ceilings 46,000 and 24,000 | partition 39,999, top 22,573 at synthesis | stream_mend_1, top_mend_1 | `0cfaf81` |
 | Top die | no goal until the next RTL freeze | 280.854 x 345.600 um (97,063 um2), from the mended netlist at the partition's 52% outline | top_mend_1 | `5b692fd` |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | CI sign-off run | `5b692fd` |
