@@ -264,6 +264,9 @@ enable of the output stages' clock gates (10) and one gate output.
      - PASS: 204,437 nets and 735,096 pins of the merged GDS
    * - ``make reset-sim``
      - PASS: no control output unknown from reset to 803.750 ns
+   * - ``make scan-sim``
+     - PASS: the partition's 2 chains (8,906 flops) and the top's 10 chains
+       (42,573 flops)
    * - ``make clock-report``
      - FAIL: skew 121.7 ps at SS (98.9 ps at FF); top flops 474.8 to
        515.5 ps, partition flops 419.5 to 541.2 ps

@@ -116,13 +116,11 @@ Open:
   stream-handoff` and `make top-final`, then the top's three rounds one at a
   time in variant folders (run record top_mend_1); `make top-eco-rounds`
   now chains those three rounds, but was not run as one target.
-- Not run again on the kept top: the scan shift simulation through the top's
-  ten chains (it passed on the top before the rounds, 42,573 flops; the
-  rounds add and remove buffers only).
 - Passing own checks on the kept data: hold-buffer area, SLVT share and
   utilization (`cell-mix`), flat LVS of the merged GDS, the scan shift
   simulation through both chains of the partition's final netlist (8,906
-  flops) and the four-state reset simulation.
+  flops) and through the top's ten chains (42,573 flops), and the four-state
+  reset simulation.
 
 Scripts kept from earlier layouts, outside the build and CI: the partition's
 tree levelling on its global route (`flow/gso_stream/tree_level.tcl`, off by
