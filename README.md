@@ -146,7 +146,7 @@ Icarus Verilog, KLayout and, for `make model`, Debian's `rumur`.
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make stream-route`, `make stream-eco`, `make stream-handoff` | the partition's detailed route, its ECO round on the routed database (`make stream-eco-round` for one more round), and its hand-off views (`make stream-handoff-views` without a new ECO round) |
 | `make handoff` | the hand-off views of both levels, then sign-off's macros and levels checks on them |
-| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics; the regional round (run records top_region_5 and top_mend_1), or with `TOP_CLOCK_TREE=stock` the stock tree's rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4). `make top-eco-script` runs the round's edits and global route alone and stops when setup on its global route reads below the floor; `make top-eco-judge` reads a saved round on its global route; `make top-eco-route` routes it from the guides of every net |
+| `make top-eco`, `make top-eco-rounds` | an ECO round on the routed top with its extracted parasitics, new and changed nets estimated from placement; the regional rounds, three in turn, each on the extraction of the one before (run record top_mend_1), or with `TOP_CLOCK_TREE=stock` the stock tree's rounds 1, 3 and 4 (run records top_eco_1, top_eco_3, top_eco_4). `make top-eco-script` runs the round's edits and global route alone and stops when setup on its global route reads below the floor; `make top-eco-judge` reads a saved round on its global route; `make top-eco-route` routes it from the guides of every net |
 | `make top-budgets` | the partition's port budgets measured on the routed top, one corner a session; `scripts/budget_table.py` makes the integration notes' tables from them |
 | `make top-route`, `make top-final` | the top's global route, its tree levelled again and repaired on global-route parasitics (`make top-grt-level`), the detailed route, then its final report and the GDS merged with the partition's (`make top-finish` alone) |
 | `TOP_CLOCK_TREE=stock` | the top's stock tree (the builder's tree over all top sinks, levelled by delay chains) in place of the regional tree of the specification's clock plan, the default since run record top_region_2; `make top-routed-clock` reports a routed top's clock arrivals by root on its extraction |
