@@ -7,8 +7,9 @@ CI_OUT = build/ci
 # Run the function checks beside the partition flow, then the early sign-off
 ci:
 	mkdir -p $(CI_OUT)
+	$(MAKE) budget-check budget-check-selftest
 	$(MAKE) -j3 --output-sync=target ci-function-top ci-function-stream ci-stream
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # Bench, coverage, mutants and the design's description at both levels
 ci-function-top:

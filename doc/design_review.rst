@@ -594,9 +594,9 @@ named by its plusargs, and a sign-off check by its group.
        rule (52%, 1.4:1) the partition and the top grow past the die goals of the
        previous freeze (14,550 and 87,350 um2).
      - serious
-     - The die goals were set from the previous netlist and are withdrawn until
-       the next freeze. The outline is derived from the mended netlist by the
-       same rule (Specification, Sizes and margins).
+     - The outline is derived from the mended netlist by the same rule, and it
+       is the die goal from the freeze at the mends on: 16,610 and 97,070 um2
+       (Specification, Sizes and margins).
      - the floorplan check in CI, sign-off's layout groups
    * - H2
      - With a held stream and all primitives on lane 0, 64 ends fill lane 0's

@@ -50,7 +50,7 @@ a marker found where the merge streams data.
      - 128 beats
    * - boundary FIFO per lane
      - 2 entries
-     - 16 entries
+     - 64 entries
    * - order port buffer, order memory, partition order buffer
      - 1, 1, 1 entries
      - 2, 256, 8 entries

@@ -72,9 +72,8 @@ output beat a cycle on triangle lists of four-beat vertices, which takes 4 buffe
 when each buffer is refilled in the cycle after its last read, and 5 otherwise, so
 3 cannot be chosen.
 
-The RTL is frozen. The runs of both levels so far, through clock trees and global
-routing, called for no RTL change. A later change needs a reason
-from a report, a review or a failing test, and CI judges coverage from the
+The RTL is frozen at the mends of commit ``0cfaf81``. A later change needs a
+reason from a report, a review or a failing test, and CI judges coverage from the
 freeze on.
 
 Memories
@@ -539,7 +538,14 @@ top_region_5 and top_mend_1 (the latter after its three ECO rounds, ``make
 top-budgets``) with 10 ps of margin, maxima at SS
 and minima at FF, in ps after the mean clock arrival at the partition's registers.
 Inputs give the data's arrival at the pins, and outputs the time that the top needs
-after them. The maxima come from the east-column inputs, which cross the west
+after them. The margin lies on the demanding side: a maximum is the largest
+figure plus 10 ps, rounded up, and a minimum the smallest figure minus 10 ps,
+rounded down. For an output the most negative minimum is the most demanding,
+since its negation is how long after the mean clock arrival the top needs the
+output to hold. ``scripts/budget_derive.py`` derives every figure from the two
+measurements (``constraints/gso_stream/measured/``), and ``make budget-check``
+in CI compares them with the partition's constraints and its sign-off
+configuration. The maxima come from the east-column inputs, which cross the west
 partition, and the west-column outputs, which cross the east partition. The
 minima come from the short west-column inputs and east-column outputs. The
 partition's constraints and its sign-off configuration hold these figures.
@@ -558,19 +564,19 @@ partition's constraints and its sign-off configuration hold these figures.
    * - credits
      - ``credit``, ``boundary_credit``
      -
-     - 5 / 745 ps
+     - -16 / 745 ps
    * - order
      - ``order_valid``, ``order_lane``, ``order_ready``
-     - 25 / 415 ps
-     - -3 / 329 ps
+     - 23 / 415 ps
+     - -33 / 337 ps
    * - configuration ready
      - ``config_ready``
      -
-     - 44 / 319 ps
+     - 2 / 319 ps
    * - stream output
      - ``out_ready``, ``out_valid``, ``out_data``, ``out_keep``, ``out_eop``
      - 34 / 289 ps
-     - -10 / 811 ps
+     - -47 / 811 ps
    * - core reset
      - ``core_rst_n``
      - 41 / 290 ps
@@ -578,15 +584,15 @@ partition's constraints and its sign-off configuration hold these figures.
    * - register ring (``ring_clk``)
      - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - 167 / 1435 ps
-     - -162 / 208 ps
+     - -189 / 208 ps
    * - core scan chain
      - ``scan_in[0]``, ``scan_out[0]``
-     - 24 / 735 ps
-     - 48 / 655 ps
+     - 24 / 741 ps
+     - 15 / 655 ps
    * - ring scan chain (``ring_clk``)
      - ``scan_in[1]``, ``scan_out[1]``
      - 166 / 958 ps
-     - -41 / 451 ps
+     - -115 / 451 ps
    * - test controls
      - ``scan_en``, ``test_mode``
      - 5 / 170 ps
@@ -689,8 +695,9 @@ rounding up to the site.
    * - Die area
      - 97,063
 
-The specification's limits hold no outline goal until the next RTL freeze, when
-the outline above becomes the goal.
+The outline above is the goal of the specification's limits: a die of at most
+16,610 um2 for the partition (109.242 x 152.010 um) and 97,070 um2 for the top
+(280.854 x 345.600 um).
 
 M6 tracks. The partition core is 149.850 um tall, which is about 2,340 M6 tracks,
 and the top keeps a third of them, about 780, in the band of 59.082 um along the

@@ -162,3 +162,23 @@ flat-lvs-selftest:
 	@grep -A1 "^Mismatch short: 1$$" $(LVS_SELFTEST)/short.log
 	@grep "^FAIL flat-lvs: 1 mismatch in 1 class" $(LVS_SELFTEST)/short.log
 	@echo "Flat LVS self-test: failed as expected"
+
+# Partition port budgets against the rule (scripts/budget_derive.py): every
+# figure of the partition's constraints and sign-off configuration from the
+# measurements of the routed tops, 10 ps of margin on the demanding side
+BUDGET_MEASURES = $(sort $(wildcard constraints/gso_stream/measured/*.csv))
+.PHONY: budget-check budget-check-selftest
+budget-check:
+	python3 scripts/budget_derive.py --check $(BUDGET_MEASURES)
+
+# The check must fail on constraints whose stream output minimum is the larger
+# figure plus the margin (-10 ps) instead of the rule's -47 ps
+budget-check-selftest:
+	@mkdir -p $(CHECKS_BUILD)/budget_selftest
+	sed 's/out_keep\[\*\] out_eop} 34 289 -47 811/out_keep[*] out_eop} 34 289 -10 811/' constraints/gso_stream/common.sdc \
+		> $(CHECKS_BUILD)/budget_selftest/common.sdc
+	@if python3 scripts/budget_derive.py --check --sdc $(CHECKS_BUILD)/budget_selftest/common.sdc $(BUDGET_MEASURES) \
+		> $(CHECKS_BUILD)/budget_selftest/check.log 2>&1; then \
+		echo "budget-check self-test: the check passed a wrong minimum"; exit 1; fi
+	@grep "^FAIL budget derive: .*common.sdc: stream_output output_min is -10, the rule gives -47" $(CHECKS_BUILD)/budget_selftest/check.log
+	@echo "budget-check self-test: failed as expected"

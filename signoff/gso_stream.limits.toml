@@ -29,5 +29,8 @@ modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
 
-# The outline goal returns at the next RTL freeze, from the netlist that mends the open
-# defects (52%, 1.4:1 partition core), since that netlist sets the outline.
+# Outline at RTL freeze: the core that holds the frozen netlist and its eight
+# register files at 52% with a 1.4:1 portrait aspect, 107.082 x 149.850 um, plus its ring
+[[goal]]
+figure = "die_area_um2"
+max = 16610

@@ -24,21 +24,21 @@ input_ns = [0.010, 0.676]
 
 [[timing.port]]
 name = ["credit*", "boundary_credit*"]
-output_ns = [0.005, 0.745]
+output_ns = [-0.016, 0.745]
 
 [[timing.port]]
 name = ["order_valid", "order_lane*", "order_ready"]
-input_ns = [0.025, 0.415]
-output_ns = [-0.003, 0.329]
+input_ns = [0.023, 0.415]
+output_ns = [-0.033, 0.337]
 
 [[timing.port]]
 name = ["config_ready"]
-output_ns = [0.044, 0.319]
+output_ns = [0.002, 0.319]
 
 [[timing.port]]
 name = ["out_ready", "out_valid", "out_data*", "out_keep*", "out_eop"]
 input_ns = [0.034, 0.289]
-output_ns = [-0.010, 0.811]
+output_ns = [-0.047, 0.811]
 
 [[timing.port]]
 name = ["core_rst_n"]
@@ -47,31 +47,31 @@ input_ns = [0.041, 0.290]
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_data*", "ring_rst_n", "ring_out_valid", "ring_out_data*"]
 input_ns = [0.167, 1.435]
-output_ns = [-0.162, 0.208]
+output_ns = [-0.189, 0.208]
 
 [[timing.port]]
 name = ["scan_in[0]", "scan_out[0]"]
 modes = ["func"]
-input_ns = [0.024, 0.735]
-output_ns = [0.048, 0.655]
+input_ns = [0.024, 0.741]
+output_ns = [0.015, 0.655]
 
 [[timing.port]]
 name = ["scan_in[0]", "scan_out[0]"]
 modes = ["shift"]
-input_ns = [0.024, 4.265]
-output_ns = [0.048, 4.185]
+input_ns = [0.024, 4.271]
+output_ns = [0.015, 4.185]
 
 [[timing.port]]
 name = ["scan_in[1]", "scan_out[1]"]
 modes = ["func"]
 input_ns = [0.166, 0.958]
-output_ns = [-0.041, 0.451]
+output_ns = [-0.115, 0.451]
 
 [[timing.port]]
 name = ["scan_in[1]", "scan_out[1]"]
 modes = ["shift"]
 input_ns = [0.166, 4.488]
-output_ns = [-0.041, 3.981]
+output_ns = [-0.115, 3.981]
 
 # Test controls, held by case analysis in both modes, at the floorplan's estimate
 [[timing.port]]

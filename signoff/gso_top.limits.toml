@@ -88,5 +88,8 @@ min = 4000
 figure = "bench_vertex_latency_cycles"
 max = 11
 
-# The outline goal returns at the next RTL freeze, from the netlist that mends the open
-# defects (52%, 1.4:1 partition core), since that netlist sets the outline.
+# Outline at RTL freeze: the 2x2 array of partitions at their 52% outline, 12 um
+# channels, the west and east strips and the north and south margins, 280.854 x 345.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 97070

@@ -53,10 +53,10 @@ proc set_port_budget {reference ports input_min input_max output_min output_max}
 
 # Lanes, credits, order, configuration ready, output stage and core reset
 set_port_budget $core_reference {in*_valid in*_marker in*_cut in*_eop in*_data[*]} 10 676 "" ""
-set_port_budget $core_reference {credit[*] boundary_credit[*]} "" "" 5 745
-set_port_budget $core_reference {order_valid order_lane[*] order_ready} 25 415 -3 329
-set_port_budget $core_reference {config_ready} "" "" 44 319
-set_port_budget $core_reference {out_ready out_valid out_data[*] out_keep[*] out_eop} 34 289 -10 811
+set_port_budget $core_reference {credit[*] boundary_credit[*]} "" "" -16 745
+set_port_budget $core_reference {order_valid order_lane[*] order_ready} 23 415 -33 337
+set_port_budget $core_reference {config_ready} "" "" 2 319
+set_port_budget $core_reference {out_ready out_valid out_data[*] out_keep[*] out_eop} 34 289 -47 811
 set_port_budget $core_reference {core_rst_n} 41 290 "" ""
 
 # Test controls, which sign-off's modes hold by case analysis; the flow leaves
@@ -64,14 +64,14 @@ set_port_budget $core_reference {core_rst_n} 41 290 "" ""
 set_port_budget $core_reference {scan_en test_mode} 5 170 "" ""
 
 # Register ring and ring reset
-set_port_budget $ring_reference {ring_in_valid ring_in_data[*] ring_rst_n ring_out_valid ring_out_data[*]} 167 1435 -162 208
+set_port_budget $ring_reference {ring_in_valid ring_in_data[*] ring_rst_n ring_out_valid ring_out_data[*]} 167 1435 -189 208
 
 # Scan chains
 # The budgets hold the top's scan budget of 470 ps at its pins in functional
 # mode. Scan shift moves that to 4000 ps and keeps the rest.
 set scan_shift [dict get {func 0 shift 3530} $mode]
-set_port_budget $core_reference {scan_in[0] scan_out[0]} 24 [expr {735 + $scan_shift}] 48 [expr {655 + $scan_shift}]
-set_port_budget $ring_reference {scan_in[1] scan_out[1]} 166 [expr {958 + $scan_shift}] -41 [expr {451 + $scan_shift}]
+set_port_budget $core_reference {scan_in[0] scan_out[0]} 24 [expr {741 + $scan_shift}] 15 [expr {655 + $scan_shift}]
+set_port_budget $ring_reference {scan_in[1] scan_out[1]} 166 [expr {958 + $scan_shift}] -115 [expr {451 + $scan_shift}]
 
 # Crossings between core_clk and ring_clk
 # Bound every path between the two domains by one core period and drop its hold
