@@ -23,7 +23,7 @@ STREAM_LOGS = $(BUILD)/logs/asap7/gso_stream/$(STREAM_VARIANT)
 include flow/gso_top/top.mk
 
 .PHONY: kit stream-synth stream-floorplan stream-place stream-cts stream-route stream-final stream-eco stream-clock stream-views \
-	stream-eco-route stream-eco-round stream-handoff stream-handoff-views handoff handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
+	stream-eco-route stream-eco-round stream-eco-vt stream-handoff stream-handoff-views handoff handoff-views stream-ir signoff ci-flow ci-place check-floorplan check-floorplan-selftest
 
 # Run-time copies of kit views
 kit: $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeregfile_64x64.lib
@@ -68,6 +68,11 @@ STREAM_ECO_HOLD_RECOVER ?=
 STREAM_ECO_PORT_BUFFERS ?= 0
 STREAM_ECO_CLOCK_SLEW ?= 70
 STREAM_ECO_CLOCK_SPAN ?= 15
+# Tree nets whose farthest sink's clock comes more than STREAM_ECO_CLOCK_WIRE
+# ps after their driver at SS are split into groups of sinks within
+# STREAM_ECO_CLOCK_WIRE_SPAN um in the same way (run record stream_mend_2).
+STREAM_ECO_CLOCK_WIRE ?= 40
+STREAM_ECO_CLOCK_WIRE_SPAN ?= 25
 # The rounds that the partition's final database went through (run record
 # stream_mend_1)
 # From the second round on, hold buffers that leave 10 ps of hold slack when
@@ -89,8 +94,15 @@ stream-eco-round:
 	rm -f $(STREAM_LOGS)/6_eco_route_pins.txt
 	$(STREAM_FLOW) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS="$(STREAM_ECO_NETS)" \
 		ECO_CLOCK_SLEW=$(STREAM_ECO_CLOCK_SLEW) ECO_CLOCK_SPAN=$(STREAM_ECO_CLOCK_SPAN) \
+		ECO_CLOCK_WIRE=$(STREAM_ECO_CLOCK_WIRE) ECO_CLOCK_WIRE_SPAN=$(STREAM_ECO_CLOCK_WIRE_SPAN) \
 		ECO_HOLD_RECOVER=$(STREAM_ECO_HOLD_RECOVER) ECO_PORT_BUFFERS=$(STREAM_ECO_PORT_BUFFERS)
 	$(MAKE) --no-print-directory stream-eco-route
+	$(STREAM_FLOW) do-6_report do-gds
+
+# Vt swap on the routed partition for the last setup misses (flow/scripts/eco_vt.tcl):
+# no routing changes, then the final report and the GDS once more
+stream-eco-vt:
+	$(STREAM_FLOW) run RUN_SCRIPT=flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	$(STREAM_FLOW) do-6_report do-gds
 
 # Detailed route of an ECO round, up to four attempts: after each DRT-1231 the

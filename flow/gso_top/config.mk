@@ -90,22 +90,24 @@ export TOP_CLOCK_TREE ?= regions
 # its partition pins came earlier too. The shift is not a fixed property of
 # the trunk; the later figures are the flow's now, and the ECO round's
 # levelling measures what remains on the extraction.
-# The partition of run record stream_mend_1 spans 226.6 to 337.7 ps at SS and
-# 140.2 to 227.9 ps at FF behind its pin (make stream-clock), so the middle is
-# 282 and 184 ps. The top of run record top_mend_1 was built to its tree step
-# with the earlier partition's middle, 322 and 210 ps; its ECO round levels
-# it to these.
+# The partition of run record stream_mend_2 spans 226.8 to 288.6 ps at SS and
+# 140.3 to 189.5 ps at FF behind its pin (make stream-clock), so the middle is
+# 258 and 165 ps. The top of run record top_mend_1 was built to its tree step
+# with an earlier partition's middle, 322 and 210 ps; its ECO rounds level it
+# to the middle of the partition that they meet (282 and 184 ps for that of
+# run record stream_mend_1, these for top_mend_2).
 ifeq ($(TOP_CLOCK_TREE),regions)
-export TOP_REGION_TARGET ?= 282
-export TOP_REGION_TARGET_FAST ?= 184
+export TOP_REGION_TARGET ?= 258
+export TOP_REGION_TARGET_FAST ?= 165
 export TOP_GRT_ROUTED_SHIFT ?= 19
 export TOP_GRT_ROUTED_SHIFT_FAST ?= 21
 endif
 # Partition's ring_clk flops' mean latency behind its ring_clk pin at SS and
 # FF, in ps, from the routed and extracted partition of run record
-# stream_mend_1 (make stream-clock: 190.8 and 125.9 ps). The regional tree
+# stream_mend_2 (make stream-clock: 191.0 and 126.1 ps). The regional tree
 # aims the top's ring registers at the partitions' ring flops with them
-# (region_trunk.tcl, design review C6).
+# (region_trunk.tcl, design review C6), and so does the ECO round's levelling
+# (eco_level.tcl).
 export PARTITION_RING_LATENCY ?= 191
 export PARTITION_RING_LATENCY_FAST ?= 126
 export POST_CTS_TCL = $(FLOW_TOP_DIR)/post_cts.tcl
@@ -119,9 +121,9 @@ export SETUP_SLACK_MARGIN = 0
 
 # Partition flops' mean latency behind its clock pin at SS and FF, in ps, with
 # the pin driven ideally, from the routed and extracted partition of run record
-# stream_mend_1 (make stream-clock: 257.1 and 159.5 ps). The top of run record
-# top_mend_1 was built to its tree step with the earlier partition's 294 and
-# 185 ps, and its ECO round levels it to these. The views'
+# stream_mend_2 (make stream-clock: 256.4 and 158.9 ps). The top of run record
+# top_mend_1 was built to its tree step with an earlier partition's 294 and
+# 185 ps, and its ECO rounds level it to these. The views'
 # max_clock_tree_path is not the flops' mean. Left empty, the flow takes the
 # latency from the partition's slow and fast views. The timing views that the
 # top reads come from the routed partition (make stream-handoff-views) or,
@@ -129,8 +131,8 @@ export SETUP_SLACK_MARGIN = 0
 # STREAM_VIEW_STAGE=5_1_grt STREAM_VIEW_PROPAGATED=1); from the placed
 # partition, the clock pin carries every flop's clock load (run record
 # top_route_3), and the trunk put the partition pins 1.6 ns late.
-export PARTITION_CLOCK_LATENCY ?= 257
-export PARTITION_CLOCK_LATENCY_FAST ?= 160
+export PARTITION_CLOCK_LATENCY ?= 256
+export PARTITION_CLOCK_LATENCY_FAST ?= 159
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_TOP_DIR)/layer_rc.tcl

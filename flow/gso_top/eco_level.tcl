@@ -34,6 +34,7 @@ if {[info exists ::env(TOP_CLOCK_TREE)] && $::env(TOP_CLOCK_TREE) == "regions"} 
   report_regions routed
   if {[[ord::get_db_block] findInst clk_ring_top] != "NULL"} {
     report_ring routed
+    set ::ring_offsets [list [ring_offset slow] [ring_offset fast]]
   }
 }
 
@@ -395,4 +396,40 @@ if {$shifted < $steps} {
       -buffer_name clk_trunk_delay -net_name clk_trunk_delay_net
   }
   puts "eco_level: [expr {$steps - $shifted}] delay buffers in front of $driver"
+}
+
+# ring_clk: shift the top's ring registers (behind clk_ring_top) against the
+# partitions' ring flops from the same measurement, to equal and opposite
+# offsets at SS and FF, by the delay buffers in front of clk_ring_top. On the
+# routed top of run record top_mend_1 they stood +78.2 ps at SS and +16.9 ps at
+# FF after the partitions' ring flops, since the tree step had levelled them on
+# global-route estimates (+47.3 and -10.0 ps). Flat timing then took the ring
+# ports' budgets from a mean arrival that the partitions' 864 ring flops set,
+# the top's own sign-off from the top's 195 ring registers alone, and the two
+# disagreed on hold at the ring input registers by the offset (-29.1 ps flat at
+# SS against a pass).
+if {[info exists ::ring_offsets] && $level_leaves} {
+  lassign $::ring_offsets ring_slow ring_fast
+  set ring_delay [expr {-($ring_slow + $ring_fast) / 1.55}]
+  set ring_steps [expr {int(round(abs($ring_delay) / 19.0))}]
+  puts [format "eco_level: top ring registers %+.1f ps at SS and %+.1f ps at FF against the partitions' ring flops, %+.1f ps of shift wanted, %d delay buffers" \
+    $ring_slow $ring_fast $ring_delay $ring_steps]
+  set ring_shifted 0
+  if {$ring_delay < 0} {
+    while {$ring_shifted < $ring_steps} {
+      set buffer [eco_chain_buffer_of clk_ring_top A]
+      if {$buffer == ""} {
+        break
+      }
+      eco_remove_chain_buffer $buffer
+      incr ring_shifted
+    }
+    puts "eco_level: $ring_shifted delay buffers taken from in front of clk_ring_top"
+  } else {
+    set location [lmap c [[$block findInst clk_ring_top] getLocation] {expr {double($c) / $dbu}}]
+    for {} {$ring_shifted < $ring_steps} {incr ring_shifted} {
+      feed_buffer [[$block findInst clk_ring_top] findITerm A] {*}$location clk_ring_eco_delay_$ring_shifted clk_ring_eco_delay_${ring_shifted}_net $::delay_buffer
+    }
+    puts "eco_level: $ring_shifted delay buffers in front of clk_ring_top"
+  }
 }

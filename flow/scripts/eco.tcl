@@ -605,8 +605,61 @@ foreach pin [all_registers -clock_pins] {
     dict set slow_nets [$net getName] $slew
   }
 }
+# Tree nets whose farthest sink's clock arrives more than ECO_CLOCK_WIRE ps
+# (SS) after the net's driver: their sinks are split in the same way, in
+# groups of ECO_CLOCK_WIRE_SPAN um. On the partition of run record
+# stream_mend_1 one slot gate's first tree net reached half its buffers 60 um
+# away, 65.5 ps after its driver, and its 77 flops came 40 ps after every
+# other flop (337.7 ps against 290 ps behind the pin). The next such net there
+# had 31.7 ps.
+set wire_nets [dict create]
+if {[info exists ::env(ECO_CLOCK_WIRE)] && $::env(ECO_CLOCK_WIRE) ne ""} {
+  proc eco_clock_arrival {name} {
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    dict for {clock corners} $found {
+      if {[dict exists $corners slow]} {
+        return [expr {1e12 * [dict get $corners slow]}]
+      }
+    }
+    return ""
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set from [eco_clock_arrival [$output getName]]
+    if {$from eq ""} {
+      continue
+    }
+    set wire 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [eco_clock_arrival [$iterm getName]]
+        if {$arrival ne "" && $arrival - $from > $wire} {
+          set wire [expr {$arrival - $from}]
+        }
+      }
+    }
+    if {$wire > $::env(ECO_CLOCK_WIRE)} {
+      dict set wire_nets [$net getName] $wire
+      if {![dict exists $slow_nets [$net getName]]} {
+        dict set slow_nets [$net getName] 0.0
+      }
+      puts [format "eco: clock net %s reaches its farthest sink %.1f ps after its driver" [$net getName] $wire]
+    }
+  }
+}
+set wire_span [expr {round([expr {[info exists ::env(ECO_CLOCK_WIRE_SPAN)] && $::env(ECO_CLOCK_WIRE_SPAN) ne "" ?
+  $::env(ECO_CLOCK_WIRE_SPAN) : $::env(ECO_CLOCK_SPAN)}] * [$block getDbUnitsPerMicron])}]
 dict for {net_name slew} $slow_nets {
   set net [$block findNet $net_name]
+  set span [expr {[dict exists $wire_nets $net_name] ? $wire_span : $clock_span}]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -621,7 +674,7 @@ dict for {net_name slew} $slow_nets {
   set groups {}
   set group {}
   foreach sink [lsort -integer -index 0 $sinks] {
-    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $clock_span} {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $span} {
       lappend groups $group
       set group {}
     }
@@ -641,7 +694,7 @@ dict for {net_name slew} $slow_nets {
     }
     incr index
   }
-  if {$nearest_distance > $clock_span} {
+  if {$nearest_distance > $span} {
     set nearest -1
   } elseif {[llength $groups] < 2} {
     continue
@@ -663,7 +716,7 @@ dict for {net_name slew} $slow_nets {
     }
     incr index
   }
-  puts [format "eco: clock net %s, %d sinks, slew %.1f ps, split into %d groups" [$net getName] [llength $sinks] $slew [llength $groups]]
+  puts [format "eco: clock net %s, %d sinks, sink slew %.1f ps, split into %d groups" [$net getName] [llength $sinks] $slew [llength $groups]]
   incr split_nets
 }
 puts "eco: $split_nets clock nets split with $clock_buffers buffers"
@@ -803,15 +856,25 @@ if {[catch {repair_design -slew_margin $slew_margin -verbose} message]} {
 eco_report "after hold repair and slew repair"
 
 # Mend what hold repair leaves (RSZ-0064) with a delay cell in front of each
-# missing endpoint, as the first round left scan_in[0] to a scan input at -0.9 ps
+# missing endpoint, as the first round left scan_in[0] to a scan input at -0.9 ps.
+# Output ports are left as they are, and so are endpoints with less than
+# ECO_HOLD_CELL_SETUP ps of setup slack (default 60), which the delay cell
+# would make miss setup: on run record stream_mend_2 hold repair left the
+# stream outputs at -21 ps of hold at FF with 5 ps of setup at SS.
+set hold_cell_setup [expr {[info exists ::env(ECO_HOLD_CELL_SETUP)] && $::env(ECO_HOLD_CELL_SETUP) ne "" ? $::env(ECO_HOLD_CELL_SETUP) : 60}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set missing [sta::endpoint_violation_count min]
   if {$missing == 0} {
     break
   }
   set mended 0
+  set left 0
   foreach path [find_timing_paths -path_delay min -group_path_count $missing -slack_max 0.0] {
     set pin [get_full_name [get_property $path endpoint]]
+    if {![llength [get_pins -quiet $pin]] || [get_property [get_pins $pin] slack_max] < $hold_cell_setup} {
+      incr left
+      continue
+    }
     set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
     set dbu [$block getDbUnitsPerMicron]
     set location [lmap c [[sta::sta_to_db_inst [[get_pins $pin] instance]] getLocation] {expr {double($c) / $dbu}}]
@@ -819,7 +882,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       -buffer_name eco_hold -net_name eco_hold_net
     incr mended
   }
-  puts "eco: pass $pass, $mended hold endpoints given a delay cell"
+  puts "eco: pass $pass, $mended hold endpoints given a delay cell, $left left without"
+  if {$mended == 0} {
+    break
+  }
 }
 
 # Legalize the new and resized cells around the locked rest, and destroy the
