@@ -83,11 +83,17 @@ STREAM_ECO_CLOCK_WIRE_SPAN ?= 25
 STREAM_ECO_LATER = STREAM_ECO_HOLD_RECOVER=10 STREAM_ECO_PORT_BUFFERS=1
 # A fourth round after them stopped on GRT-0116 (congestion at the end of its
 # incremental route) with the third round's result at +3.3 ps of setup and
-# +0.5 ps of hold, so the partition goes through three.
+# +0.5 ps of hold. Those three rounds ran before the tree nets were split
+# (STREAM_ECO_CLOCK_WIRE empty). Run record stream_mend_2 took their result
+# through two more rounds with the split, against the budgets of commit
+# 7d23925, and a Vt swap for the four setup misses that the second left.
 stream-eco: stream-final
-	$(MAKE) --no-print-directory stream-eco-round
+	$(MAKE) --no-print-directory stream-eco-round STREAM_ECO_CLOCK_WIRE=
+	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER) STREAM_ECO_CLOCK_WIRE=
+	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER) STREAM_ECO_CLOCK_WIRE=
 	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER)
 	$(MAKE) --no-print-directory stream-eco-round $(STREAM_ECO_LATER)
+	$(MAKE) --no-print-directory stream-eco-vt
 
 # The round alone, on the routed partition as it stands
 stream-eco-round:

@@ -7,7 +7,7 @@ recomputed, and only faults that a failing case could show were reported
 (R1 to R14). A second review later worked six more cases
 through the plan (S1 to S6). Findings of the runs that changed the plan (L1 to
 L4) went through the same kind of review, L1 to L3 before the change and L4
-right after it. Findings of the closure runs (C1 to C13; C1 to C5 changed the plan, C6 to C13
+right after it. Findings of the closure runs (C1 to C15; C1 to C5 changed the plan, C6 to C15
 record where the flow or a project check fell short of it) were not given a separate review:
 each row's failing case is the figure of the run that found it, and its fix is judged by the run named under Covered by.
 The regional clock tree of the closure plan changed the architecture, so its
@@ -395,7 +395,8 @@ named by its plusargs, and a sign-off check by its group.
      - serious
      - Moves are off (``ECO_LEVEL_MOVE_SPAN``). The late branches (lane 0's
        slot trees, ``u_queue[3]/u_lo``) must come earlier at their cause
-       before any levelling can hold the mean. Open.
+       before any levelling can hold the mean. On the mended partition the
+       cause was one long tree net (C14).
      - the partition's clock report (run record stream_tree_3)
    * - C13
      - The ECO round timed every net that it made on its pins alone
@@ -415,6 +416,34 @@ named by its plusargs, and a sign-off check by its group.
        after legalization. Long nets that cross a partition still detour to
        its M6 band, which the placement estimate does not see: open.
      - the top's ECO rounds (run record top_mend_1)
+   * - C14
+     - The mended partition's flops spread 111.1 ps behind its pin at SS, more
+       than the 100 ps flat skew limit alone (run record stream_mend_1). Lane
+       0's slot 2 gate drove its first tree net to four buffers 60 um away,
+       65.5 ps after the net's driver, and its 77 flops came 40 ps after every
+       other flop; no other tree net took more than 31.7 ps.
+     - serious
+     - The ECO round splits every tree net whose farthest sink comes more
+       than 40 ps after its driver, in groups within 25 um
+       (``STREAM_ECO_CLOCK_WIRE``, ``flow/scripts/eco.tcl``): 61.9 ps of
+       spread at SS and 49.2 ps at FF.
+     - ``make stream-clock`` (run record stream_mend_2)
+   * - C15
+     - Flat timing failed hold at the top's ring input registers by 29.1 ps
+       at SS where the top's own sign-off passed (run record top_mend_1). The
+       ring ports' budgets count from the mean arrival at the ring
+       registers: flat, that mean is set by the partitions' 864 ring flops;
+       at the top, whose partitions are timing views, by its own 195. The
+       top's ring registers stood 78.2 ps after the partitions' ring flops at
+       SS and 16.9 ps at FF, since the tree step had levelled them on
+       global-route estimates (+47.3 and -10.0 ps).
+     - serious
+     - The top's ECO round levels ``ring_clk`` too: it shifts the top's ring
+       registers against the partitions' ring flops to equal and opposite
+       offsets at SS and FF by the delay buffers in front of
+       ``clk_ring_top`` (``flow/gso_top/eco_level.tcl``), so that both means
+       coincide within the offset.
+     - flat timing (run record top_mend_2)
    * - G1
      - The routed partition's sinks span 272 to 360 ps behind its clock pin at SS.
        With one partition pin at 150 ps and another at 165 ps, which the 15 ps pin

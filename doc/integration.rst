@@ -120,8 +120,8 @@ measurements of two routed tops by the rule of Specification, Port budgets.
        extracted partition
      - 200 ps
      - routed and extracted after its ECO rounds, with the pin driven ideally
-       (run record stream_mend_1): 257.1 ps mean at the flops at SS (226.6 to
-       337.7 ps) and 159.5 ps at FF (140.2 to 227.9 ps)
+       (run record stream_mend_2): 256.4 ps mean at the flops at SS (226.8 to
+       288.6 ps) and 158.9 ps at FF (140.3 to 189.5 ps)
    * - top port to partition clock pin
      - equal within 15 ps at the four pins, within 595 ps minus the partition
        latency

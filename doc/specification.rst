@@ -184,10 +184,11 @@ mirrored (MX), so the clock pins of all four partitions face the central channel
 
 .. image:: images/gso_stream_route.png
    :width: 300
-   :alt: The routed partition after its ECO rounds (run record stream_mend_1)
+   :alt: The routed partition after its ECO rounds (run record stream_mend_2)
 
 The picture shows the routed partition of the mended RTL after its ECO rounds
-(run record stream_mend_1, signal wires on M6 and cell outlines): four
+(run record stream_mend_2, signal wires on M6 and cell outlines, drawn by
+``flow/gso_top/image.py`` from its final DEF): four
 columns of two register files in the south-west (MY, pins east), the lane pins
 on the west edge and the stream output on the east edge, both inside the band
 kept for the top along the north edge.
@@ -332,8 +333,8 @@ levels.
      - at most 100 ps, the sum of the partition's own span, the pins'
        mismatch and any top sink outside the partitions' range
    * - partition clock pin to its sinks
-     - 227 to 338 ps at SS (mean 257 ps) and 140 to 228 ps at FF (mean 160 ps),
-       from the routed and extracted partition (run record stream_mend_1)
+     - 227 to 289 ps at SS (mean 256 ps) and 140 to 190 ps at FF (mean 159 ps),
+       from the routed and extracted partition (run record stream_mend_2)
    * - top clock port to each partition clock pin
      - about 150 ps at SS, at most 570 - 360 = 210 ps, equal within 12 ps
        at the four pins
@@ -341,11 +342,10 @@ levels.
      - inside the partitions' own range behind the pins, mean within 20 ps of
        the partitions' sink mean
 
-The partition's own span of 88 ps at SS is a lower bound on the flat skew
-whatever the top does. With the limit at 100 ps, the four pins may differ by at
+The partition's own span of 62 ps at SS (run record stream_mend_2) is a lower
+bound on the flat skew whatever the top does. With the limit at 100 ps, the four pins may differ by at
 most 12 ps, and no top sink may leave the partitions' range by more than what
-the pins leave over. The partition's span must come down before the flat skew
-can meet the 90 ps target of the closure plan.
+the pins leave over.
 
 The partition latency comes from the routed and extracted partition, never from
 its clock tree stage, because the routed block differs by about 40 ps. The
@@ -445,31 +445,30 @@ trunk's four stages and 147 ps in run record top_cts_4):
 
 A region's own tree over a strip of 21 to 30 by 150 um, or a margin of 216 by
 15 um, takes three to four levels of BUFx12f, about 110 to 140 ps at SS. With the
-partition's 257 ps behind its pin, the partitions' sinks average about 407 ps
+partition's 256 ps behind its pin, the partitions' sinks average about 406 ps
 at SS, so the shared chain at the pin takes about 110 ps (the east regions'
 need) and the west regions about 140 ps more at their roots. The latest flop
-is then a partition's latest sink, about 150 + 338 = 488 ps, within the 570 ps
-target and the 595 ps limit, and the top's own sinks lie about 407 ps plus or
+is then a partition's latest sink, about 150 + 289 = 439 ps, within the 570 ps
+target and the 595 ps limit, and the top's own sinks lie about 406 ps plus or
 minus their region's spread.
 
 The flat skew is the span from the earliest to the latest sink of the core
-domain. The partition's own sinks span 227 to 338 ps behind its pin at SS
-(140 to 228 ps at FF; run record stream_mend_1), so with the four pins equal
-the flat skew is at least that 111 ps, over the limit whatever the top does; the top adds to it
+domain. The partition's own sinks span 227 to 289 ps behind its pin at SS
+(140 to 190 ps at FF; run record stream_mend_2), so with the four pins equal
+the flat skew is at least that 62 ps; the top adds to it
 only where its own sinks leave that range. The top's regions are therefore
 aimed at a target behind the pins that the flow takes as a setting
 (``TOP_REGION_TARGET``, ``TOP_REGION_TARGET_FAST``): the middle of the
-partitions' range by default, 282 and 184 ps behind the pins for the partition
-of run record stream_mend_1, which leaves the top's regions 55 ps at SS (44 at
+partitions' range by default, 258 and 165 ps behind the pins for the partition
+of run record stream_mend_2, which leaves the top's regions 31 ps at SS (25 at
 FF) on either side before they widen the flat skew. Left empty, the target is the
 partitions' sink mean. On the global route the aim is later by the shift
 expected from the global route's estimate to the routed extraction
 (``TOP_GRT_ROUTED_SHIFT``, 35 and 31 ps from run record top_region_1); run
 record top_region_2 measured 19 and 21 ps, so the ECO round's levelling aims
-again on the extraction. The 90 ps target of the closure plan then needs the
-partition's own spread lowered as well (its second item); the regional tree
-alone brings the flat skew to about 88 ps plus the pins' mismatch plus the
-part of any region's spread that leaves the partitions' range.
+again on the extraction. The regional tree then brings the flat skew to the
+partition's 62 ps plus the pins' mismatch plus the part of any region's spread
+that leaves the partitions' range, within the 90 ps target of the closure plan.
 
 Judged at the tree step and at global route against: insertion at most 570 ps
 at every sink, the top's own sinks within 40 ps of their mean, every port

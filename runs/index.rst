@@ -407,13 +407,22 @@ the standard-cell area without macros.
      - 5,178
    * - stream_mend_1
      - gso_stream
-     - the mended RTL from synthesis, new outline and port budgets, tree, global and detailed route, three ECO rounds (a fourth stopped on GRT-0116), hand-off views, sign-off run with --record (SIGNOFF PASS); kept
+     - the mended RTL from synthesis, new outline and port budgets, tree, global and detailed route, three ECO rounds (a fourth stopped on GRT-0116), hand-off views, sign-off run with --record (SIGNOFF PASS); continued in stream_mend_2
      - +2.3 (sign-off, SS)
      - 0
      - +0.3 (sign-off, FF)
      - 0
      - 0 (router), pass (sign-off)
      - 6,611
+   * - stream_mend_2
+     - gso_stream
+     - two more ECO rounds on stream_mend_1's database against the budgets by the stated rule (a long tree net split), a Vt swap, hand-off views, sign-off run with --record (SIGNOFF FAIL on output hold at the stream outputs, listed as pending); kept
+     - +5.2 (sign-off, SS)
+     - 0
+     - -20.7 (sign-off, FF, outputs)
+     - 0
+     - 0 (router), pass (sign-off)
+     - 6,603
    * - top_mend_1
      - gso_top
      - the mended RTL from synthesis around the mended partition, tree, global route with its repair session (the levelling skipped there after EST-0104), detailed route (one M2 spacing violation), final report, GDS, sign-off run with --record (SIGNOFF FAIL: routing; open: slack, electrical; setup -178.8 ps, hold -20.8 ps); two ECO rounds stopped on their global route (-858.3 and -597.8 ps); three ECO rounds on placement estimates for the changed nets (eco3, eco5, eco6; eco4 tried from the start and dropped), each routed from its guides, sign-off run with --record (SIGNOFF OPEN: slack, electrical); kept
