@@ -408,7 +408,10 @@ if {$shifted < $steps} {
 # the top's own sign-off from the top's 195 ring registers alone, and the two
 # disagreed on hold at the ring input registers by the offset (-29.1 ps flat at
 # SS against a pass).
-if {[info exists ::ring_offsets] && $level_leaves} {
+# ECO_RING_LEVEL = 0 leaves ring_clk as it is, as the first three rounds of run
+# record top_mend_1 ran
+set level_ring [expr {[info exists ::env(ECO_RING_LEVEL)] && $::env(ECO_RING_LEVEL) ne "" ? $::env(ECO_RING_LEVEL) : 1}]
+if {[info exists ::ring_offsets] && $level_leaves && $level_ring} {
   lassign $::ring_offsets ring_slow ring_fast
   set ring_delay [expr {-($ring_slow + $ring_fast) / 1.55}]
   set ring_steps [expr {int(round(abs($ring_delay) / 19.0))}]

@@ -158,9 +158,16 @@ TOP_ECO_GRT_MIN_SETUP ?=
 # at commit 7c6d204), the second and third estimated every net that their
 # edits changed.
 TOP_ECO_DROP_CHANGED ?= 1
+# The round levels ring_clk against the partitions' ring flops as well
+# (TOP_ECO_RING_LEVEL=1, design review C15); the first three rounds ran
+# without it. Run record top_mend_2 took their result through two more rounds
+# against the partition of run record stream_mend_2.
+TOP_ECO_RING_LEVEL ?= 1
 ifeq ($(TOP_CLOCK_TREE),regions)
 top-eco-rounds:
-	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_DROP_CHANGED=0
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_DROP_CHANGED=0 TOP_ECO_RING_LEVEL=0
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_RING_LEVEL=0
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_RING_LEVEL=0
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 else
@@ -173,8 +180,10 @@ endif
 top-eco: top-eco-script
 	$(MAKE) --no-print-directory top-eco-route
 
-# The round's edits and global route, saved for the detailed route
-top-eco-script:
+# The round's edits and global route, saved for the detailed route; the
+# partition's fast view with the crossing margin is made again first where the
+# partition's views are newer
+top-eco-script: top-margin-view
 	rm -f $(TOP_WORK)/logs/asap7/gso_top/$(TOP_VARIANT)/6_eco_route_pins.txt
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_REROUTE_NETS= ECO_PORT_BUFFERS=1 \
 		ECO_REPEATER_SITES=$(TOP_ECO_REPEATER_SITES) ECO_GRT_REPAIR=$(TOP_ECO_GRT_REPAIR) ECO_GRT_MIN_SETUP=$(TOP_ECO_GRT_MIN_SETUP) \
@@ -183,7 +192,8 @@ top-eco-script:
 		SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_RECOVER=$(TOP_ECO_HOLD_RECOVER) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		ECO_LEVEL_LEAVES=$(TOP_ECO_LEVEL_LEAVES) ECO_LONG_CLOCK_WINDOW=$(TOP_ECO_LONG_CLOCK_WINDOW) \
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) \
-		ECO_NEW_NET_ESTIMATE=$(TOP_ECO_NEW_NET_ESTIMATE) ECO_DROP_CHANGED=$(TOP_ECO_DROP_CHANGED) run
+		ECO_NEW_NET_ESTIMATE=$(TOP_ECO_NEW_NET_ESTIMATE) ECO_DROP_CHANGED=$(TOP_ECO_DROP_CHANGED) \
+		ECO_RING_LEVEL=$(TOP_ECO_RING_LEVEL) run
 
 # A saved round's timing and slew on the parasitics of its global route
 top-eco-judge:
