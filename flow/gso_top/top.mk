@@ -27,7 +27,7 @@ TOP_PARTITION_FAST_LIB ?= $(TOP_PROJECT)/build/flow/views/gso_stream_fast.lib
 TOP_MARGIN_LIB = $(TOP_WORK)/kit/gso_stream_fast_margin.lib
 TOP_CROSSING_HOLD_MARGIN ?= 20
 
-.PHONY: top-routed-clock top-eco top-eco-script top-eco-judge top-eco-route top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
+.PHONY: top-routed-clock top-eco top-eco-vt top-eco-script top-eco-judge top-eco-route top-eco-rounds top-budgets top-synth top-floorplan top-place top-place-report top-groute top-grt top-grt-level top-droute top-finish top-image top-early top-margin-view top-cts top-route top-final top-signoff-config
 
 # The register file view without internal power comes from the kit target of the main Makefile
 top-synth: kit
@@ -160,8 +160,10 @@ TOP_ECO_GRT_MIN_SETUP ?=
 TOP_ECO_DROP_CHANGED ?= 1
 # The round levels ring_clk against the partitions' ring flops as well
 # (TOP_ECO_RING_LEVEL=1, design review C15); the first three rounds ran
-# without it. Run record top_mend_2 took their result through two more rounds
-# against the partition of run record stream_mend_2.
+# without it. Run record top_mend_2 took their result through three more
+# rounds against the partition of run record stream_mend_2, the last without
+# hold-buffer recovery: the second had taken out 616 hold buffers on its
+# estimate and its routed result missed hold by 9.4 ps at the lane inputs.
 TOP_ECO_RING_LEVEL ?= 1
 ifeq ($(TOP_CLOCK_TREE),regions)
 top-eco-rounds:
@@ -170,6 +172,7 @@ top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_RING_LEVEL=0
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
+	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_HOLD_RECOVER=
 else
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco
@@ -194,6 +197,14 @@ top-eco-script: top-margin-view
 		ECO_CHAIN_LEAF_SPAN=$(TOP_ECO_CHAIN_LEAF_SPAN) ECO_CHAIN_MAX_SPAN=$(TOP_ECO_CHAIN_MAX_SPAN) \
 		ECO_NEW_NET_ESTIMATE=$(TOP_ECO_NEW_NET_ESTIMATE) ECO_DROP_CHANGED=$(TOP_ECO_DROP_CHANGED) \
 		ECO_RING_LEVEL=$(TOP_ECO_RING_LEVEL) run
+
+# Vt swap on the routed top (flow/scripts/eco_vt.tcl): the cells of each path
+# with less than TOP_ECO_VT_SETUP_MARGIN ps of setup one Vt step faster where
+# hold allows, no routing change, then the final report and the merged GDS
+TOP_ECO_VT_SETUP_MARGIN ?= 10
+top-eco-vt:
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_PROJECT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt ECO_VT_SETUP_MARGIN=$(TOP_ECO_VT_SETUP_MARGIN) run
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_report do-gds
 
 # A saved round's timing and slew on the parasitics of its global route
 top-eco-judge:

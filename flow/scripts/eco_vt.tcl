@@ -23,6 +23,11 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set hold_margin [expr {[info exists ::env(ECO_VT_HOLD_MARGIN)] && $::env(ECO_VT_HOLD_MARGIN) ne "" ? $::env(ECO_VT_HOLD_MARGIN) : 2.0}]
+# Endpoints with less setup slack than ECO_VT_SETUP_MARGIN ps (default 0) are
+# taken as missing: at the top, flat timing reads a path through a partition
+# a few ps worse than the partition's timing view does (-4.7 ps flat on
+# scan_in[4] into u_stream1 where the top passed, run record top_mend_2)
+set setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne "" ? $::env(ECO_VT_SETUP_MARGIN) : 0.0}]
 
 proc vt_report {stage} {
   puts [format "eco_vt: %s: setup %.1f ps (%d endpoints miss), hold %.1f ps" $stage \
@@ -49,7 +54,7 @@ set hold_floor [expr {min(1e12 * [sta::worst_slack_cmd min], 0.0)}]
 # since a swap leaves the path objects behind (the session crashed on the next
 # path otherwise)
 set plans {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
   set endpoint [get_full_name [get_property $path endpoint]]
   # Cells on the path with their delay
   set cells {}
@@ -78,7 +83,7 @@ foreach plan $plans {
   }
   foreach cell [lsort -real -decreasing -index 0 $cells] {
     set slack [get_property [get_pins $endpoint] slack_max]
-    if {$slack >= 0} {
+    if {$slack >= $setup_margin} {
       break
     }
     set name [lindex $cell 1]
@@ -97,12 +102,12 @@ foreach plan $plans {
       }
       incr swapped
       puts [format "eco_vt: %s %s to %s, %s setup %.1f to %.1f ps, its hold %.1f ps" $name $current $new $endpoint $before $after $hold]
-      if {$after >= 0} {
+      if {$after >= $setup_margin} {
         break
       }
     }
   }
-  if {[get_property [get_pins $endpoint] slack_max] < 0} {
+  if {[get_property [get_pins $endpoint] slack_max] < $setup_margin} {
     incr left
   }
 }
