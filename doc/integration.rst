@@ -126,18 +126,20 @@ measurements of two routed tops by the rule of Specification, Port budgets.
      - equal within 15 ps at the four pins, within 595 ps minus the partition
        latency
      - 395 ps at most
-     - 170.4 to 171.8 ps at SS and 111.7 to 113.3 ps at FF on the global route
-       of run record top_mend_1 (the flow's own measure); the latest partition
-       flop is at 541.2 ps in the flat clock report of the routed top
+     - 163.6 to 165.4 ps at SS and 109.6 to 111.3 ps at FF on the extraction
+       read by the last round of run record top_mend_2 (the flow's own
+       measure; that round left the trunk as it was); the latest partition
+       flop is at 495.3 ps in the
+       flat clock report of the routed top (run record top_mend_2)
    * - top sink mean
-     - aimed at the middle of the partitions' sink range, 282 ps behind their
-       pins at SS and 184 ps at FF (the regional tree)
+     - aimed at the middle of the partitions' sink range, 258 ps behind their
+       pins at SS and 165 ps at FF (the regional tree)
      -
-     - the top's tree was built for the partition before the mends (322 and
-       210 ps) and levelled to the new aim in the ECO rounds of run record
-       top_mend_1; the flat clock report puts the top's flops 41.2 ps after the
-       partitions' mean at SS (496.0 against 454.8 ps) and 16.5 ps after it
-       at FF (306.2 against 289.7 ps)
+     - the top's tree was built for an earlier partition and levelled to the
+       aim in its ECO rounds (run records top_mend_1 and top_mend_2); the flat
+       clock report puts the top's flops 2.1 ps before the partitions' mean at
+       SS (457.3 against 459.4 ps) and 6.8 ps before it at FF (284.5 against
+       291.3 ps)
 
 The tables below are measured on the routed top of run record top_mend_1 after
 its three ECO rounds (``make top-budgets``, one OpenROAD session a corner: maxima at
@@ -436,13 +438,11 @@ of them.
 
 Each instance's worst slack through each interface group's pins in flat
 timing (``make -f scripts/checks.mk flat-timing``, func mode, the final
-netlists and SPEF of the partition of run record stream_mend_1 and of the top
-of run record top_mend_1 after its three ECO rounds), copied from its output.
-Two groups miss: the core scan input of ``u_stream1`` by 2.2 ps of setup at SS,
-at its 470 ps budget, and the stream outputs of ``u_stream0`` by 6.5 ps of hold
-at FF (6.1 ps at SS), from ``out_data[68]`` to three of ``u_out0``'s entry
-registers, where sign-off with the partition's fast view and its 20 ps crossing
-margin passes. Every other group meets setup and hold at every instance.
+netlists and SPEF of the partition of run record stream_mend_2 and of the top
+of run record top_mend_2), copied from its output. One group misses: the core
+scan input of ``u_stream1``, by 4.7 ps of setup at SS at the top's 470 ps scan
+budget, where the top's sign-off with the partition's timing view passes.
+Every other group meets setup and hold at every instance.
 
 .. list-table::
    :header-rows: 1
@@ -453,125 +453,125 @@ margin passes. Every other group meets setup and hold at every instance.
      - hold at FF (ps)
    * - ``u_stream0``
      - lanes
-     - 367.5
-     - 20.0
+     - 398.4
+     - 18.4
    * - ``u_stream0``
      - credits
-     - 414.4
-     - 32.2
+     - 507.2
+     - 47.3
    * - ``u_stream0``
      - order
-     - 570.2
-     - 30.3
+     - 533.0
+     - 26.5
    * - ``u_stream0``
      - config_ready
-     - 509.8
-     - 111.2
+     - 467.7
+     - 137.4
    * - ``u_stream0``
      - stream_output
-     - 297.8
-     - -6.5
+     - 320.8
+     - 24.5
    * - ``u_stream0``
      - ring
-     - 3603.9
-     - 55.9
+     - 3470.1
+     - 29.9
    * - ``u_stream0``
      - scan
-     - 170.8
-     - 28.2
+     - 60.8
+     - 66.7
    * - ``u_stream1``
      - lanes
-     - 116.0
-     - 33.2
+     - 180.5
+     - 24.6
    * - ``u_stream1``
      - credits
-     - 440.6
-     - 99.5
+     - 402.3
+     - 123.5
    * - ``u_stream1``
      - order
-     - 401.2
-     - 103.1
+     - 355.2
+     - 75.8
    * - ``u_stream1``
      - config_ready
-     - 427.1
-     - 168.3
+     - 387.2
+     - 192.7
    * - ``u_stream1``
      - stream_output
-     - 329.8
-     - 15.5
+     - 288.0
+     - 20.8
    * - ``u_stream1``
      - ring
-     - 3603.9
-     - 220.9
+     - 3470.1
+     - 262.4
    * - ``u_stream1``
      - scan
-     - -2.2
-     - 101.5
+     - -4.7
+     - 96.4
    * - ``u_stream2``
      - lanes
-     - 110.4
-     - 28.2
+     - 169.6
+     - 24.6
    * - ``u_stream2``
      - credits
-     - 380.7
-     - 134.4
+     - 342.4
+     - 153.6
    * - ``u_stream2``
      - order
-     - 391.9
-     - 103.6
+     - 412.4
+     - 80.5
    * - ``u_stream2``
      - config_ready
-     - 382.0
-     - 197.3
+     - 344.7
+     - 220.0
    * - ``u_stream2``
      - stream_output
-     - 323.0
-     - 18.5
+     - 283.1
+     - 29.4
    * - ``u_stream2``
      - ring
-     - 3558.6
-     - 244.1
+     - 3454.0
+     - 287.7
    * - ``u_stream2``
      - scan
-     - 18.7
-     - 79.9
+     - 37.0
+     - 74.7
    * - ``u_stream3``
      - lanes
-     - 356.4
-     - 20.1
+     - 405.4
+     - 20.5
    * - ``u_stream3``
      - credits
+     - 514.9
+     - 64.6
+   * - ``u_stream3``
+     - order
      - 544.1
-     - 46.6
-   * - ``u_stream3``
-     - order
-     - 563.4
-     - 28.0
+     - 29.1
    * - ``u_stream3``
      - config_ready
-     - 498.6
-     - 109.2
+     - 462.6
+     - 131.7
    * - ``u_stream3``
      - stream_output
-     - 288.2
-     - 0.2
+     - 357.3
+     - 33.1
    * - ``u_stream3``
      - ring
-     - 3558.6
-     - 140.2
+     - 3454.0
+     - 207.6
    * - ``u_stream3``
      - scan
-     - 106.1
-     - 44.6
+     - 115.3
+     - 69.5
 
 Flat clock report
 -----------------
 
 ``make -f scripts/checks.mk clock-report`` times both levels flat with their
 extracted parasitics, one session a corner, and reads the late arrival at each
-clock pin. Figures from run record top_mend_1 (the final database of the top after
-its three ECO rounds and of the partition of run record stream_mend_1), ``core_clk``
-rising edge, in ps:
+clock pin. Figures from run record top_mend_2 (the final database of the top
+after its ECO rounds and Vt swap, and of the partition of run record
+stream_mend_2), ``core_clk`` rising edge, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -584,54 +584,54 @@ rising edge, in ps:
      - FF spread
    * - top's own flops
      - 6,754
-     - 474.8 / 496.0 / 515.5
-     - 40.7
-     - 273.1 / 306.2 / 333.0
-     - 60.0
+     - 435.0 / 457.3 / 476.4
+     - 41.5
+     - 251.4 / 284.5 / 312.1
+     - 60.8
    * - top's order register files
      - 8
-     - 456.3 / 460.9 / 466.0
-     - 9.8
-     - 263.7 / 266.8 / 270.1
-     - 6.4
+     - 416.4 / 420.8 / 425.5
+     - 9.2
+     - 241.5 / 244.4 / 247.6
+     - 6.1
    * - ``u_stream0`` flops
      - 8,690
-     - 421.2 / 454.8 / 541.0
-     - 119.8
-     - 268.5 / 289.5 / 362.4
-     - 94.0
+     - 427.4 / 460.2 / 495.2
+     - 67.7
+     - 271.7 / 292.1 / 325.4
+     - 53.7
    * - ``u_stream1`` flops
      - 8,690
-     - 419.5 / 453.1 / 539.3
-     - 119.8
-     - 266.8 / 287.9 / 360.8
-     - 94.0
+     - 425.7 / 458.4 / 493.4
+     - 67.7
+     - 270.1 / 290.4 / 323.8
+     - 53.7
    * - ``u_stream2`` flops
      - 8,690
-     - 419.7 / 453.3 / 539.5
-     - 119.8
-     - 267.0 / 288.0 / 360.9
-     - 94.0
+     - 425.9 / 458.6 / 493.6
+     - 67.7
+     - 270.2 / 290.6 / 323.9
+     - 53.7
    * - ``u_stream3`` flops
      - 8,690
-     - 421.4 / 455.0 / 541.2
-     - 119.8
-     - 268.6 / 289.7 / 362.6
-     - 94.0
+     - 427.6 / 460.3 / 495.3
+     - 67.7
+     - 271.9 / 292.2 / 325.6
+     - 53.7
    * - each partition's register files
      - 16
-     - 449.2 to 499.8
-     - 48.6
-     - 277.4 to 308.0
-     - 28.8
+     - 455.4 to 506.0
+     - 48.8
+     - 280.7 to 311.3
+     - 28.9
 
-Every sink is within the 595 ps insertion limit, the latest at 541.2 ps. The
-skew across the core domain is 121.7 ps at SS, over the 100 ps limit, and
-98.9 ps at FF. The partitions' own flops spread 119.8 ps at SS, so the
-partition's tree alone breaks the limit; the top's flops lie 41.2 ps after
-the partitions' mean at SS, inside the partitions' range. ``ring_clk`` reaches
-the top's 195 ring sinks between 108.5 and 514.4 ps at SS and the partitions'
-216 ring flops each between 394.6 and 409.0 ps.
+Every sink is within the 595 ps insertion limit, the latest at 506.0 ps (a
+partition's register file). The skew across the core domain is 89.7 ps at SS
+and 84.1 ps at FF, within the 100 ps limit. The top's flops lie 2.1 ps before
+the partitions' mean at SS and 6.8 ps before it at FF, inside the partitions'
+range. ``ring_clk`` reaches the top's 195 ring sinks between 112.3 and
+455.5 ps at SS (mean 426.6 ps) and the partitions' 216 ring flops each between 394.5
+and 408.6 ps.
 
 The partition's timing views assume these budgets. If you re-route a partition,
 take its latency from the new routed and extracted views, and rebalance the top's
@@ -689,8 +689,9 @@ chain.
      - 216 in each of the four
 
 The lengths are those traced by the scan shift simulation (``make -f
-scripts/checks.mk scan-sim``) on the final databases of run record top_mend_1,
-42,573 flops in all.
+scripts/checks.mk scan-sim``) on the final databases of run records
+stream_mend_2 and top_mend_2 (the top before its Vt swap, which changed only
+cells' Vt flavors), 42,573 flops in all.
 
 Register ring
 -------------
@@ -728,9 +729,10 @@ The following are not part of the hand-off:
 * macro timing beyond the kit's typical view, so every figure that rests on a
   queue or order macro is an estimate with a 10% derate
 
-The design is not signed off. The partition's own sign-off and the top's
-hold, routing, DRC, drop, LVS (at each level and flat), port registers,
-hold-buffer share and insertion meet their limits; the top's setup on the
-``streamK_ready`` inputs, its data slew, the flat skew and flat timing do not
-(run record top_mend_1). The pending list under ``signoff/`` names each open item with
+The design is not signed off. Hold inside each level and at the top, routing,
+DRC, drop, LVS (at each level and flat), port registers, hold-buffer share,
+insertion and the flat skew meet their limits; the partition's stream outputs
+against its -47 ps output minimum, the top's setup on the ``streamK_ready``
+inputs, its data slew and flat setup do not (run records stream_mend_2 and
+top_mend_2). The pending list under ``signoff/`` names each open item with
 its current figure, and the run records show what has been run.

@@ -416,7 +416,7 @@ the standard-cell area without macros.
      - 6,611
    * - stream_mend_2
      - gso_stream
-     - two more ECO rounds on stream_mend_1's database against the budgets by the stated rule (a long tree net split), a Vt swap, hand-off views, sign-off run with --record (SIGNOFF FAIL on output hold at the stream outputs, listed as pending); kept
+     - two more ECO rounds on stream_mend_1's database against the budgets by the stated rule (a long tree net split), a Vt swap, hand-off views, sign-off run with --record (SIGNOFF OPEN: slack, the stream outputs' hold); kept
      - +5.2 (sign-off, SS)
      - 0
      - -20.7 (sign-off, FF, outputs)
@@ -425,10 +425,19 @@ the standard-cell area without macros.
      - 6,603
    * - top_mend_1
      - gso_top
-     - the mended RTL from synthesis around the mended partition, tree, global route with its repair session (the levelling skipped there after EST-0104), detailed route (one M2 spacing violation), final report, GDS, sign-off run with --record (SIGNOFF FAIL: routing; open: slack, electrical; setup -178.8 ps, hold -20.8 ps); two ECO rounds stopped on their global route (-858.3 and -597.8 ps); three ECO rounds on placement estimates for the changed nets (eco3, eco5, eco6; eco4 tried from the start and dropped), each routed from its guides, sign-off run with --record (SIGNOFF OPEN: slack, electrical); kept
+     - the mended RTL from synthesis around the mended partition, tree, global route with its repair session (the levelling skipped there after EST-0104), detailed route (one M2 spacing violation), final report, GDS, sign-off run with --record (SIGNOFF FAIL: routing; open: slack, electrical; setup -178.8 ps, hold -20.8 ps); two ECO rounds stopped on their global route (-858.3 and -597.8 ps); three ECO rounds on placement estimates for the changed nets (eco3, eco5, eco6; eco4 tried from the start and dropped), each routed from its guides, sign-off run with --record (SIGNOFF OPEN: slack, electrical); continued in top_mend_2
      - -49.0 (sign-off, SS)
      - -2,048 (sign-off, SS)
      - +1.0 (sign-off, FF)
      - 0
      - 0 (router), pass (sign-off DRC and routing)
      - 5,216
+   * - top_mend_2
+     - gso_top
+     - three more ECO rounds on top_mend_1's database against the partition of stream_mend_2 (eco7 to eco9, ring_clk levelled, the last without hold-buffer recovery), each routed from its guides, a Vt swap on the ready paths, sign-off run with --record (SIGNOFF OPEN: slack, electrical, levels); kept
+     - -16.3 (sign-off, SS)
+     - -192 (sign-off, SS)
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0 (router), pass (sign-off DRC and routing)
+     - 5,202

@@ -16,16 +16,16 @@ gso_stream,timed_endpoints,37360
 gso_stream,wire_length_um,301785
 gso_top,bench_accepted_beats_per_kcycle,4000
 gso_top,bench_vertex_latency_cycles,10
-gso_top,cell_area_um2,5215.79
+gso_top,cell_area_um2,5201.59
 gso_top,core_area_um2,95714.7
 gso_top,die_area_um2,97063.1
 gso_top,excepted_endpoints,92
 gso_top,exceptions,10
-gso_top,hold_slack_ns,0.001046
+gso_top,hold_slack_ns,0.004713
 gso_top,max_delays_ns,0.943
 gso_top,period_ns,0.943
-gso_top,power_mw,212.282
-gso_top,setup_slack_ns,-0.049006
+gso_top,power_mw,212.205
+gso_top,setup_slack_ns,-0.01634
 gso_top,synth_cells,22573
 gso_top,timed_endpoints,34384
-gso_top,wire_length_um,644767
+gso_top,wire_length_um,642930

@@ -93,7 +93,7 @@ Sign-off
 --------
 
 ``signoff run signoff/gso_stream.toml --record`` on commit ``8bd2967``
-(7 min 17 s):
+(7 min 17 s), before the miss was listed in ``signoff/pending``:
 
 .. code-block:: text
 
@@ -104,7 +104,21 @@ Sign-off
    SIGNOFF FAIL gso_stream (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 (the shift mode repeats the two output hold items). Every other group passes,
-the die goal of 16,610 um2 among them.
+the die goal of 16,610 um2 among them. Run again with ``--record`` on commit
+``2807d30``, with the miss listed, the same database gave ``SIGNOFF OPEN
+gso_stream (not signed off): 27 passed; open: slack`` with the same figures.
+
+.. list-table:: Project checks on the partition's final data
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make stream-clock``
+     - flops 226.8 to 288.6 ps behind the pin at SS (spread 61.9 ps), 140.3
+       to 189.5 ps at FF (49.2 ps)
+   * - ``make cell-mix``
+     - PASS: hold buffers 1.77% of the standard-cell area, SLVT 20.0% of the
+       cells, utilization 55.8%
 
 .. list-table::
    :header-rows: 1

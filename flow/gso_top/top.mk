@@ -173,6 +173,7 @@ top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS)
 	$(MAKE) --no-print-directory top-eco $(TOP_ECO_REGIONS) TOP_ECO_HOLD_RECOVER=
+	$(MAKE) --no-print-directory top-eco-vt
 else
 top-eco-rounds:
 	$(MAKE) --no-print-directory top-eco
