@@ -480,12 +480,13 @@ skew of 110.2 ps at SS failed (run record top_region_4): the partition's
 own span (97.6 ps flat) and the pins' mismatch (8.7 ps) took the whole 100 ps
 limit. The flow builds the ``ring_clk`` tree that this plan gives since
 commit ``b4c2127`` (design review C6). The top of the mended RTL (run record
-top_mend_1) was built to its tree step for the earlier partition (target 322
-and 210 ps) and levelled to 282 and 184 ps in its ECO rounds. After them it
-passes every clock check of sign-off and reads 121.7 ps of flat skew at SS
-(147.2 ps before the rounds), with the partitions' own span at 119.8 ps and
-the top's flops at 474.8 to 515.5 ps, inside the partitions' 419.5 to
-541.2 ps.
+top_mend_1) was built to its tree step for an earlier partition (target 322
+and 210 ps) and levelled in its ECO rounds to the middle of the partition
+that it met, last to 258 and 165 ps (run record top_mend_2), with
+``ring_clk`` levelled against the partitions' ring flops. It passes every
+clock check of sign-off and reads 89.7 ps of flat skew at SS and 84.1 ps at
+FF, with the partitions' own span at 67.7 ps and the top's flops at 435.0 to
+476.4 ps, inside the partitions' 425.7 to 495.3 ps.
 
 Port budgets
 ------------

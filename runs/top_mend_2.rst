@@ -4,7 +4,8 @@ Top mend 2: the top's rounds against the partition of stream_mend_2
 The routed top of run record top_mend_1 (after its three ECO rounds) went
 through three more rounds in variant folders, each from the one before, on the
 flow of commits ``8bd2967`` and ``90b6d1d``, at 6 threads for the edits and
-12 for the detailed route. The rounds took the partition's views of run record
+12 for the detailed route, and then a Vt swap on the flow of commit
+``627e1c2``. The rounds took the partition's views of run record
 stream_mend_2 (the third round from the start also its fast view with the
 20 ps crossing margin; the first two had read the earlier one, since a round
 did not make that view again, which it now does), and levelled the regional

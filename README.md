@@ -67,8 +67,7 @@ item is listed in `signoff/pending` with its figure and cause.
   top_mend_1), and the stream outputs cannot meet the -47 ps output minimum
   with the 811 ps maximum: the same path takes 102 ps at SS and 47 ps at FF,
   and its 5 ps of setup at SS leaves no room for the 21 ps that hold wants
-  at FF. Its flops now spread 61.9 ps behind its pin at SS (111.1 ps before
-  one long tree net was split, design review C14).
+  at FF. Its flops spread 61.9 ps behind its pin at SS (design review C14).
 - The top (run record top_mend_2) gives SIGNOFF OPEN: 26 groups pass, hold
   at every corner, routing, DRC, LVS, drop and every clock check included,
   and three are open:
@@ -96,8 +95,7 @@ Open:
   through a fanout tree within the input budget, and the budget counts from
   a reference register's late arrival against the head register's early
   arrival. Closing them needs a register on the ready path (a change of
-  Interface) or a shorter fanout; the Vt swap took the misses from -29.4 to
-  -16.3 ps.
+  Interface) or a shorter fanout.
 - The stream outputs' hold against the partition's -47 ps output minimum
   (above).
 - Flat setup from `scan_in[4]` into `u_stream1` (above).
