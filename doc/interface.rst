@@ -651,3 +651,9 @@ entry can arrive before or after its primitive's beats. The top gives one
 ``out_ready`` pulse for each beat that leaves its output stage and makes no new
 reservation while a ``config_ready`` is low. The partition ignores every transfer
 that reaches it while it is in core reset.
+
+The partition registers ``core_rst_n``, so its logic is in reset on each edge
+after one that samples the pin low. ``credit``, ``boundary_credit``,
+``order_ready``, ``out_valid`` and ``config_ready`` are low after every such edge,
+which includes the first cycle after the reset. A top that leaves reset on the
+same edge therefore counts no credit freed before the reset.

@@ -40,6 +40,9 @@ Every run also checks these port rules:
 * eop rides on the beat with the primitive's last dword when the primitive's end
   beat was taken at least 40 cycles before its first output beat and the consumer
   was ready for the 20 cycles before that beat
+* the stand-alone partition's ``credit``, ``boundary_credit``, ``order_ready``,
+  ``out_valid`` and ``config_ready`` are low in every cycle that its core reset
+  sets, up to and including the first cycle after the reset
 
 The last rule is not applied where beats of the stream follow the primitive's last
 output point, line or triangle and form none, because Interface then leaves the
@@ -165,6 +168,13 @@ nothing else.
        fall, which partition 0 captures on the reset's last edge and must ignore.
        After each pulse, every partition applies its configuration again and
        every lane takes new primitives, and the last phase runs to its end.
+   * -
+     - ``reset_partition``
+     - core resets of the stand-alone partition alone, one to four edges long,
+       pulled in eight trials while one lane's head pops at one beat a cycle. At
+       least four resets must act on the edge after a credit, which the port
+       rule above then requires cleared. After the last reset, one primitive a
+       lane leaves whole, and every credit comes back exactly once
    * - ``test=ring_reset``
      - ``ring_reset``
      - ring reset alone inside a primitive, which must finish, with the reset

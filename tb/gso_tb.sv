@@ -137,10 +137,15 @@ module gso_tb;
   logic [43:0] partition_ring_out_data;
   logic [1:0] partition_scan_out;
 
+  // Core reset of the stand-alone partition, which the reset_partition case also pulls alone
+  bit partition_reset = 0;
+  logic partition_core_rst_n;
+  assign partition_core_rst_n = core_rst_n & ~partition_reset;
+
   gso_stream partition (
     .core_clk(core_clk),
     .ring_clk(ring_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(partition_core_rst_n),
     .ring_rst_n(ring_rst_n),
     .in0_valid(partition_in_valid[0]),
     .in0_marker(partition_in_marker[0]),
@@ -2791,6 +2796,11 @@ module gso_tb;
   logic [43:0] partition_ring_word;
   bit partition_ring_seen;
 
+  // Partition's core reset pin at the last two edges (bit 0 the last). It starts high, so that no output is
+  // judged before the reset has acted.
+  bit [1:0] partition_pin_history = 2'b11;
+  int partition_credit_resets = 0;
+
   always @(posedge core_clk) begin
     if (partition_active) begin
       for (int l = 0; l < LANES; l++) begin
@@ -2813,7 +2823,25 @@ module gso_tb;
         partition_ready_fall = cycle;
     end
     partition_ready_previous = partition_config_ready;
-    partition_out_ready <= partition_active && partition_out_valid;
+
+    // Check the outputs in core reset. The partition registers its pin, so a port sampled here holds what the
+    // reset set when the pin was low two edges ago. This includes the first cycle after the reset, whose
+    // credits a top leaving reset on the same edge would count.
+    if (!partition_pin_history[1] &&
+        (partition_credit != '0 || partition_boundary_credit != '0 || partition_order_ready ||
+         partition_out_valid || partition_config_ready))
+      fail({$sformatf("partition: credit %04b, boundary_credit %04b, ", partition_credit, partition_boundary_credit),
+            $sformatf("order_ready %0d, out_valid %0d, config_ready %0d in core reset", partition_order_ready,
+                      partition_out_valid, partition_config_ready)});
+
+    // Count resets that act just after a credit
+    if (partition_pin_history[1] && !partition_pin_history[0] && partition_credit != '0)
+      partition_credit_resets++;
+
+    // Return each output entry at once, except across a reset of the partition, which refills its credits
+    partition_out_ready <= partition_active && partition_out_valid && partition_pin_history[0] &&
+                           partition_core_rst_n;
+    partition_pin_history = {partition_pin_history[0], partition_core_rst_n};
   end
 
   always @(posedge ring_clk) begin
@@ -3000,6 +3028,110 @@ module gso_tb;
     $display("partition: STATUS counts %0d discarded vertices, every credit returned, cycle %0d", discarded, cycle);
   endtask
 
+  // Core reset of the stand-alone partition alone, while its lane queues return credits
+  task automatic run_reset_partition();
+    localparam int TRIALS = 8;
+    localparam int BEATS = 24;
+    logic [31:0] value;
+    logic [31:0] result;
+    input_primitive item;
+    input_primitive final_items [LANES];
+    int lane;
+    int waited;
+    int armed;
+    wait_cycles(100);
+    value = make_config(0, 1, 16'h000F);
+    partition_active = 1;
+    partition_ready_fall = -1;
+    partition_ring(1, 8'h02, value, result);
+    waited = 0;
+    while (partition_ready_fall < 0 || !partition_config_ready) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 200)
+        fail("reset_partition: CONFIG not applied in 200 cycles");
+    end
+    armed = partition_credit_resets;
+
+    for (int t = 0; t < TRIALS; t++) begin
+      // Start the credits at the buffer sizes
+      for (int l = 0; l < LANES; l++) begin
+        partition_beat_credits[l] = 128;
+        partition_end_credits[l] = BOUNDARY_DEPTH;
+      end
+      partition_order_credits = 8;
+
+      // Pull the reset 14 to 21 cycles after the order entry, while the lane's head pops, for 1 to 4 edges
+      lane = t % LANES;
+      item = new(t, lane);
+      for (int b = 0; b < BEATS; b++)
+        item.beats.push_back(data_beat(0, 0, 0));
+      partition_send_order(lane);
+      fork
+        begin
+          wait_cycles(13 + t);
+          partition_reset = 1;
+        end
+        begin
+          for (int b = 0; b < BEATS && !partition_reset; b++)
+            partition_send_beat(lane, item.beats[b].data, 0);
+        end
+      join
+      $display("reset_partition: trial %0d, partition core reset on lane %0d's output for %0d edges, cycle %0d", t,
+               lane, 1 + t % 4, cycle);
+      wait_cycles(1 + t % 4);
+      partition_reset = 0;
+
+      // Wait for the ring node to send the configuration again
+      wait_cycles(2);
+      waited = 0;
+      while (!partition_config_ready) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 400)
+          fail($sformatf("reset_partition: trial %0d, CONFIG not applied again in 400 cycles", t));
+      end
+      partition_outputs.delete();
+      partition_collected.delete();
+    end
+    armed = partition_credit_resets - armed;
+    if (armed < TRIALS / 2)
+      fail($sformatf("reset_partition: %0d of %0d resets acted on an edge after a credit, expected at least %0d",
+                     armed, TRIALS, TRIALS / 2));
+
+    // Send one primitive a lane and check the output and every credit
+    for (int l = 0; l < LANES; l++) begin
+      partition_beat_credits[l] = 128;
+      partition_end_credits[l] = BOUNDARY_DEPTH;
+    end
+    partition_order_credits = 8;
+    for (int l = 0; l < LANES; l++) begin
+      final_items[l] = new(TRIALS + l, l);
+      for (int b = 0; b < BEATS; b++)
+        final_items[l].beats.push_back(data_beat(0, 0, 0));
+      final_items[l].beats.push_back(empty_beat());
+      partition_send_order(l);
+    end
+    for (int l = 0; l < LANES; l++)
+      partition_send_primitive(final_items[l]);
+    wait_cycles(150);
+    if (partition_collected.size() != 0 || partition_outputs.size() != LANES)
+      fail($sformatf("reset_partition: %0d primitives and %0d dwords without an end after the resets",
+                     partition_outputs.size(), partition_collected.size()));
+    for (int l = 0; l < LANES; l++)
+      if (!same_dwords(partition_outputs[l], final_items[l].stream_output(value, 0)))
+        fail($sformatf("reset_partition: lane %0d primitive after the resets emitted%s", l,
+                       dwords_text(partition_outputs[l])));
+    for (int l = 0; l < LANES; l++)
+      if (partition_beat_credits[l] != 128 || partition_end_credits[l] != BOUNDARY_DEPTH)
+        fail($sformatf("reset_partition: lane %0d holds %0d beat and %0d end credits after draining", l,
+                       partition_beat_credits[l], partition_end_credits[l]));
+    if (partition_order_credits != 8)
+      fail($sformatf("reset_partition: %0d order credits after draining", partition_order_credits));
+    $display("reset_partition: %0d of %0d resets acted on an edge after a credit, every credit returned, cycle %0d",
+             armed, TRIALS, cycle);
+  endtask
+
   // Bench state of a case, as at power-up
   function automatic void clear_bench();
     logic [31:0] defaults [STREAMS];
@@ -3135,6 +3267,7 @@ module gso_tb;
 
     // Stand-alone partition
     partition_active = 0;
+    partition_reset = 0;
     partition_outputs.delete();
     partition_collected.delete();
     partition_ready_fall = -1;
@@ -3152,6 +3285,7 @@ module gso_tb;
         cases.push_back("reset_pulse_order");
         cases.push_back("reset_pulse_random");
         cases.push_back("reset_pulse_marker");
+        cases.push_back("reset_partition");
       end
       "ring_reset": begin
         cases.push_back("ring_reset");
@@ -3232,6 +3366,7 @@ module gso_tb;
       "reset_pulse_order": run_reset_pulse_order();
       "reset_pulse_random": run_reset_pulse_random();
       "reset_pulse_marker": run_reset_pulse_marker();
+      "reset_partition": run_reset_partition();
       "ring_reset_pulse": run_ring_reset_pulse();
       "config_window": run_config_window();
       "in_flight": run_in_flight();
